@@ -1,0 +1,33 @@
+# Caura-RTT build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CONFIG := signoff/rtt_tile.toml
+
+.PHONY: all ci cases model unit bench mutants early signoff handoff clean
+
+all: handoff
+
+# Regenerate the bench's test data
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Check the reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Check the node cache protocol
+model:
+	bash model/murphi/run.sh
+
+# Function sign-off groups
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*
