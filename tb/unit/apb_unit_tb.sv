@@ -37,8 +37,8 @@ module apb_unit_tb;
   always #2.5 apb_clk = ~apb_clk;
   always #0.46875 core_clk = ~core_clk;
 
-  reset_sync u_apb_reset (.clk(apb_clk), .rst_n_async(apb_rst_n), .rst(apb_rst));
-  reset_sync u_core_reset (.clk(core_clk), .rst_n_async(core_rst_n), .rst(core_rst));
+  reset_sync u_apb_reset (.clk(apb_clk), .rst_n_async(apb_rst_n), .test_mode(1'b0), .rst(apb_rst));
+  reset_sync u_core_reset (.clk(core_clk), .rst_n_async(core_rst_n), .test_mode(1'b0), .rst(core_rst));
 
   apb_slave #(.RAYS(24)) u_apb (
     .clk(apb_clk), .rst(apb_rst),

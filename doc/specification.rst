@@ -1,0 +1,1093 @@
+Caura-RTT specification
+=======================
+
+Caura-RTT is the ray traversal tile of a shader cluster. It accepts rays from
+the dispatch block, walks each ray through a six-wide quantized BVH held in the
+cluster L1, and hands every leaf that the ray reaches to the cluster's
+intersection unit. When a ray has no more nodes to visit and every one of its
+leaves has been answered, the tile returns the ray's ID to dispatch.
+
+The tile is one flat ASAP7 hard macro, ``rtt_tile``, clocked by ``core_clk`` at
+1.067 GHz (937.5 ps). A 32-bit APB port on its own clock, ``apb_clk``, sets the
+root pointer and the intake enable and reads the counters. The GPU carries 40
+identical tiles, one per cluster.
+
+The ports, registers and record layouts, and the outcome of every collision
+that can be seen from outside, are given in the Caura-RTT interface document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Core clock
+     - 937.5 ps, setup at SS (0.63 V, 100 C), hold at SS and FF,
+       28 ps setup and 8 ps hold uncertainty, 5% OCV
+   * - APB clock
+     - 5 ns, asynchronous to ``core_clk``, 150 ps setup uncertainty
+   * - Scan shift
+     - 100 MHz on both clock ports, chains of at most 1,000 flip-flops
+   * - Node visit on a cache hit
+     - at most 18 cycles from selection to the next selection of the same ray
+   * - Peak rate
+     - one node visit every two cycles, at least 499 visits per 1,000 cycles
+       in the peak run
+   * - Size
+     - about 52,000 placed standard cells and ten SRAM macros
+   * - Outline
+     - rectangle 1.5 times as wide as tall, long edge south, 50% starting
+       utilization, fixed at RTL freeze
+   * - Routing
+     - signals on M2 to M7, M8 and M9 for power only
+   * - Vt mix
+     - SLVT at most 25% of cells, LVT and RVT unrestricted
+   * - Static IR drop
+     - at most 3% per rail
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit
+     - Function
+     - State
+   * - Intake and retire
+     - Takes a ray record into the slot that dispatch chose, writes its
+       static part to the ray SRAM, and returns the ID on ``ray_done`` when
+       the ray retires
+     - ray SRAM (64x256), intake register, ``ray_done`` queue
+   * - Scheduler
+     - Selects the oldest ready slot on every even cycle and marks it busy in
+       the same cycle
+     - age matrix, slot states
+   * - Ray-state register file
+     - Node pointer and tmax of every slot, in standard cells, three read and
+       three write ports
+     - ``RAYS`` x 64 flip-flops
+   * - Node cache
+     - Tag lookup, miss table, requests to the L1, fills, wake-up of parked
+       rays
+     - tag SRAM (128x64), four data SRAMs (256x128), valid, pending and
+       pinned flip-flops
+   * - Box-test lanes
+     - FP32 transform of the ray into the node frame, BF16 slab tests of
+       three children per cycle, cull against tmax, sort
+     - pipeline registers only
+   * - Traversal control
+     - Chooses the next node, pushes and pops the short stack, restarts
+       along the trail
+     - four stack SRAMs (64x64 two-port), per-slot stack and trail registers
+   * - Leaf hand-off
+     - Queues leaf children, drives ``leaf_out``, applies ``leaf_res``
+     - leaf queue, per-slot outstanding-leaf counts
+   * - Configuration
+     - APB slave, root pointer, intake enable, counters, clock-domain
+       crossing
+     - APB registers, snapshot and request registers
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``RAYS`` is the number of ray slots. It sets the register file, the
+scheduler, the per-slot stack and trail registers, the outstanding-leaf
+counts and the miss table. The macros do not change with it, and neither does
+the peak rate. Miss tolerance grows with it, because every parked ray keeps a
+slot for a whole L1 round trip.
+
+You set ``RAYS`` after the first synthesis to the value, from 16 to 32, that
+brings the placed standard-cell count nearest 52,000. The count is every
+standard-cell instance of the placed design after repair, hold buffers
+included, with tap and filler cells left out. ``SLOT_BITS`` is
+``$clog2(RAYS)``.
+
+RAYS = 24 (planned); the measured count is recorded in the run records.
+
+Life of a ray
+-------------
+
+Every slot is in exactly one of six states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - FREE
+     - No ray. Dispatch may send a ray for this slot.
+   * - READY
+     - The ray waits for selection.
+   * - BUSY
+     - A pass of the ray is in the pipeline. There is never more than one.
+   * - PARKED
+     - The ray waits on a miss-table entry or on a full cache set.
+   * - DRAIN
+     - Traversal is done and leaf results are still outstanding.
+   * - RETIRE
+     - The ray waits for its retire read and for room in the ``ray_done``
+       queue.
+
+Intake
+~~~~~~
+
+Dispatch chooses the slot and sends it in bits [255:248] of the ray record.
+It must pick a slot below ``RAYS`` that it has not used since that slot's
+last ``ray_done`` transfer, and it can read ``RAYS`` from the ID register.
+The tile accepts a ray whose slot is ``RAYS`` or above, or not FREE, and
+discards it. It is counted in BAD_RAYS and gets no ``ray_done``.
+
+An accepted ray waits in the intake register until the next odd cycle, when
+the ray SRAM word of the slot is written with bits [255:0] of the record. In
+the same cycle the intake port of the register file writes the node pointer
+with the current root and tmax with bits [287:256]. The slot's stack state
+(count, top, drop flag, drop level, depth, trail, replay level) and its
+outstanding-leaf count are cleared, and the slot becomes READY as the
+youngest slot in the age order. The tile takes at most one ray every two
+cycles.
+
+Retire
+~~~~~~
+
+A ray finishes traversal when a pass has nothing to visit, its stack is empty
+and no restart is due, or when a restart would need a trail level beyond the
+sixteenth. The slot then waits in DRAIN until its outstanding-leaf count is
+zero. In RETIRE the lowest such slot is read from the ray SRAM on an odd
+cycle that intake does not use, and the ID goes into the two-entry
+``ray_done`` queue. The slot is FREE from the moment its ID enters the queue.
+
+Pipeline
+--------
+
+A ray visits one node per pass. A free-running phase flip-flop, cleared by
+the core reset, divides the cycles into even and odd ones. The first cycle
+after the core reset is even. The scheduler selects only on even cycles, and
+every single-port macro is read by the pass on an even cycle, so the odd
+cycles are left to intake, retire and the cache fill.
+
+"During Cn" means the cycle n after the pass's selection cycle C0. A register
+that is valid during Cn was written at the end of C(n-1). There are no stalls
+inside the pipeline. A pass that misses in C3 ends there, and its later
+stages carry a bubble.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - C0
+     - even
+     - Select the oldest READY slot and mark it BUSY, provided the leaf
+       queue has six free entries beyond the credits held by the passes in
+       flight. The pass takes six credits.
+   * - C1
+     - odd
+     - Read node pointer and tmax from the register file (pass read port).
+       Address the stack read-ahead at the slot's top entry.
+   * - C2
+     - even
+     - Read the tag SRAM at the node's set and the ray SRAM at the slot.
+   * - C3
+     - odd
+     - Compare both ways against the valid and pending flip-flops and the
+       fill completing in this cycle. Capture the ray data. On a miss, write
+       the tag SRAM, park the ray and give back the pass's six credits.
+   * - C4
+     - even
+     - Read all four data SRAMs at {set, way}.
+   * - C5
+     - odd
+     - Node data from the macros, captured into the lanes' input registers.
+       Count the leaf-type children and give back six minus that count.
+   * - C6 to C8
+     - 
+     - FP32 transform of the ray into the node frame.
+   * - C9 to C12
+     - 
+     - BF16 slabs, children 0 to 2 and then 3 to 5. In C12, read tmax from
+       the register file (cull read port) and cull.
+   * - C13 to C14
+     - 
+     - Sort the surviving children, split leaves from internal children and
+       choose the next node from the trail.
+   * - C15
+     - odd
+     - Push up to four stack entries, one in each stack macro. Put the leaves
+       into the leaf queue and give back the credits of leaf-type children
+       that were not pushed.
+   * - C16
+     - even
+     - Push the fifth entry if there is one. Write back the node pointer
+       (writeback port) and make the slot READY, or move it to DRAIN.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+A pass selected in cycle 0 makes its slot READY at the end of C16. Cycle 17
+is odd, so the ray is selected again in cycle 18 at the earliest. The hit
+latency is therefore 18 cycles, exactly the limit. A slot that became READY
+at the end of C17 would give the same figure, so the pipeline has one cycle
+of slack. A second added stage would give 20 cycles.
+
+The scheduler can select once every two cycles, which gives a peak of 500
+visits per 1,000 cycles. With an 18-cycle loop, nine passes are in flight at
+peak, so at least nine slots must be READY or BUSY at every moment. With 24
+slots, 15 are left for rays that are parked, draining, retiring or being
+refilled by intake. The peak goal is at least 499, so in a 20,000-cycle
+window no more than 20 selection cycles may be lost.
+
+Single-port macros by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Even cycles
+     - Odd cycles
+   * - Ray SRAM
+     - pass read (C2)
+     - intake write, else retire read
+   * - Tag SRAM
+     - lookup read (C2)
+     - tag write of a miss (C3)
+   * - Data SRAMs 0 to 3
+     - pass read (C4)
+     - fill write of one beat (two macros)
+
+Intake has priority over retire on the ray SRAM. Retire can wait only while
+intake fills FREE slots, so the wait is bounded by ``RAYS`` intake writes.
+The stack SRAMs have separate read and write ports. The read-ahead is on the
+read port in C1. Pushes use the write port in C15 and C16, and because passes
+are selected two cycles apart, each write-port cycle belongs to exactly one
+pass.
+
+Leaf queue and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf queue has 32 entries, each holding a node index, a type byte and a
+slot. A pass cannot stall once it is selected, so the scheduler selects only
+while the queue has room for the six leaves that a node can produce. The
+room is tracked as credits. A pass takes six credits at C0 and gives back
+those it will not need as soon as it knows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Seen from
+     - Credits given back
+     - Pass
+   * - C4
+     - 6
+     - parked by a miss in C3
+   * - C6
+     - 6 minus the number of leaf-type children (type bytes 0x01 to 0x7F in
+       node bytes 20 to 25, counted during C5)
+     - every pass that hit
+   * - C16
+     - leaf-type children minus leaves pushed in C15 (a replay pass pushes
+       none)
+     - every pass that hit
+
+"Seen from Cn" means that a selection in Cn or later sees the credits, so the
+credit counter is updated at the end of C3, C5 and C15. Each leaf that
+``leaf_out`` transfers frees its entry for a selection two cycles after the
+transfer. Note that the count in C5 starts at the read data of node data
+macro 1, which holds bytes 16 to 31, and ends at the credit counter in the
+same cycle.
+
+At peak, a pass selected in cycle t meets these holders of credits:
+
+* the passes selected in t-2 and t-4, with six each
+* the passes selected in t-6 to t-14, with one for each leaf-type child of
+  their nodes
+* the queue, with the leaves pushed earlier that ``leaf_out`` has not yet
+  taken
+
+With n leaf-type children per node on average and q entries in the queue,
+full rate needs 6 + 2 x 6 + 5n + q <= 32, that is 5n + q <= 14. When every
+leaf survives and ``leaf_out`` takes one leaf per cycle, the queue holds at
+most the last pass's n leaves and one leaf whose transfer is not yet counted,
+so q <= n + 1 and full rate holds for n up to 13/6, about 2.2. The 32 entries
+therefore sustain one pass every two cycles on nodes that average up to about
+two leaf children. Nodes with more leaves than that produce more than one
+leaf per cycle, which ``leaf_out`` cannot carry. The rate is then limited by
+``leaf_out`` to 1,000 / n passes per 1,000 cycles (333 at three leaves per
+node), the queue stays nearly full and selection waits for credits. A larger
+queue would hold more waiting leaves without raising the rate.
+
+When ``leaf_out_ready`` is held low, the queue fills and selection stops.
+This is the only stall point for leaves.
+
+Ray-state register file
+-----------------------
+
+The register file holds a 32-bit node pointer and a 32-bit tmax for each of
+the ``RAYS`` slots in flip-flops, with no latches and no macros. Every port
+is timed as a single-cycle path, with no exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Fields
+     - Use
+   * - pass read
+     - both
+     - Index registered in C0, data into the C1 register.
+   * - cull read
+     - tmax
+     - Index from the C12 slot register, data sampled at the end of C12.
+   * - leaf read
+     - tmax
+     - Index from the registered slot of the leaf-queue head, data into the
+       ``leaf_out`` output register.
+   * - intake write
+     - both
+     - Root and the record's tmax. Writes FREE slots only.
+   * - writeback
+     - node pointer
+     - End of C16.
+   * - leaf result
+     - tmax
+     - Written only when hit is 1 and the returned tmax is below the stored
+       one in FP32 order.
+
+Each read is one cycle from a registered index to its consumer's register.
+A read in the cycle of a write returns the old value. Each field of each slot
+has its own clock gate.
+
+Box test arithmetic
+-------------------
+
+The model and the RTL compute every step below bit for bit alike. FP32 is
+IEEE binary32. BF16 has a sign, an 8-bit exponent and 7 stored fraction
+bits. Subnormal FP32 inputs are read as zero of the same sign. Legal inputs
+contain no NaN, and the result for a NaN input is unspecified. Comparisons are IEEE numeric
+comparisons on the BF16 values, so -0 equals +0.
+
+The node gives the reference point ``p``, the biased scale exponents ``e``
+(the scale of an axis is 2^(e-127)), the 8-bit unsigned planes ``q_lo`` and
+``q_hi`` for every child and axis, and the type bytes. The ray gives the
+origin ``o``, the inverse direction ``d``, ``tmin`` and, from the register
+file, ``tmax``. RD16 and RU16 round to BF16 toward minus and toward plus
+infinity. RNE32 rounds to FP32 to nearest, ties to even.
+
+The requirements ask for lower planes rounded toward minus infinity and upper
+planes toward plus infinity. Here lower and upper mean the slab's entry and
+exit distances after the two planes of an axis are ordered by the sign of the
+direction, not the box's low and high planes. With that reading the test is
+conservative for either sign. It never rejects a child that the same test in
+exact arithmetic on the FP32 values ``off``, ``base`` and ``sd`` would accept.
+The FP32 steps themselves round to nearest, as the requirements state.
+
+For each axis, in C6 to C8:
+
+#. ``off = RNE32(p - o)``. An overflow gives plus or minus infinity. A
+   result whose rounded magnitude is below 2^-126 becomes zero of its sign.
+#. The axis is infinite when ``d`` is plus or minus infinity.
+#. On a finite axis, ``base = RNE32(off * d)``, with the same overflow and
+   flush rules as step 1.
+#. On a finite axis, ``sd = d * 2^(e-127)`` is formed by adding exponents
+   (biased exponent of ``d`` plus ``e`` minus 127), which is exact. A sum of
+   255 or more gives infinity with the sign of ``d``. A sum of 0 or less
+   gives 2^-126 with the sign of ``d``, which is chosen over zero so that
+   the test stays conservative. A zero ``d`` gives a zero ``sd`` of the same
+   sign.
+#. On an infinite axis, ``base = off`` and ``sd = 2^(e-127)``, with ``e = 0``
+   giving 2^-126.
+#. ``base_dn = RD16(base)``, ``base_up = RU16(base)``, ``sd_dn = RD16(sd)``,
+   ``sd_up = RU16(sd)``. Overflow follows IEEE directed rounding (RD16 of a
+   large positive value gives the largest finite BF16, RU16 gives plus
+   infinity). A value below 2^-126 in magnitude rounds to zero or to 2^-126
+   of its sign, whichever is next in the rounding direction, so RD16 of a
+   tiny positive value is +0, RU16 of it is 2^-126, RD16 of a tiny negative
+   value is -2^-126 and RU16 of it is -0.
+#. The axis is wide, and its slab runs from minus to plus infinity, when
+   ``off`` is infinite, or ``e`` is 255, or the axis is finite and ``base``
+   or ``sd`` is infinite, or ``sd_dn`` or ``sd_up`` is infinite. The last
+   case is an ``sd`` beyond the largest BF16, which would otherwise multiply
+   a zero plane by infinity.
+#. On a finite axis that is not wide, the entry plane is ``q_lo`` and the
+   exit plane ``q_hi`` when ``d`` is positive, and the other way round when
+   ``d`` is negative. ``entry = RD16(base_dn + q_entry * sd_dn)`` and
+   ``exit = RU16(base_up + q_exit * sd_up)``, each a single rounding of the
+   exact sum. An infinite ``base_dn`` or ``base_up`` gives that infinity,
+   and an exact sum of zero gives +0.
+#. On an infinite axis that is not wide, ``rel_lo = RD16(base_dn + q_lo *
+   sd_dn)`` and ``rel_hi = RU16(base_up + q_hi * sd_up)``, formed as in
+   step 8. The entry is minus infinity when ``rel_lo`` is at most 0 and plus
+   infinity otherwise. The exit is plus infinity when ``rel_hi`` is at least
+   0 and minus infinity otherwise. An axis-aligned ray therefore hits
+   exactly the boxes whose slab contains its origin coordinate, a plane at
+   the origin included.
+#. On a wide axis the entry is minus infinity and the exit plus infinity.
+
+For each child, in C9 to C12, children 0 to 2 in one cycle and 3 to 5 in the
+next:
+
+11. ``E`` is the largest of the three entries and ``X`` the smallest of the
+    three exits. ``tmin16 = RD16(tmin)``.
+12. The slab test hits when the type byte is not empty and
+    ``max(E, tmin16) <= X``.
+13. In C12, ``tmax16 = RU16(tmax)``, with tmax from the cull read. The child
+    survives when the slab test hits and ``max(E, tmin16) <= tmax16``.
+14. In C13 and C14 the survivors are sorted by ``E`` ascending, with ties
+    broken by child index ascending. Leaves and internal children are then
+    split, each keeping this order.
+
+Child ``i`` of a node has the node index ``child base + i``. A type byte of
+0x00 is empty, a byte with bit 7 set is an internal node, and 0x01 to 0x7F
+is a leaf with that many primitives.
+
+Traversal
+---------
+
+Each slot keeps its depth (8 bits, root at 0), a trail of 16 entries of
+3 bits (levels 1 to 16), a stack ring of eight entries of {node index,
+level} with a 3-bit top pointer and a count from 0 to 8, a drop flag, a drop
+level (8 bits, the deepest level dropped) and a replay level ``R`` (8 bits,
+0 for none). Intake clears all of them. The method is the restart trail of
+Laine, "Restart Trail for Stackless BVH Traversal" (HPG 2010), section 3,
+combined with a short stack.
+
+Next node
+~~~~~~~~~
+
+A pass at node ``N`` and depth ``L`` ends with its sorted internal survivors
+``c[0]`` to ``c[n-1]``. The next step is decided as follows:
+
+#. The pass is a replay when ``L < R``. A replay pass sends no leaves and
+   uses no leaf-queue entries, because the leaves of that node went out at
+   its first visit.
+#. ``k = trail[L+1]`` when ``L+1`` is at most 16, otherwise ``k = 0``.
+#. If ``k < n``, the next node is ``c[k]`` at depth ``L+1``. The entries
+   ``c[n-1]``, ``c[n-2]`` down to ``c[k+1]`` are pushed in that order, each
+   with level ``L+1``, so the nearest one ends on top.
+#. Otherwise, if the stack is not empty, the top entry ``(X, m)`` is popped.
+   The next node is ``X`` at depth ``m``. When ``m`` is at most 16,
+   ``trail[m]`` is incremented and ``trail[m+1]`` to ``trail[16]`` are
+   cleared. ``R`` becomes 0.
+#. Otherwise, if the drop flag is set and the drop level is above 16, the
+   ray finishes with a trail-depth error, counted in ERRORS.
+#. Otherwise, if the drop flag is set, ``trail[drop level]`` is incremented,
+   the trail entries below it are cleared, ``R`` becomes the drop level,
+   and the next node is the root at depth 0. The drop flag and drop level
+   are cleared. The restart is counted in RESTARTS.
+#. Otherwise the ray finishes traversal.
+
+A push onto a full ring (count 8) overwrites the oldest entry, sets the drop
+flag and raises the drop level to the dropped entry's level if that is
+deeper. Every dropped entry is counted in STACK_DROPS. Every surviving leaf
+of a pass that is not a replay goes into the leaf queue in sorted order and
+adds one to the slot's outstanding-leaf count.
+
+The root of a restart is the root that was current when the ray was taken
+in. Because a new root takes effect only on an empty tile, this is always
+the current root.
+
+Why the trail is needed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Restarting at the root without a trail would repeat the same traversal and
+drop the same entries, so a ray that misses everything would never finish.
+With the trail, a restart descends along the path already taken, pushes the
+pending siblings again, and moves one child further at the deepest dropped
+level. The trail indexes the sorted survivors, and a lower tmax only removes
+the farthest children of a sorted list, so the trail stays valid while tmax
+falls.
+
+Stack SRAMs
+~~~~~~~~~~~
+
+Ring position ``i`` of slot ``r`` lies in stack macro ``i mod 4`` at word
+``2r + i/4``. An entry holds the node index in bits [31:0] and the level in
+bits [39:32]. The top entry is read ahead in C1 for every pass. C15 writes
+up to four pushes, which fall in four different macros because they occupy
+consecutive ring positions, and C16 writes the fifth. A slot never reads and
+writes its stack in the same cycle, since it has only one pass in flight.
+
+Node cache
+----------
+
+The cache holds 256 lines of 64 bytes in two ways. The set is bits [6:0] of
+the node index and the tag bits [31:7]. The tag SRAM holds tags only, one
+32-bit field per way. The valid, pending and pinned bits of both ways of
+every set are flip-flops, so a core reset empties the cache. Data SRAM
+macro ``j`` holds bytes 16j to 16j+15 of each line at word {set, way}.
+
+Lookup
+~~~~~~
+
+The pass reads the tag SRAM in C2 and compares both ways in C3. A way
+matches when its tag is equal and it is valid or pending. The compare also
+sees the fill that completes in the same cycle, and a pass that meets such a
+fill counts a hit, so it is never parked on an entry that is closing.
+
+* A valid match is a hit. The pass goes on to read the data SRAMs in C4.
+* A pending match joins the miss-table entry of that way. The ray parks on
+  it and no request is sent.
+* Otherwise the pass opens a miss-table entry, picks a victim way that is
+  neither pending nor pinned, marks it pending and writes the new tag in the
+  same odd cycle. The word also carries the other way's tag, taken from the
+  pass's own C2 read. That copy is current, because the previous write to
+  the set came from a pass selected at least two cycles earlier. An invalid
+  way is chosen before a valid one, way 0 before way 1. Between two valid
+  ways the choice is free. A way whose fill completes in this cycle counts
+  as pinned.
+* If both ways are pending or pinned, the ray parks on the set.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+The miss table has ``RAYS`` entries. The entry number is the request tag, and
+requests go to ``node_req`` in the order the entries were opened. An entry
+holds the node index, set, way, a beat-0 flag and its waiter set. A slot
+waits on at most one entry, and every open entry has at least one waiter, so
+the table is never full.
+
+A fill beat with tag ``t`` is written into macros 0 and 1 (beat 0) or 2 and
+3 (beat 1) on an odd cycle. The first beat of an entry is beat 0. After
+beat 1 the way is valid and pinned and every ray waiting on the entry
+becomes READY. A fill whose tag matches no open entry is accepted, dropped
+and counted in DROPPED_FILLS, one count per beat.
+
+The pin stays until each ray that waited on the entry has hit the line in
+C3, so two rays cannot evict each other's line forever. The entry stays
+allocated with its waiter set until then. A ray parked on a set becomes READY
+when a fill completes or a pin is released in that set.
+
+When a new root takes effect, all valid, pending and pinned bits are
+cleared, also when the value written equals the old one, so that a new scene
+at the same node addresses never hits stale lines.
+
+Model checking of the node cache
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache protocol is model-checked in Murphi (``make model``, with rumur,
+outside CI). Both models use the smallest size at which requests collide:
+one set with two ways, three node addresses that map to it, and three rays.
+
+The messages model contains the miss table, the way states and the L1. The
+L1 answers requests in any order and interleaves the beats of different
+nodes, and it can send one fill whose tag matches no open entry. Any message
+that a state does not expect is an error.
+
+The pipeline model follows the same set cycle by cycle: selection on even
+cycles, the tag read in C2, the compare and the tag write in C3, fill beats
+on odd cycles and the wake-ups. It holds the valid, pending and pinned
+flip-flops, the tag SRAM and the miss table as this specification states
+them, with no stall or bypass beyond those stated here.
+
+Both models check four properties.
+
+* Ownership. A way belongs to at most one open entry, and a pinned or
+  pending way is never chosen as a victim.
+* Data. A pass that hits reads the line of its own node, with both beats
+  written.
+* Order. Beat 0 comes before beat 1, and no ray wakes before its line is
+  valid.
+* Deadlock. Every parked ray becomes READY again, and every entry closes.
+
+Leaf hand-off
+-------------
+
+The leaf queue holds {node index, type byte, slot}. Its head is loaded into
+the ``leaf_out`` output register together with the slot's tmax from the
+leaf read port. ``leaf_res`` has no ready and is taken in every cycle that
+the core is out of reset. A result lowers the slot's outstanding-leaf count
+by one and, when hit is 1, lowers tmax by the minimum rule, so results that
+return out of order never raise it. A result with hit 0 never changes tmax,
+whatever its tmax field holds. A result for a slot of ``RAYS`` or above, or
+for a slot with no outstanding leaf, is ignored and counted in ERRORS.
+
+Configuration
+-------------
+
+The APB slave answers ID in its own domain. Every other register lives in
+the core domain and is reached through a four-phase request and acknowledge
+handshake with held data and two-flop synchronizers. Reads take a snapshot
+in the core domain. The register map is in the Caura-RTT interface document.
+
+A write to ROOT requests a root change. Intake stops until no slot is in
+use, then the new root takes effect, the cache is cleared, and intake
+resumes. A restart therefore always uses the root of the BVH that its ray
+started in. Counters are 32 bits, wrap, and are cleared by the core reset
+only.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - func
+     - shift
+     - Drives
+   * - ``core_clk``
+     - 937.5 ps
+     - 10 ns
+     - everything except the APB slave
+   * - ``apb_clk``
+     - 5 ns
+     - 10 ns
+     - the APB slave and its synchronizers
+
+The two clocks are asynchronous. Multi-bit values cross only as held data
+qualified by a synchronized flag, and the held data registers have no reset.
+Each crossing and each asynchronous input is bounded at one core period
+(937.5 ps) with its hold check removed.
+
+In ``shift`` mode both clock ports run at 100 MHz and ``scan_en`` and
+``test_mode`` are 1. In ``func`` both are 0. Each mode's constraints hold
+both inputs at these constant values. ``test_mode`` has one function, the
+reset bypass described under Resets.
+
+Clock gating and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable group has its own clock gate: each field of each register-file
+slot, each pipeline stage register and each counter. The gate is a wrapper
+around an ASAP7 ICG cell with its test enable on ``scan_en``, so every gated
+clock runs during shift. You size each gate to its load (ICGx1 to ICGx5), or
+let the clock tree put buffers below it, because an ICGx1 that drives a
+32-flop field gives a slew of about 314 ps against the 60 ps limit on clock
+pins.
+
+The tree is built for an insertion delay of about 300 ps at SS and a slew of
+at most 60 ps at every clock pin at TT. Registers on port paths are left
+ungated where possible and must arrive within 30 ps of the mean clock
+arrival at every corner. Port budgets count from that mean arrival, so the
+insertion delay does not enter them.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each asserts asynchronously
+and is released through a two-flop synchronizer in its own domain. All other
+flip-flops reset synchronously, because ASAP7's scan flip-flop has no
+asynchronous reset. When ``test_mode`` is 1, the output of each reset
+synchronizer follows its reset pin directly and the two synchronizer flops
+are bypassed, so that the scan tester controls the resets. In ``func``
+``test_mode`` is 0 and the synchronizers act as described. Both clocks must run while either reset is asserted.
+The dispatch block, the L1 and the intersection unit use the same
+``core_rst_n``, so no response to a request from before a core reset arrives
+after it.
+
+A core reset alone clears the slots, the pipeline, the queues, the miss
+table, the cache's valid, pending and pinned bits, the stack and trail
+state, CONTROL, ROOT and the counters. Rays in flight are lost and get no
+``ray_done``. The APB side keeps running and ends every access to a
+core-domain register with ``apb_pslverr`` while it sees the core in reset.
+
+An APB reset alone clears the APB slave and its synchronizers. The core goes
+on with its traffic, and CONTROL, ROOT and the counters keep their values.
+
+The SRAM contents are never cleared. Every word is written before it is
+read: the ray SRAM at intake, the tag and data SRAMs behind the valid and
+pending bits, and the stack SRAMs behind the count.
+
+The minimum lengths are derived from what each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (30 ns)
+     - The core's own state, the pipeline included, clears at the first
+       clock edge, because the synchronizer asserts at once. The longest
+       part is the handshake with the APB side. The core-in-reset flag
+       reaches the APB side within three ``apb_clk`` cycles, and the APB
+       side then ends an access in progress with an error and drops its
+       request at the next edge, 20 ns in all. The request must be low
+       before the core leaves reset, because the core's cleared request
+       synchronizer then samples it afresh and would otherwise start a
+       stale access. 32 core cycles cover the 20 ns with 10 ns of margin
+       for the phase between the clocks.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles (20 ns)
+     - The APB state and its synchronizers clear at the first edge, and the
+       request falls. The core sees the fall within three core cycles and
+       drops its acknowledge one cycle later, 3.75 ns after that edge. The
+       acknowledge must be low before the APB side leaves reset, because
+       the cleared acknowledge synchronizer then samples it afresh. Four
+       ``apb_clk`` cycles cover the 8.75 ns with more than two cycles of
+       margin.
+
+What each port does during a reset, and in the first cycle after it, is
+given in the Caura-RTT interface document, section Resets.
+
+Scan
+~~~~
+
+Scan replaces every flip-flop except the reset synchronizers with
+``SDFHx1``, in 16 chains (``SCAN_CHAINS``) of at most 1,000 flip-flops. A
+chain stays in one clock domain. One chain serves the APB domain and fifteen
+serve the core, so the core may hold at most 15,000 flip-flops. If the first
+synthesis finds more, ``SCAN_CHAINS`` is raised, which adds two west-edge
+pins per chain. Chain 0 holds the ``apb_clk`` flip-flops and chains 1 to
+15 the ``core_clk`` flip-flops. While ``scan_en`` is 1 the scan input of
+every flip-flop wins over its data path, so the synchronous resets do not act
+during shift. The reset synchronizers are left out of the chains, and with
+``test_mode`` at 1 their bypass drives the reset nets straight from the
+reset pins.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Interface
+     - Outside the tile
+     - Inside the tile
+   * - South (``ray_in``, ``node_req``, ``node_fill``)
+     - 375 ps
+     - 937.5 - 375 - 28 = 534.5 ps, or 504.5 ps for a port register
+       30 ps off the mean arrival. Every south port is registered next to
+       its pin.
+   * - East (``leaf_out``, ``leaf_res``, ``ray_done``)
+     - 470 ps
+     - 937.5 - 470 - 28 = 439.5 ps, or 409.5 ps for a port register
+       30 ps off the mean arrival
+   * - West (APB)
+     - 2.25 ns of 5 ns
+     - 5 - 2.25 - 0.15 = 2.6 ns
+   * - Crossings and asynchronous inputs
+     - 
+     - at most 937.5 ps, hold not checked
+   * - ``shift``, every port
+     - 2 ns of 10 ns
+     - 7.97 ns
+
+The ``shift`` constraints hold ``scan_en`` and ``test_mode`` at 1, so the
+reset pins reach the reset nets through the synchronizer bypass in that
+mode. The ``func`` constraints hold both at 0, where the bypass is off.
+
+Hold is checked with 8 ps uncertainty and a minimum outside delay of 0, so
+an input register that arrives late needs its skew plus the flip-flop's hold
+time inside the tile. The SRAM views are typical only, with a 50 ps hold on
+every input. The registers beside the macros then miss hold by 3 to 21 ps at
+FF, and about 1,450 hold buffers are expected. SRAM timing figures rest on
+those typical-only views with a 10% derate and are estimates.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128`` (node data)
+     - 4
+     - 16.72 x 84.0
+     - 5,617.9
+   * - ``fakeram7_64x256`` (ray store)
+     - 1
+     - 33.25 x 46.8
+     - 1,556.1
+   * - ``fakeram7_128x64`` (tags)
+     - 1
+     - 16.72 x 21.6
+     - 361.2
+   * - ``fakeregfile_64x64`` (stack)
+     - 4
+     - 8.36 x 28.0
+     - 936.3
+   * - Total
+     - 10
+     - 
+     - 8,471.5
+
+The standard-cell area is estimated at 7,500 um2, which is 52,000 cells at
+an average of 0.145 um2. This is an estimate from the architecture's first
+sizing, not a synthesis result. About 12,000 of them are ``SDFHx1`` scan
+flip-flops at 0.365 um2 each (4,400 um2), and the rest average 0.08 um2.
+Utilization is taken as (cell area + macro area) / core area. At 50%:
+
+* core area = (A_cells + A_macros) / 0.5 = (7,500 + 8,471) / 0.5 = 31,943 um2
+* width = sqrt(1.5 x core area) = 219 um
+* height = width / 1.5 = 146 um
+
+This is the current estimate. The outline is set at RTL freeze from the
+measured area, by the same formula with the synthesized cell area (scan
+flip-flops and the expected hold buffers included), and rounded up to the
+row height (0.27 um) and the site width (0.054 um). The macros then take
+about 26% of the core.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - Edge
+     - Group (payload + handshake)
+     - Pins
+     - Layer and spacing
+   * - South
+     - ``ray_in`` 288 + 2, ``node_req`` 40 + 2, ``node_fill`` 264 + 2
+     - 598
+     - M5, 0.37 um on average
+   * - East
+     - ``leaf_out`` 80 + 2, ``leaf_res`` 49 + 1, ``ray_done`` 24 + 2
+     - 158
+     - M4, 0.92 um on average
+   * - West
+     - APB 12 + 32 + 32 + 3 + 2, clocks 2, resets 2, scan 2 + 2 x 16
+     - 119
+     - M4, 1.23 um on average
+   * - North
+     - none
+     - 0
+     - 
+
+The south pins are ordered west to east as ``ray_in``, ``node_req`` and
+``node_fill``, in the pin order of the dispatch block and the L1. The east
+pins are ordered ``leaf_out``, ``leaf_res``, ``ray_done`` and are placed
+above the data SRAMs, next to the leaf queue. Supply pins are the M9 straps.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Region
+     - Place
+     - Reason
+   * - Ray SRAM
+     - South-west corner, mirrored so its pins face east
+     - Intake registers sit between it and the ``ray_in`` pins, and its
+       read data goes east to the C3 capture.
+   * - Node data SRAMs
+     - South-east, standing, in two pairs. Macros 0 and 2 face each other
+       across one channel, 1 and 3 across the other.
+     - Each half of a fill beat goes to one pair, so the fill registers sit
+       in that pair's channel under the matching ``node_fill`` bits, with
+       the read capture beside them.
+   * - Register file and scheduler
+     - South centre, between the ray SRAM and the data SRAMs
+     - Close to intake, to the pass read of C1 and to the lanes above.
+   * - Tag SRAM and miss table
+     - Above the data SRAM channels, beside the register file
+     - The C2 read and C3 compare stay short, and ``node_req`` leaves from
+       the south.
+   * - Box-test lanes
+     - Centre and north, above the register file and the data SRAMs
+     - Node data rises from the channels and ray data from the south-west.
+   * - Sort, traversal control, stack SRAMs, leaf queue
+     - North-east, stack SRAMs along the north edge
+     - Next to the end of the lanes and to the east-edge ports.
+   * - APB slave, synchronizers, counters
+     - West, beside the APB pins
+     - The crossing stays short and the APB domain stays in one place.
+
+Every macro has a 2 um keep-out for placement. Along the south edge of the
+estimated outline, from the west, the ray SRAM takes about 37 um, the data
+SRAM block about 91 um (four macros of 16.72 um, two channels of about
+10 um and the keep-outs), and about 90 um remain for the register file and
+the scheduler. In the east, the data SRAMs (84 um), the tag SRAM (21.6 um)
+and the stack SRAMs (28 um) with their keep-outs add up to 145.6 um, which
+is all of the 146 um height. You must therefore place the tag SRAM and the
+stack SRAMs side by side, not one above the other.
+
+The floorplan script finds the macros by instance name (``u_ray_ram``,
+``u_tag_ram``, ``u_node_ram_0`` to ``u_node_ram_3``, ``u_stack_ram_0`` to
+``u_stack_ram_3``, each with its macro at ``u_macro``).
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows get M1 and M2 rails. M5 and M6 straps run over the
+whole core and connect to the macros' M4 supply pins. An M8 and M9 mesh
+carries the supply from the M9 straps, which are the block's supply pins.
+Signals route on M2 to M7.
+
+Static IR drop is limited to 3% of the supply on each rail. In a hierarchy
+that limit is divided between the levels, because their drops add. This
+block is flat and gets the whole 3% for its own grid. The chip-level grid
+above it is outside the block and must be budgeted by the integrator, who
+adds its drop to the block's.
+
+The IR analysis uses these macro powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 2.0 mW
+     - 4
+     - 8.0 mW
+   * - ``fakeram7_64x256``
+     - 1.6 mW
+     - 1
+     - 1.6 mW
+   * - ``fakeram7_128x64``
+     - 0.8 mW
+     - 1
+     - 0.8 mW
+   * - ``fakeregfile_64x64``
+     - 0.6 mW
+     - 4
+     - 2.4 mW
+
+The standard-cell power comes from the activity of the workload run.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT cells. Repair may swap cells to LVT without limit and
+to SLVT only while SLVT cells stay at most 25% of all cells (13,000 of
+52,000). The cap limits how far swaps can help the select path, the register
+file reads and the FP32 transform, so those must meet timing by structure.
+
+Verification
+------------
+
+What is compared with the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model in ``model/`` computes every ray's traversal with the
+arithmetic and the rules above. Its generator writes each test case into
+``tests/cases/``: the nodes, the rays, the expected leaf records of every
+ray with the answer that the testbench returns for each leaf, and an index
+of the records by ray.
+
+The model chooses its hit answers so that a returned tmax is never below the
+largest entry distance ``E`` that the ray meets in any pass. No culling
+outcome can then depend on whether a result has arrived, and the L1 latency
+changes only when a pass runs, never what it finds. Each ray's sequence of
+leaves is therefore independent of the L1 and intersection-unit latencies,
+and the testbench compares the following bit for bit:
+
+* the sequence of (node index, type byte) on ``leaf_out`` of each ray, in
+  order
+* ``leaf_out_tmax``, which must equal the ray's initial tmax or one of the
+  values returned for it with hit 1 so far, and never rise
+* the set of IDs on ``ray_done``
+* RAYS_DONE and LEAVES_OUT at the end of the run
+
+The order between rays, the order of ``node_req`` and CACHE_MISSES depend
+on timing and are not compared. Every run ends with a drain check: every
+slot FREE (STATUS slots in use 0), every queue empty and every request
+answered.
+
+Bench runs
+~~~~~~~~~~
+
+The testbench in ``tb/`` has at most twelve runs, which together take less
+than 40 s. Its L1 model answers after a random latency, reorders requests
+and interleaves the beats of different nodes. Its intersection-unit model
+answers every leaf after a random delay, out of order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - The sustained traversal workload on a cold cache, compared with the
+       model. Prints ``FIGURE cycles N`` and gives the activity for power.
+   * - ``test=latency``
+     - One ray on a chain of cached nodes, each with one internal child and
+       one leaf, ``leaf_out_ready`` held at 1. Prints
+       ``FIGURE hit_visit_interval_cycles N``, the longest interval between
+       consecutive leaves of the ray. The limit is 18.
+   * - ``test=peak``
+     - Warm cache, every slot busy, a window of at least 20,000 cycles in
+       which rays retire and new rays arrive. Reads NODE_VISITS at both ends
+       of the window and prints ``FIGURE peak_visits_per_kcycle N``
+       (rounded down). The goal is at least 499.
+   * - ``test=reset``
+     - Each reset alone and both together, at the minimum length, in
+       mid-traffic, from a random start state and in each cycle of an APB
+       transfer, followed by an access in the first cycle after the reset
+       ends. A core reset in mid-traffic is followed by a new scene at the
+       same node addresses.
+   * - ``test=backpressure``
+     - Long stretches of ``leaf_out_ready``, ``ray_done_ready`` and
+       ``node_req_ready`` at 0 on leaf-dense nodes, random
+       ``node_fill_valid`` gaps.
+   * - ``test=box_edges``
+     - Negative directions at halfway values, axis-aligned rays, planes at
+       the origin, scales at both exponent limits, overflow on a finite
+       axis.
+   * - ``test=stack_restart``
+     - Stack overflow and drops, restarts with replay, a restart that needs
+       a level beyond the sixteenth.
+   * - ``test=cache_collide``
+     - Three nodes of one set, misses joining entries, a fill completing in
+       the C3 of another pass for the same node, two pinned ways and a third
+       node, a miss and a fill in the same odd cycle.
+   * - ``test=apb``
+     - Every register, unmapped addresses, writes to read-only registers,
+       root writes in mid-traffic with restarting rays, the same root
+       written again over a new scene, accesses during each reset.
+   * - ``test=leaf_rules``
+     - Results with hit 0 and a small tmax, results out of order, results
+       in the cycle that ``leaf_out`` carries the same slot, results for a
+       slot with no outstanding leaf or beyond ``RAYS``, rays with a bad
+       slot.
+
+The behavioural models of the four macros assert that no single-port macro
+sees two accesses in one cycle.
+
+Other checks
+~~~~~~~~~~~~
+
+Beside the sign-off command, the project runs a scan shift simulation
+through every chain, a short four-state simulation (Icarus) in which no
+control output (``ray_in_ready``, ``node_req_valid``, ``node_fill_ready``,
+``leaf_out_valid``, ``ray_done_valid``, ``apb_pready``, ``apb_pslverr``) is
+unknown after each reset, and a script for each target that the command
+does not measure. The run records carry a table of the worst slack and the
+longest net of each register-file port at SS and FF.
+
+References
+----------
+
+* Caura-RTT requirements.
+* Caura-RTT architecture, sections Pipeline, Node cache, Short stack and
+  restart, Floorplan and Budgets.
+* Caura-RTT design review of the architecture.
+* H. Ylitie, T. Karras, S. Laine, "Efficient Incoherent Ray Traversal on
+  GPUs Through Compressed Wide BVHs", HPG 2017, section 3.
+* S. Laine, "Restart Trail for Stackless BVH Traversal", HPG 2010,
+  section 3.
