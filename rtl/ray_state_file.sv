@@ -1,0 +1,116 @@
+// Ray state register file
+
+module ray_state_file #(
+  parameter int RAYS      = 24,
+  parameter int SLOT_BITS = $clog2(RAYS)
+) (
+  input  logic                 clk,
+  input  logic                 scan_en,
+
+  input  logic                 intake_valid,
+  input  logic [SLOT_BITS-1:0] intake_slot,
+  input  logic [31:0]          intake_node,
+  input  logic [31:0]          intake_tmax,
+
+  input  logic                 wb_valid,
+  input  logic [SLOT_BITS-1:0] wb_slot,
+  input  logic [31:0]          wb_node,
+
+  input  logic                 result_valid,
+  input  logic [SLOT_BITS-1:0] result_slot,
+  input  logic                 result_hit,
+  input  logic [31:0]          result_tmax,
+
+  input  logic [SLOT_BITS-1:0] issue_slot,
+  output logic [31:0]          issue_node,
+
+  input  logic [SLOT_BITS-1:0] cull_slot,
+  output logic [31:0]          cull_tmax,
+
+  input  logic [SLOT_BITS-1:0] leaf_slot,
+  output logic [31:0]          leaf_tmax
+);
+
+  logic [31:0] node_q [RAYS];
+  logic [31:0] tmax_q [RAYS];
+
+  // Compare two FP32 values in IEEE order, with -0 equal to +0
+  function automatic logic fp32_less(input logic [31:0] a, input logic [31:0] b);
+    logic both_zero;
+    logic magnitude_less;
+    logic magnitude_greater;
+    both_zero = (a[30:0] == 31'd0) && (b[30:0] == 31'd0);
+    magnitude_less = a[30:0] < b[30:0];
+    magnitude_greater = a[30:0] > b[30:0];
+    if (both_zero) begin
+      fp32_less = 1'b0;
+    end else if (a[31] != b[31]) begin
+      fp32_less = a[31];
+    end else if (a[31]) begin
+      fp32_less = magnitude_greater;
+    end else begin
+      fp32_less = magnitude_less;
+    end
+  endfunction
+
+  // Read ports
+  assign issue_node = node_q[issue_slot];
+  assign cull_tmax = tmax_q[cull_slot];
+  assign leaf_tmax = tmax_q[leaf_slot];
+
+  // Slot fields on their own clock gates
+  for (genvar slot = 0; slot < RAYS; slot++) begin : g_slot
+    logic        intake_here;
+    logic        wb_here;
+    logic        result_here;
+    logic        result_nearer;
+    logic        result_lower;
+    logic        node_clock;
+    logic        tmax_clock;
+    logic [31:0] node_field;
+    logic [31:0] tmax_field;
+
+    assign intake_here = intake_valid && (intake_slot == SLOT_BITS'(slot));
+    assign wb_here = wb_valid && (wb_slot == SLOT_BITS'(slot));
+    assign result_here = result_valid && (result_slot == SLOT_BITS'(slot));
+
+    // Compare beside every slot to keep the result slot off the compare path. The valid comes late from its own slot check, so it is applied last.
+    assign result_nearer = result_hit && (result_slot == SLOT_BITS'(slot)) && fp32_less(result_tmax, tmax_field);
+    assign result_lower = result_valid && result_nearer;
+
+    clock_gate #(.SIZE(5)) u_node_gate (
+      .clk        (clk),
+      .enable     (intake_here || wb_here),
+      .test_enable(scan_en),
+      .gated_clk  (node_clock)
+    );
+
+    clock_gate #(.SIZE(5)) u_tmax_gate (
+      .clk        (clk),
+      .enable     (intake_here || result_lower),
+      .test_enable(scan_en),
+      .gated_clk  (tmax_clock)
+    );
+
+    // Steer data by the writeback and result slot matches, which settle early. Intake never shares a slot with them.
+    always_ff @(posedge node_clock) begin
+      node_field <= wb_here ? wb_node : intake_node;
+    end
+
+    always_ff @(posedge tmax_clock) begin
+      tmax_field <= result_here ? result_tmax : intake_tmax;
+    end
+
+    assign node_q[slot] = node_field;
+    assign tmax_q[slot] = tmax_field;
+  end
+
+  // Intake writes only free slots, so it never shares a slot with another port
+  always_ff @(posedge clk) begin
+    if (intake_valid) begin
+      assert (!(wb_valid && wb_slot == intake_slot));
+      assert (!(result_valid && result_slot == intake_slot));
+    end
+  end
+
+endmodule
