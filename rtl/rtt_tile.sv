@@ -195,6 +195,7 @@ module rtt_tile #(
   logic [31:0]          c2_node;
   logic                 c3_valid;
   logic [SLOT_BITS-1:0] c3_slot;
+  logic                 c4_kill;
   logic [14:4]          stage_valid;
   logic [SLOT_BITS-1:0] stage_slot [4:14];
 
@@ -253,11 +254,13 @@ module rtt_tile #(
       c1_valid <= 1'b0;
       c2_valid <= 1'b0;
       c3_valid <= 1'b0;
+      c4_kill <= 1'b0;
       stage_valid <= '0;
     end else begin
       c1_valid <= issue_valid;
       c2_valid <= c1_valid;
       c3_valid <= c2_valid;
+      c4_kill <= c3_valid && !c3_hit;
       stage_valid <= {stage_valid[13:4], c3_valid && c3_hit};
     end
   end
@@ -502,6 +505,9 @@ module rtt_tile #(
     .scan_en       (scan_en),
     .credit_ok     (credit_ok),
     .issue         (issue_valid),
+    .c4_kill       (c4_kill),
+    .c5_valid      (stage_valid[5]),
+    .c5_types      (node_data[207:160]),
     .lq_push_count (lq_push_count),
     .lq_push_node  (lq_push_node),
     .lq_push_type  (lq_push_type),
