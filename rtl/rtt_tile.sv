@@ -1,7 +1,7 @@
 // Ray traversal tile
 
 module rtt_tile #(
-  parameter int RAYS        = 24,
+  parameter int RAYS        = 16,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   core_clk,
