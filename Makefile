@@ -27,7 +27,10 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
 
--include flow/flow.mk
+include flow/flow.mk
 
 clean:
 	rm -rf build/*
+
+# CI: function groups, then the flow through placement
+ci: model-test mutants

@@ -23,16 +23,49 @@
     "rtl/node_cache.sv",
     "rtl/traverse_ctrl.sv",
     "rtl/leaf_handoff.sv",
+    "rtl/box_base_partial.sv",
+    "rtl/box_base_round.sv",
+    "rtl/box_compress.sv",
+    "rtl/box_key.sv",
+    "rtl/box_lzc.sv",
+    "rtl/box_offset_align.sv",
+    "rtl/box_offset_normalize.sv",
+    "rtl/box_order.sv",
+    "rtl/box_plane_frame.sv",
+    "rtl/box_plane_round.sv",
+    "rtl/box_plane_sum.sv",
+    "rtl/box_round16.sv",
+    "rtl/box_scale.sv",
+    "rtl/box_slab.sv",
+    "rtl/box_sort.sv",
     "rtl/box_lanes.sv",
     "rtl/rtt_tile.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtt_tile_tb",
     "files": [
@@ -52,7 +85,9 @@
       "tb/rtt_tile_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -70,9 +105,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rtt_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/rtt_tile.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/rtt_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,45 @@
+// Base multiply, carry-save rows
+
+module box_base_partial (
+  input  logic [23:0]        offset_significand,
+  input  logic               offset_round_up,
+  input  logic signed [10:0] offset_exponent,
+  input  logic               offset_sign,
+  input  logic               offset_zero,
+  input  logic [31:0]        invdir,
+  output logic [47:0]        sum_row,
+  output logic [47:0]        carry_row,
+  output logic signed [10:0] exponent,
+  output logic               sign,
+  output logic               zero
+);
+
+  logic        infinite;
+  logic [7:0]  d_exponent;
+  logic [23:0] d_significand;
+  logic [24:0][47:0] rows;
+
+  // Multiply by 1.0 on an infinite axis so that the base is the offset
+  assign infinite = invdir[30:23] == 8'hFF;
+  assign d_exponent = infinite ? 8'd127 : invdir[30:23];
+  assign d_significand = infinite ? 24'h800000 : {1'b1, invdir[22:0]};
+  assign sign = offset_sign ^ (~infinite & invdir[31]);
+  assign zero = offset_zero | (d_exponent == 8'd0);
+
+  // One row for each offset bit, plus the rounding increment of the offset as one more d
+  always_comb begin
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      rows[bit_index] = offset_significand[bit_index] ? 48'(d_significand) << bit_index : 48'd0;
+    end
+    rows[24] = offset_round_up ? 48'(d_significand) : 48'd0;
+  end
+
+  box_compress #(.ROWS(25), .WIDTH(48)) u_compress (
+    .rows (rows),
+    .sum  (sum_row),
+    .carry(carry_row)
+  );
+
+  assign exponent = offset_exponent + $signed({3'b000, d_exponent}) - 11'sd127;
+
+endmodule

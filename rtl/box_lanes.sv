@@ -1,0 +1,571 @@
+// Box-test lanes
+
+module box_lanes (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [511:0] in_node,
+  input  logic [95:0]  in_origin,
+  input  logic [95:0]  in_invdir,
+  input  logic [31:0]  in_tmin,
+  input  logic [31:0]  cull_tmax,
+  output logic         out_valid,
+  output logic [31:0]  out_child_base,
+  output logic [2:0]   out_int_count,
+  output logic [17:0]  out_int_child,
+  output logic [2:0]   out_leaf_count,
+  output logic [17:0]  out_leaf_child,
+  output logic [47:0]  out_leaf_type
+);
+
+  // Cycles from the input registers (end of C5) to the C14 outputs
+  localparam int LATENCY = 8;
+
+  // Valid pipe: valid[k] is set while the pass is in C(6+k)
+  logic [LATENCY:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LATENCY-1:0], in_valid};
+    end
+  end
+
+  // Leave the sort unregistered so traversal control sees the result in C14
+  assign out_valid = valid[LATENCY];
+
+  // Clock gates, one for each register group; the tree is buffered after each gate
+  logic clk_in;
+  logic clk_s1;
+  logic clk_s2;
+  logic clk_m1;
+  logic clk_m2;
+  logic clk_align;
+  logic clk_round;
+  logic clk_mode;
+  logic clk_cull;
+  logic clk_order;
+
+  clock_gate #(.SIZE(5)) u_gate_in (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(clk_in));
+  clock_gate #(.SIZE(5)) u_gate_s1 (.clk(clk), .enable(valid[0]), .test_enable(scan_en), .gated_clk(clk_s1));
+  clock_gate #(.SIZE(5)) u_gate_s2 (.clk(clk), .enable(valid[1]), .test_enable(scan_en), .gated_clk(clk_s2));
+  clock_gate #(.SIZE(5)) u_gate_m1 (.clk(clk), .enable(valid[2]), .test_enable(scan_en), .gated_clk(clk_m1));
+  clock_gate #(.SIZE(5)) u_gate_m2 (.clk(clk), .enable(valid[3]), .test_enable(scan_en), .gated_clk(clk_m2));
+  clock_gate #(.SIZE(5)) u_gate_align (.clk(clk), .enable(valid[4] | valid[5]), .test_enable(scan_en), .gated_clk(clk_align));
+  clock_gate #(.SIZE(5)) u_gate_round (.clk(clk), .enable(valid[5] | valid[6]), .test_enable(scan_en), .gated_clk(clk_round));
+  clock_gate #(.SIZE(5)) u_gate_mode (.clk(clk), .enable(valid[5]), .test_enable(scan_en), .gated_clk(clk_mode));
+  clock_gate #(.SIZE(5)) u_gate_cull (.clk(clk), .enable(valid[6]), .test_enable(scan_en), .gated_clk(clk_cull));
+  clock_gate #(.SIZE(5)) u_gate_order (.clk(clk), .enable(valid[7]), .test_enable(scan_en), .gated_clk(clk_order));
+
+  // Input registers (end of C5)
+  logic [95:0]      point_q;
+  logic [23:0]      scale_q;
+  logic [287:0]     planes_q;
+  logic [47:0]      types_q;
+  logic [31:0]      child_base_q;
+  logic [95:0]      origin_q;
+  logic [95:0]      invdir_q;
+  logic [31:0]      tmin_q;
+
+  always_ff @(posedge clk_in) begin
+    point_q <= in_node[95:0];
+    scale_q <= in_node[119:96];
+    child_base_q <= in_node[159:128];
+    types_q <= in_node[207:160];
+    planes_q <= in_node[511:224];
+    origin_q <= in_origin;
+    invdir_q <= in_invdir;
+    tmin_q <= in_tmin;
+  end
+
+  // Per-axis transform, C6 to C9
+  logic [2:0]        scale_wide_s1;
+  logic [2:0]        infinite_s1;
+  logic [2:0]        negative_s1;
+  logic [2:0][15:0]  step_down_s1;
+  logic [2:0][15:0]  step_up_s1;
+  logic [2:0][23:0]  big_significand_s1;
+  logic [2:0][25:0]  small_aligned_s1;
+  logic [2:0]        small_sticky_s1;
+  logic [2:0][7:0]   big_exponent_s1;
+  logic [2:0]        offset_sign_s1;
+  logic [2:0]        subtract_s1;
+  logic [2:0]        offset_infinite_s1;
+  logic [95:0]       invdir_s1;
+
+  logic [2:0][23:0]        offset_significand_s2;
+  logic [2:0]              offset_round_up_s2;
+  logic [2:0][10:0]        offset_exponent_s2;
+  logic [2:0]              offset_sign_s2;
+  logic [2:0]              offset_zero_s2;
+  logic [2:0]              wide_s2;
+  logic [2:0]              infinite_s2;
+  logic [95:0]             invdir_s2;
+
+  logic [2:0][47:0]  sum_row_m1;
+  logic [2:0][47:0]  carry_row_m1;
+  logic [2:0][10:0]  exponent_sum_m1;
+  logic [2:0]        base_sign_m1;
+  logic [2:0]        product_zero_m1;
+  logic [2:0]        wide_m1;
+  logic [2:0]        infinite_m1;
+
+  logic [2:0]        base_sign_m2;
+  logic [2:0][7:0]   base_exponent_m2;
+  logic [2:0][7:0]   base_high_m2;
+  logic [2:0]        increment_down_m2;
+  logic [2:0]        increment_up_m2;
+  logic [2:0]        base_zero_m2;
+  logic [2:0]        wide_m2;
+  logic [2:0]        infinite_m2;
+
+  logic [2:0]        negative_m1;
+  logic [2:0][15:0]  step_down_m1;
+  logic [2:0][15:0]  step_up_m1;
+  logic [2:0]        negative_m2;
+  logic [2:0][15:0]  step_down_m2;
+  logic [2:0][15:0]  step_up_m2;
+
+  generate
+    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+      logic [31:0]        scaled;
+      logic               scale_overflow;
+      logic               infinite;
+      logic [15:0]        step_down;
+      logic [15:0]        step_up;
+      logic               step_wide;
+      logic [23:0]        big_significand;
+      logic [25:0]        small_aligned;
+      logic               small_sticky;
+      logic [7:0]         big_exponent;
+      logic               offset_sign;
+      logic               subtract;
+      logic               offset_infinite;
+      logic [23:0]        offset_significand;
+      logic               offset_round_up;
+      logic signed [10:0] offset_exponent;
+      logic               offset_zero;
+      logic               offset_overflow;
+      logic [47:0]        sum_row;
+      logic [47:0]        carry_row;
+      logic signed [10:0] exponent_sum;
+      logic               base_sign;
+      logic               product_zero;
+      logic [7:0]         base_high;
+      logic [7:0]         base_exponent;
+      logic               increment_down;
+      logic               increment_up;
+      logic               base_zero;
+      logic               base_overflow;
+
+      // C6: scale, its BF16 bounds, and the offset alignment
+      box_scale u_scale (
+        .invdir  (invdir_q[32*axis +: 32]),
+        .exponent(scale_q[8*axis +: 8]),
+        .infinite(infinite),
+        .scaled  (scaled),
+        .overflow(scale_overflow)
+      );
+
+      box_round16 u_step_round (
+        .value(scaled),
+        .down (step_down),
+        .up   (step_up)
+      );
+
+      assign step_wide = (step_down[14:7] == 8'hFF) | (step_up[14:7] == 8'hFF);
+
+      box_offset_align u_align (
+        .point          (point_q[32*axis +: 32]),
+        .origin         (origin_q[32*axis +: 32]),
+        .big_significand(big_significand),
+        .small_aligned  (small_aligned),
+        .small_sticky   (small_sticky),
+        .exponent       (big_exponent),
+        .sign           (offset_sign),
+        .subtract       (subtract),
+        .infinite       (offset_infinite)
+      );
+
+      always_ff @(posedge clk_s1) begin
+        scale_wide_s1[axis] <= scale_overflow | step_wide | (scale_q[8*axis +: 8] == 8'hFF);
+        infinite_s1[axis] <= infinite;
+        negative_s1[axis] <= ~infinite & invdir_q[32*axis+31];
+        step_down_s1[axis] <= step_down;
+        step_up_s1[axis] <= step_up;
+        big_significand_s1[axis] <= big_significand;
+        small_aligned_s1[axis] <= small_aligned;
+        small_sticky_s1[axis] <= small_sticky;
+        big_exponent_s1[axis] <= big_exponent;
+        offset_sign_s1[axis] <= offset_sign;
+        subtract_s1[axis] <= subtract;
+        offset_infinite_s1[axis] <= offset_infinite;
+        invdir_s1[32*axis +: 32] <= invdir_q[32*axis +: 32];
+      end
+
+      // C7: offset sum, normalized but not yet rounded
+      box_offset_normalize u_normalize (
+        .big_significand(big_significand_s1[axis]),
+        .small_aligned  (small_aligned_s1[axis]),
+        .small_sticky   (small_sticky_s1[axis]),
+        .big_exponent   (big_exponent_s1[axis]),
+        .subtract       (subtract_s1[axis]),
+        .significand    (offset_significand),
+        .round_up       (offset_round_up),
+        .exponent       (offset_exponent),
+        .zero           (offset_zero),
+        .overflow       (offset_overflow)
+      );
+
+      always_ff @(posedge clk_s2) begin
+        offset_significand_s2[axis] <= offset_significand;
+        offset_round_up_s2[axis] <= offset_round_up;
+        offset_exponent_s2[axis] <= offset_exponent;
+        offset_sign_s2[axis] <= offset_sign_s1[axis];
+        offset_zero_s2[axis] <= offset_zero;
+        wide_s2[axis] <= scale_wide_s1[axis] | offset_infinite_s1[axis] | offset_overflow;
+        infinite_s2[axis] <= infinite_s1[axis];
+        invdir_s2[32*axis +: 32] <= invdir_s1[32*axis +: 32];
+      end
+
+      // C8: offset times inverse direction in carry-save form
+      box_base_partial u_partial (
+        .offset_significand(offset_significand_s2[axis]),
+        .offset_round_up   (offset_round_up_s2[axis]),
+        .offset_exponent   (offset_exponent_s2[axis]),
+        .offset_sign       (offset_sign_s2[axis]),
+        .offset_zero       (offset_zero_s2[axis]),
+        .invdir            (invdir_s2[32*axis +: 32]),
+        .sum_row           (sum_row),
+        .carry_row         (carry_row),
+        .exponent          (exponent_sum),
+        .sign              (base_sign),
+        .zero              (product_zero)
+      );
+
+      always_ff @(posedge clk_m1) begin
+        sum_row_m1[axis] <= sum_row;
+        carry_row_m1[axis] <= carry_row;
+        exponent_sum_m1[axis] <= exponent_sum;
+        base_sign_m1[axis] <= base_sign;
+        product_zero_m1[axis] <= product_zero;
+        wide_m1[axis] <= wide_s2[axis];
+        infinite_m1[axis] <= infinite_s2[axis];
+        negative_m1[axis] <= negative_s1[axis];
+        step_down_m1[axis] <= step_down_s1[axis];
+        step_up_m1[axis] <= step_up_s1[axis];
+      end
+
+      // C9: product sum, FP32 rounding seen as BF16 increments
+      box_base_round u_round (
+        .sum_row       (sum_row_m1[axis]),
+        .carry_row     (carry_row_m1[axis]),
+        .exponent_sum  (exponent_sum_m1[axis]),
+        .sign          (base_sign_m1[axis]),
+        .product_zero  (product_zero_m1[axis]),
+        .high          (base_high),
+        .exponent      (base_exponent),
+        .increment_down(increment_down),
+        .increment_up  (increment_up),
+        .zero          (base_zero),
+        .overflow      (base_overflow)
+      );
+
+      always_ff @(posedge clk_m2) begin
+        base_sign_m2[axis] <= base_sign_m1[axis];
+        base_exponent_m2[axis] <= base_exponent;
+        base_high_m2[axis] <= base_high;
+        increment_down_m2[axis] <= increment_down;
+        increment_up_m2[axis] <= increment_up;
+        base_zero_m2[axis] <= base_zero;
+        wide_m2[axis] <= wide_m1[axis] | (~infinite_m1[axis] & base_overflow);
+        infinite_m2[axis] <= infinite_m1[axis];
+        negative_m2[axis] <= negative_m1[axis];
+        step_down_m2[axis] <= step_down_m1[axis];
+        step_up_m2[axis] <= step_up_m1[axis];
+      end
+    end
+  endgenerate
+
+  // Carried node fields and tmin, loaded in odd cycles
+  logic [287:0]     planes_s2;
+  logic [287:0]     planes_m2;
+  logic [47:0]      types_s2;
+  logic [47:0]      types_m2;
+  logic [47:0]      types_mode;
+  logic [47:0]      types_order;
+  logic [31:0]      child_base_s2;
+  logic [31:0]      child_base_m2;
+  logic [31:0]      child_base_mode;
+  logic [31:0]      child_base_order;
+  logic [15:0]      tmin_key_s2;
+  logic [15:0]      tmin_key_m2;
+  logic [15:0]      tmin_key_mode;
+  logic [15:0]      tmin_down;
+  logic [15:0]      tmin_up;
+  logic [15:0]      tmin_key;
+
+  box_round16 u_tmin_round (
+    .value(tmin_q),
+    .down (tmin_down),
+    .up   (tmin_up)
+  );
+
+  box_key u_tmin_key (
+    .value(tmin_down),
+    .key  (tmin_key)
+  );
+
+  always_ff @(posedge clk_s2) begin
+    planes_s2 <= planes_q;
+    types_s2 <= types_q;
+    child_base_s2 <= child_base_q;
+    tmin_key_s2 <= tmin_key;
+  end
+
+  always_ff @(posedge clk_m2) begin
+    planes_m2 <= planes_s2;
+    types_m2 <= types_s2;
+    child_base_m2 <= child_base_s2;
+    tmin_key_m2 <= tmin_key_s2;
+  end
+
+  // C10 and C11: frames of each axis, then sums for children 0..2 and 3..5
+  logic                        group_sum;
+  logic [2:0][1:0][15:0]       step_frame;
+  logic [2:0][1:0][15:0]       base_key_frame;
+  logic [2:0][1:0][15:0]       near_key_frame;
+  logic [2:0][1:0]             use_base_frame;
+  logic [2:0][1:0]             use_near_frame;
+  logic [2:0]                  wide_frame;
+  logic [2:0]                  infinite_frame;
+  logic [2:0][2:0][1:0][29:0]  sum_a;
+  logic [2:0][2:0][1:0]        plane_zero_a;
+
+  assign group_sum = valid[5];
+
+  generate
+    for (genvar axis = 0; axis < 3; axis++) begin : g_frame_axis
+      for (genvar side = 0; side < 2; side++) begin : g_side
+        logic signed [29:0] window;
+        logic [15:0]        base_key;
+        logic [15:0]        near_key;
+        logic               use_base;
+        logic               use_near;
+        logic [15:0]        step;
+
+        assign step = (side == 0) ? step_down_m2[axis] : step_up_m2[axis];
+
+        box_plane_frame u_frame (
+          .base_sign     (base_sign_m2[axis]),
+          .base_exponent (base_exponent_m2[axis]),
+          .base_high     (base_high_m2[axis]),
+          .base_increment(side == 0 ? increment_down_m2[axis] : increment_up_m2[axis]),
+          .base_zero     (base_zero_m2[axis]),
+          .step          (step),
+          .round_up      (side == 1),
+          .window        (window),
+          .base_key      (base_key),
+          .near_key      (near_key),
+          .use_base      (use_base),
+          .use_near      (use_near)
+        );
+
+        always_ff @(posedge clk_align) begin
+          step_frame[axis][side] <= step;
+          base_key_frame[axis][side] <= base_key;
+          near_key_frame[axis][side] <= near_key;
+          use_base_frame[axis][side] <= use_base;
+          use_near_frame[axis][side] <= use_near;
+        end
+
+        for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+          logic [7:0]         low_plane;
+          logic [7:0]         high_plane;
+          logic [7:0]         plane;
+          logic signed [29:0] sum;
+          logic               plane_zero;
+
+          // Order the planes by the sign of the direction
+          assign low_plane = group_sum ? planes_m2[8*(6*(lane+3)+axis) +: 8] : planes_m2[8*(6*lane+axis) +: 8];
+          assign high_plane = group_sum ? planes_m2[8*(6*(lane+3)+3+axis) +: 8] : planes_m2[8*(6*lane+3+axis) +: 8];
+          assign plane = ((side == 0) ^ negative_m2[axis]) ? low_plane : high_plane;
+
+          box_plane_sum u_sum (
+            .plane     (plane),
+            .step      (step),
+            .window    (window),
+            .sum       (sum),
+            .plane_zero(plane_zero)
+          );
+
+          always_ff @(posedge clk_align) begin
+            sum_a[lane][axis][side] <= sum;
+            plane_zero_a[lane][axis][side] <= plane_zero;
+          end
+        end
+      end
+
+      always_ff @(posedge clk_align) begin
+        wide_frame[axis] <= wide_m2[axis];
+        infinite_frame[axis] <= infinite_m2[axis];
+      end
+    end
+  endgenerate
+
+  // C11 and C12: directed rounding of every plane
+  logic [2:0][2:0][15:0] entry_key_r;
+  logic [2:0][2:0][15:0] exit_key_r;
+
+  generate
+    for (genvar lane = 0; lane < 3; lane++) begin : g_round_lane
+      for (genvar axis = 0; axis < 3; axis++) begin : g_round_axis
+        for (genvar side = 0; side < 2; side++) begin : g_side
+          logic [15:0] key;
+
+          box_plane_round u_round (
+            .sum       (sum_a[lane][axis][side]),
+            .plane_zero(plane_zero_a[lane][axis][side]),
+            .step      (step_frame[axis][side]),
+            .base_key  (base_key_frame[axis][side]),
+            .near_key  (near_key_frame[axis][side]),
+            .use_base  (use_base_frame[axis][side]),
+            .use_near  (use_near_frame[axis][side]),
+            .round_up  (side == 1),
+            .wide      (wide_frame[axis]),
+            .infinite  (infinite_frame[axis]),
+            .key       (key)
+          );
+
+          always_ff @(posedge clk_round) begin
+            if (side == 0) begin
+              entry_key_r[lane][axis] <= key;
+            end else begin
+              exit_key_r[lane][axis] <= key;
+            end
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Node fields and tmin for the slab cycles
+  always_ff @(posedge clk_mode) begin
+    types_mode <= types_m2;
+    child_base_mode <= child_base_m2;
+    tmin_key_mode <= tmin_key_m2;
+  end
+
+  // C12 and C13: slabs of children 0..2, then 3..5
+  logic                  group_slab;
+  logic [2:0][15:0]      entry_slab;
+  logic [2:0]            below_slab;
+  logic [2:0]            hit_slab;
+  logic [2:0][15:0]      entry_first;
+  logic [2:0]            hit_first;
+  logic [31:0]           tmax_cull;
+
+  logic [15:0]           tmax_down;
+  logic [15:0]           tmax_up;
+  logic [15:0]           tmax_key;
+
+  assign group_slab = valid[7];
+
+  // Round the culling tmax up to BF16
+  box_round16 u_tmax_round (
+    .value(tmax_cull),
+    .down (tmax_down),
+    .up   (tmax_up)
+  );
+
+  box_key u_tmax_key (
+    .value(tmax_up),
+    .key  (tmax_key)
+  );
+
+  generate
+    for (genvar lane = 0; lane < 3; lane++) begin : g_slab
+      logic [7:0] child_type;
+
+      assign child_type = group_slab ? types_mode[8*(lane+3) +: 8] : types_mode[8*lane +: 8];
+
+      box_slab u_slab (
+        .entry_plane(entry_key_r[lane]),
+        .exit_plane (exit_key_r[lane]),
+        .child_type (child_type),
+        .tmin_key   (tmin_key_mode),
+        .limit_key  (tmax_key),
+        .entry      (entry_slab[lane]),
+        .entry_below(below_slab[lane]),
+        .hit        (hit_slab[lane])
+      );
+    end
+  endgenerate
+
+  always_ff @(posedge clk_cull) begin
+    entry_first <= entry_slab;
+    hit_first <= hit_slab;
+    tmax_cull <= cull_tmax;
+  end
+
+  // C13: cull against tmax and order the pairs
+  logic [5:0]  survive;
+  logic [14:0] pair_first;
+  logic [5:0]  internal;
+  logic [5:0]  survive_order;
+  logic [14:0] pair_first_order;
+  logic [5:0]  internal_order;
+
+  box_order u_order (
+    .entry     ({entry_slab, entry_first}),
+    .hit       ({hit_slab, hit_first}),
+    .late_below(below_slab),
+    .tmin_key  (tmin_key_mode),
+    .tmax_key  (tmax_key),
+    .survive   (survive),
+    .pair_first(pair_first)
+  );
+
+  always_comb begin
+    for (int child = 0; child < 6; child++) begin
+      internal[child] = types_mode[8*child+7];
+    end
+  end
+
+  always_ff @(posedge clk_order) begin
+    survive_order <= survive;
+    pair_first_order <= pair_first;
+    internal_order <= internal;
+    types_order <= types_mode;
+    child_base_order <= child_base_mode;
+  end
+
+  // C14: rank and split
+  logic [2:0]  int_count;
+  logic [17:0] int_child;
+  logic [2:0]  leaf_count;
+  logic [17:0] leaf_child;
+  logic [47:0] leaf_type;
+
+  box_sort u_sort (
+    .survive   (survive_order),
+    .internal  (internal_order),
+    .pair_first    (pair_first_order),
+    .child_type(types_order),
+    .int_count (int_count),
+    .int_child (int_child),
+    .leaf_count(leaf_count),
+    .leaf_child(leaf_child),
+    .leaf_type (leaf_type)
+  );
+
+  assign out_child_base = child_base_order;
+  assign out_int_count = int_count;
+  assign out_int_child = int_child;
+  assign out_leaf_count = leaf_count;
+  assign out_leaf_child = leaf_child;
+  assign out_leaf_type = leaf_type;
+
+endmodule
