@@ -351,7 +351,7 @@ is timed as a single-cycle path, with no exception.
      - Index from the C12 slot register, data sampled at the end of C12.
    * - leaf read
      - tmax
-     - Index from the registered slot of the leaf-queue head, data into the
+     - Index from the registered slot of the record that the port loads next (the skid record when the skid is full, otherwise the staging record), data into the
        ``leaf_out`` output register.
    * - intake write
      - both

@@ -279,20 +279,22 @@ module leaf_handoff #(
     stage_slot_q <= head_slot;
   end
 
-  assign leaf_rd_slot = stage_slot_q;
-
   // Send the record to the port register, or to the skid register while the port is stalled
   logic                 port_free;
+  logic                 port_hold;
   logic                 port_load;
   logic                 skid_load;
+  logic                 skid_next;
   logic [31:0]          skid_node_q;
-  logic [31:0]          skid_tmax_q;
   logic [7:0]           skid_type_q;
-  logic [SLOT_BITS-1:0] skid_slot_q;
+  logic [SLOT_BITS-1:0] stage_slot_next;
+  logic [SLOT_BITS-1:0] held_slot;
+  logic [SLOT_BITS-1:0] read_slot_q;
   logic                 skid_clock;
   logic                 port_clock;
 
   assign port_free = !leaf_out_valid || leaf_out_ready;
+  assign port_hold = leaf_out_valid && !leaf_out_ready;
   assign port_load = port_free && (skid_valid_q || stage_leave);
   assign skid_load = stage_leave && !port_free;
 
@@ -315,12 +317,25 @@ module leaf_handoff #(
 
   always_ff @(posedge skid_clock) begin
     skid_node_q <= stage_node_q;
-    skid_tmax_q <= leaf_rd_tmax;
     skid_type_q <= stage_type_q;
-    skid_slot_q <= stage_slot_q;
   end
 
-  // Gate the port register so that leaf_out_ready drives one clock-gate enable instead of 80 data muxes
+  // Point the tmax read at the record the port loads next
+  assign skid_next = port_hold && (skid_valid_q || stage_valid_q);
+  assign stage_slot_next = load_stage ? head_slot : stage_slot_q;
+  assign held_slot = skid_valid_q ? read_slot_q : stage_slot_q;
+
+  // Hold the skid's slot here rather than in a skid field. While the skid is full this register already holds
+  // its slot, and otherwise it holds the staging slot, so the port takes its slot from here in both cases.
+  always_ff @(posedge clk) begin
+    read_slot_q <= skid_next ? held_slot : stage_slot_next;
+  end
+
+  assign leaf_rd_slot = read_slot_q;
+
+  // Gate the port register so that leaf_out_ready drives one clock-gate enable instead of 80 data muxes. Take
+  // tmax from the read port in the load cycle, never from the skid, so that a record that waited there still
+  // carries every result written before it was loaded.
   clock_gate #(.SIZE(4)) u_port_gate (
     .clk        (clk),
     .enable     (port_load),
@@ -329,17 +344,10 @@ module leaf_handoff #(
   );
 
   always_ff @(posedge port_clock) begin
-    if (skid_valid_q) begin
-      leaf_out_node <= skid_node_q;
-      leaf_out_tmax <= skid_tmax_q;
-      leaf_out_type <= skid_type_q;
-      leaf_out_slot <= 8'(skid_slot_q);
-    end else begin
-      leaf_out_node <= stage_node_q;
-      leaf_out_tmax <= leaf_rd_tmax;
-      leaf_out_type <= stage_type_q;
-      leaf_out_slot <= 8'(stage_slot_q);
-    end
+    leaf_out_node <= skid_valid_q ? skid_node_q : stage_node_q;
+    leaf_out_type <= skid_valid_q ? skid_type_q : stage_type_q;
+    leaf_out_tmax <= leaf_rd_tmax;
+    leaf_out_slot <= 8'(read_slot_q);
   end
 
   // Register the result port together with its slot check

@@ -88,8 +88,8 @@ module leaf_handoff_tb #(
 
   // Reference state
   logic [47:0] expected_queue[$];
-  logic [31:0] tmax_taken[$];
   logic [31:0] tmax_table[RAYS];
+  logic [31:0] last_tmax_table[RAYS];
   int          outstanding[RAYS];
   int          sent[RAYS];
   bit          issued[HISTORY];
@@ -107,8 +107,8 @@ module leaf_handoff_tb #(
   // Values seen in the previous cycle
   bit          last_handshake = 1'b0;
   bit          last_valid = 1'b0;
-  logic [31:0] last_rd_tmax = '0;
   logic [47:0] last_record = '0;
+  logic [31:0] last_tmax = '0;
   bit          last_result = 1'b0;
   bit          last_result_known = 1'b0;
   logic [7:0]  last_result_slot = '0;
@@ -137,7 +137,6 @@ module leaf_handoff_tb #(
 
   task automatic reset_model();
     expected_queue.delete();
-    tmax_taken.delete();
     for (int s = 0; s < RAYS; s++) begin
       outstanding[s] = 0;
       sent[s] = 0;
@@ -162,7 +161,7 @@ module leaf_handoff_tb #(
   task automatic check_outputs();
     logic [47:0] record;
 
-    // Load a record with the tmax read in the cycle before
+    // Expect a new record to carry its slot's tmax as the read port gave it in the load cycle
     if (leaf_out_valid && (!last_valid || last_handshake)) begin
       if (expected_queue.size() == 0) begin
         check("leaf_out_valid with nothing queued", 64'(1), 64'(0));
@@ -171,15 +170,13 @@ module leaf_handoff_tb #(
         check("leaf_out_node", 64'(leaf_out_node), 64'(record[31:0]));
         check("leaf_out_type", 64'(leaf_out_type), 64'(record[39:32]));
         check("leaf_out_slot", 64'(leaf_out_slot), 64'(record[47:40]));
-        if (tmax_taken.size() == 0) begin
-          check("leaf_out_tmax with no read", 64'(1), 64'(0));
-        end else begin
-          check("leaf_out_tmax", 64'(leaf_out_tmax), 64'(tmax_taken.pop_front()));
-        end
+        check("leaf_out_tmax", 64'(leaf_out_tmax), 64'(last_tmax_table[int'(record[40 +: SLOT_BITS])]));
         last_record = {leaf_out_slot, leaf_out_type, leaf_out_node};
+        last_tmax = leaf_out_tmax;
       end
     end else if (leaf_out_valid) begin
       check("leaf_out held", 64'({leaf_out_slot, leaf_out_type, leaf_out_node}), 64'(last_record));
+      check("leaf_out_tmax held", 64'(leaf_out_tmax), 64'(last_tmax));
     end
     if (last_valid && !last_handshake) begin
       check("leaf_out_valid held", 64'(leaf_out_valid), 64'(1));
@@ -327,10 +324,15 @@ module leaf_handoff_tb #(
     intake_valid = $urandom_range(0, 199) == 0;
     intake_slot = SLOT_BITS'($urandom_range(0, RAYS - 1));
 
-    // Move tmax values and the port's ready
+    // Move tmax values, often on the slot being read
     if ($urandom_range(0, 1) == 0) begin
       tmax_table[$urandom_range(0, RAYS - 1)] = $urandom;
     end
+    if ($urandom_range(0, 3) == 0 && !$isunknown(leaf_rd_slot)) begin
+      tmax_table[leaf_rd_slot] = $urandom;
+    end
+
+    // Drive the port's ready
     case (ready_mode)
       READY_HIGH: leaf_out_ready = 1'b1;
       READY_LOW: leaf_out_ready = 1'b0;
@@ -380,12 +382,8 @@ module leaf_handoff_tb #(
 
     last_handshake = handshake;
     last_valid = leaf_out_valid;
-    last_rd_tmax = leaf_rd_tmax;
-
-    // The record leaving the staging register takes the tmax read for its slot in this cycle
-    if (dut.stage_leave) begin
-      check("leaf_rd_slot", 64'(leaf_rd_slot), 64'(dut.stage_slot_q));
-      tmax_taken.push_back(tmax_table[leaf_rd_slot]);
+    for (int s = 0; s < RAYS; s++) begin
+      last_tmax_table[s] = tmax_table[s];
     end
     last_result = leaf_res_valid;
     last_result_slot = leaf_res_slot;
@@ -440,6 +438,8 @@ module leaf_handoff_tb #(
   task automatic reset_dut(input int cycles);
     rst = 1'b1;
     issue = 1'b0;
+    c4_kill = 1'b0;
+    c5_valid = 1'b0;
     lq_push_count = '0;
     leaf_res_valid = 1'b0;
     intake_valid = 1'b0;
