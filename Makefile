@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/rtt_tile.toml
 
-.PHONY: all ci cases model unit bench mutants early signoff handoff clean
+.PHONY: all ci cases model model-test unit bench mutants clean
 
 all: handoff
 
@@ -20,6 +20,10 @@ model-test:
 model:
 	bash model/murphi/run.sh
 
+# Run the unit benches
+unit:
+	bash tb/unit/run.sh build/unit
+
 # Function sign-off groups
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
@@ -33,4 +37,4 @@ clean:
 	rm -rf build/*
 
 # CI: function groups, then the flow through placement
-ci: model-test mutants
+ci: model-test unit mutants

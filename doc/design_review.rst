@@ -8,7 +8,7 @@ through it and reported only faults they could show.
 The first review read the architecture. Each reader took one kind of fault
 across the whole design: ordinary operation (O1 to O6), limits, errors and
 mode changes (L1 to L7), and budgets (B1 to B3). The second review read the
-specification and found cases S1 to S4. Case S5 was found while the
+plan and the requirements, ran nothing, and found cases S1 to S4. Case S5 was found while the
 specification was written, by recomputing the leaf-queue budget. Every fix below is in the
 specification or the interface document, and every case is covered by a
 testbench run, the Murphi models (``make model``) or a flow run.
@@ -196,7 +196,7 @@ testbench run, the Murphi models (``make model``) or a flow run.
        to five passes in 16 cycles, about 312 visits per 1,000 cycles
        against the goal of 499.
      - serious
-     - Credits are given back early: all six at C4 for a pass parked by a
+     - Credits are given back early: all six at C5 for a pass parked by a
        miss, six minus the leaf-type children at C6, and the leaf-type
        children that were not pushed at C15. The queue keeps 32 entries.
      - ``test=peak``

@@ -287,7 +287,7 @@ those it will not need as soon as it knows.
    * - Seen from
      - Credits given back
      - Pass
-   * - C4
+   * - C5
      - 6
      - parked by a miss in C3
    * - C6
@@ -300,7 +300,7 @@ those it will not need as soon as it knows.
      - every pass that hit
 
 "Seen from Cn" means that a selection in Cn or later sees the credits, so the
-credit counter is updated at the end of C3, C5 and C15. Each leaf that
+credit counter is updated at the end of C4, C5 and C15. Each leaf that
 ``leaf_out`` transfers frees its entry for a selection two cycles after the
 transfer. Note that the count in C5 starts at the read data of node data
 macro 1, which holds bytes 16 to 31, and ends at the credit counter in the
