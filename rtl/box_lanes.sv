@@ -485,6 +485,7 @@ module box_lanes (
     .key  (tmax_key)
   );
 
+  // The limit test is used only for children 3..5, because tmax_cull holds the pass's tmax only from C13 on
   generate
     for (genvar lane = 0; lane < 3; lane++) begin : g_slab
       logic [7:0] child_type;
@@ -552,7 +553,7 @@ module box_lanes (
   box_sort u_sort (
     .survive   (survive_order),
     .internal  (internal_order),
-    .pair_first    (pair_first_order),
+    .pair_first(pair_first_order),
     .child_type(types_order),
     .int_count (int_count),
     .int_child (int_child),

@@ -88,18 +88,18 @@ module box_lanes_tb;
   task automatic reset_in_flight();
     repeat (3) begin
       @(negedge clk);
-      in_valid <= 1'b1;
+      in_valid = 1'b1;
       in_node = cases[sent][655:144];
       in_origin = cases[sent][751:656];
       in_invdir = cases[sent][847:752];
       in_tmin = cases[sent][879:848];
       @(negedge clk);
-      in_valid <= 1'b0;
+      in_valid = 1'b0;
     end
     repeat (2) @(negedge clk);
-    rst <= 1'b1;
+    rst = 1'b1;
     repeat (2) @(negedge clk);
-    rst <= 1'b0;
+    rst = 1'b0;
     dropped += pending_case.size();
     pending_case.delete();
     pending_cycle.delete();
@@ -143,7 +143,7 @@ module box_lanes_tb;
     reset_at = case_count / 2;
 
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    rst = 1'b0;
     @(posedge clk);
 
     // Issue a pass every second cycle, with random gaps
@@ -152,7 +152,7 @@ module box_lanes_tb;
         reset_in_flight();
       end
       @(negedge clk);
-      in_valid <= 1'b1;
+      in_valid = 1'b1;
       tmax_at[cycle + CULL_OFFSET] = cases[sent][911:880];
       in_tmin = cases[sent][879:848];
       in_invdir = cases[sent][847:752];
@@ -165,7 +165,7 @@ module box_lanes_tb;
         $display("box_lanes_tb: %0d passes issued, %0d checked, %0d mismatches", sent, checked, errors);
       end
       @(negedge clk);
-      in_valid <= 1'b0;
+      in_valid = 1'b0;
       in_node = '0;
       if ($urandom_range(0, 7) == 0) begin
         repeat ($urandom_range(1, 5)) @(negedge clk);
