@@ -1,0 +1,107 @@
+# Clock tree hooks
+
+set block [ord::get_db_block]
+
+proc clock_source_port {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    # Nets behind a clock gate are no place for an ungated sink
+    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+if {![info exists ::sram_clock_pins]} {
+  # Estimate clock wires on M5
+  # The platform's clock estimate is 51 ohm/um against 19 on M5, which overbuilds the tree.
+  set_wire_rc -clock -layer M5
+
+  # Take the SRAM clock pins off the tree
+  # Left on, the tree builder gives the SRAMs a macro tree of their own that
+  # arrives far from the registers, and hold repair then runs away.
+  set ::sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      if {[regexp {clk$} [[$iterm getMTerm] getName]]} {
+        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [clock_source_port $net]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"
+} else {
+  # Hang each SRAM clock pin on the nearest ungated leaf of its clock's tree
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          incr sinks
+        }
+      }
+    }
+    if {$driver eq "" || !$sinks} continue
+    set port [clock_source_port $net]
+    if {$port eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $port $x $y]
+  }
+  foreach entry $::sram_clock_pins {
+    lassign $entry name pin port
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_port x y
+      if {$leaf_port ne $port} continue
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 30 "no leaf of the $port tree for $name/$pin"
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um away" $name $pin [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # Time the ports against the built tree
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+
+  # Repair setup and hold, then legalize
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
+}

@@ -1,0 +1,127 @@
+# rtt_tile constraints (ps, fF)
+
+# Pick the mode
+# Sign-off names func or shift. The flow names none and leaves scan_en and
+# test_mode free, so that the scan paths are repaired with the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "rtt_tile.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 10000.0
+  set apb_period 10000.0
+} else {
+  set core_period 937.5
+  set apb_period 5000.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+set_clock_uncertainty -setup 28.0 [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 150.0 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks apb_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Scan enable and test mode are held low in the functional mode and high in shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs more
+# Their Liberty views are typical only, so they get 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Electrical limits
+set_max_transition 250.0 [current_design]
+set_max_fanout 32 [current_design]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+proc budget {outside delay ports} {
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -min 0.0 $outputs
+  }
+}
+
+set south [get_ports {ray_in_* node_req_* node_fill_*}]
+set east [get_ports {leaf_out_* leaf_res_* ray_done_*}]
+set apb [get_ports {apb_p*}]
+
+# Scan chain 0 holds the apb_clk flops, the others the core_clk flops.
+set apb_scan [get_ports {scan_in[0] scan_out[0]}]
+set core_scan {}
+foreach port [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] {
+  if {[get_full_name $port] ni {scan_in[0] scan_out[0]}} {
+    lappend core_scan $port
+  }
+}
+
+if {$mode eq "shift"} {
+  budget $core_outside 2000.0 [concat $south $east $core_scan]
+  budget $apb_outside 2000.0 [concat $apb $apb_scan]
+} else {
+  # South edge: dispatch and L1
+  budget $core_outside 375.0 $south
+
+  # East edge: intersection unit
+  budget $core_outside 470.0 $east
+
+  # West edge: APB and scan
+  budget $apb_outside 2250.0 $apb
+  budget $core_outside 375.0 $core_scan
+  budget $apb_outside 375.0 $apb_scan
+}
+
+# Clock crossings
+# core_clk and apb_clk are asynchronous. Every crossing goes through a two-flop
+# synchronizer or is held data qualified by one, so its delay is bounded at one
+# core period and its hold check is dropped.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Reset inputs
+# Both resets assert asynchronously and release through a synchronizer in their
+# own domain, so the raw inputs are bounded at one core period with no hold check.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -1,0 +1,91 @@
+# rtt_tile sign-off configuration
+
+include = "signoff/rtt_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtt_tile/results/1_2_yosys.v"
+odb = "build/rtt_tile/results/6_final.odb"
+gds = "build/rtt_tile/results/6_final.gds"
+
+# Modes
+# One SDC serves both; it reads SIGNOFF_MODE for the periods and the case analysis.
+[[mode]]
+name = "func"
+sdc = ["flow/rtt_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rtt_tile.sdc"]
+
+# SRAMs, with typical-only views
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both resets are outside pins that assert asynchronously and release through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers pass the pins straight through, so that scan controls the resets"
+
+# APB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_core_regs.ack", "u_core_reset.synced"]
+reason = "four-phase request and acknowledge between apb_clk and core_clk, and the core-in-reset flag into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_index", "u_apb_slave.req_wdata", "u_core_regs.rdata"]
+reason = "held request fields and read snapshot, sampled only after the synchronized request or acknowledge"
+
+# Supply feed points
+# Bumps on a 43.2 by 60 um grid for each rail, placed on the M9 straps of the
+# current outline. They move with the outline until it is frozen.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 12.24, 30.0], ["M9", 55.44, 30.0], ["M9", 98.64, 30.0], ["M9", 141.84, 30.0], ["M9", 185.04, 30.0], ["M9", 228.24, 30.0],
+  ["M9", 12.24, 90.0], ["M9", 55.44, 90.0], ["M9", 98.64, 90.0], ["M9", 141.84, 90.0], ["M9", 185.04, 90.0], ["M9", 228.24, 90.0],
+  ["M9", 12.24, 150.0], ["M9", 55.44, 150.0], ["M9", 98.64, 150.0], ["M9", 141.84, 150.0], ["M9", 185.04, 150.0], ["M9", 228.24, 150.0],
+]
+sources.VSS = [
+  ["M9", 30.24, 30.0], ["M9", 73.44, 30.0], ["M9", 116.64, 30.0], ["M9", 159.84, 30.0], ["M9", 203.04, 30.0], ["M9", 246.24, 30.0],
+  ["M9", 30.24, 90.0], ["M9", 73.44, 90.0], ["M9", 116.64, 90.0], ["M9", 159.84, 90.0], ["M9", 203.04, 90.0], ["M9", 246.24, 90.0],
+  ["M9", 30.24, 150.0], ["M9", 73.44, 150.0], ["M9", 116.64, 150.0], ["M9", 159.84, 150.0], ["M9", 203.04, 150.0], ["M9", 246.24, 150.0],
+]
