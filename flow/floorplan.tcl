@@ -7,9 +7,6 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 proc macros_of {master_name} {
   set found {}
@@ -36,17 +33,18 @@ proc snap {value} {
   return [expr {$grid * floor($value / $grid + 1e-6)}]
 }
 
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set placed {}
+# Keep the snapped corner inside the core
 proc place {name x y orientation} {
-  global placed core_x0 core_y0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set x [snap $x]
   set y [snap $y]
-  if {$x < $core_x0} { set x [expr {$x + 0.432}] }
-  if {$y < $core_y0} { set y [expr {$y + 0.432}] }
+  if {$x < [[$block getCoreArea] xMin] / double($dbu)} { set x [expr {$x + 0.432}] }
+  if {$y < [[$block getCoreArea] yMin] / double($dbu)} { set y [expr {$y + 0.432}] }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  lappend placed $name
 }
+
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Find the macros by master
 set ray_ram [macros_of fakeram7_64x256]
@@ -107,7 +105,7 @@ place $tag_ram $tag_x $tag_y R0
 
 # Fix the macros and check their spacing
 set boxes {}
-foreach name $placed {
+foreach name [concat $ray_ram $node_rams $tag_ram $stack_rams] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -160,7 +158,9 @@ proc ports_like {args} {
 
 # Spread pins evenly along one edge, in order, centred on the tracks
 proc spread_pins {names edge from to} {
-  global die_x1 die_y1
+  set block [ord::get_db_block]
+  set die_x1 [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+  set die_y1 [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
   set count [llength $names]
   if {!$count} { return }
   set step [expr {($to - $from) / $count}]

@@ -31,10 +31,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 # Scan enable and test mode are held low in the functional mode and high in shift.
+# The flow holds only test_mode low: its reset bypass is a shift-speed path, and
+# left free it would send at-speed repair into the reset tree.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
