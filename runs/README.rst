@@ -32,7 +32,7 @@ counts are not available.
      -
      - 12,605 and 11,161
      - 109,394 and 98,328
-     - :doc:`synth-trial`
+     - ``synth-trial.rst``
    * - place-0
      - 24
      - global placement, stopped
@@ -43,7 +43,7 @@ counts are not available.
      -
      - not reached
      - not reached
-     - :doc:`place-1`
+     - ``place-1.rst``
    * - place-20
      - 20
      - detailed placement
@@ -54,7 +54,7 @@ counts are not available.
      - not routed
      - 14,087
      - 110,323
-     - :doc:`place-1`
+     - ``place-1.rst``
    * - place-1
      - 16
      - detailed placement
@@ -65,6 +65,29 @@ counts are not available.
      - not routed
      - 14,078
      - 105,685
-     - :doc:`place-1`
+     - ``place-1.rst``
 
-Function runs are recorded in :doc:`bench-1`.
+   * - place-2
+     - 16
+     - detailed placement, pins held
+     - -324.7
+     - -203.1
+     - not recorded
+     - 0.12% of tiles in global placement
+     - not routed
+     - 11,757 after synthesis
+     - 105,941
+     - ``place-1.rst``
+   * - cts-trial
+     - 16
+     - clock tree and repair
+     - -283
+     - not recorded
+     - -45
+     - not routed
+     - not routed
+     - +5.1% from 16,029 hold buffers
+     - not recorded
+     - ``place-1.rst``
+
+Function runs are recorded in ``bench-1.rst``.

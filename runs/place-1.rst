@@ -68,4 +68,51 @@ lost. The check found this, and the flow must keep the floorplan's pins.
 ``signoff run --early`` on the same database passed lock, placement (taps),
 exceptions, constrained and sdc.
 
-Not run: clock tree, routing, parasitics, IR drop, DRC and LVS.
+Run place-2 repeated place-1 with the pins fixed in the floorplan. The
+floorplan check and ``signoff run --early`` then passed. It placed 105,941
+cells (plus 5,162 taps) at WNS -324.7 ps and TNS -203.1 ns, with 0.12% of the
+global-placement tiles over capacity. Its worst paths, all but the last four
+inside the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Worst (ps)
+   * - top ``stage_valid[*]``
+     - ``u_box_lanes.sum_a[*]``
+     - -325
+   * - ``u_box_lanes.carry_row_m1``
+     - ``base_high_m2``
+     - -312
+   * - ``u_box_lanes.sum_a``
+     - ``entry_key_r``, ``exit_key_r``
+     - -267
+   * - ``u_box_lanes.survive_order``
+     - stack SRAM ``ren_in``
+     - -163
+   * - ``u_leaf_handoff.lr_tmax``
+     - register-file tmax clock-gate enable
+     - -139
+   * - node data SRAM ``rd_out``
+     - ``u_leaf_handoff.available_q`` (credit count in C5)
+     - -123
+   * - port ``leaf_res_slot``
+     - ``u_leaf_handoff.ev_leaf_error``
+     - -37
+
+The path from ``survive_order`` to the stack SRAM shows the cost of the
+unregistered sort in C14.
+
+A trial clock tree (``flow/cts.tcl``) was built once on an earlier snapshot
+with the pins still misplaced. It took the 14 SRAM clock pins off before the
+tree and hung them on leaves afterwards. After repair, setup WNS was -283 ps
+and hold WNS -45 ps, with 16,029 hold buffers (5.1% more area), and the
+core_clk skew was 344 ps, far above the 30 ps that port registers need. The
+tree must be rebuilt on a design that meets setup before these figures mean
+much.
+
+Not run: routing, parasitics, IR drop, DRC and LVS. The power feed points in
+the sign-off configuration still follow an earlier outline of 264.5 x 176.3
+um and must be set again when the outline freezes.
