@@ -1040,22 +1040,25 @@ answers every leaf after a random delay, out of order.
        mid-traffic, from a random start state and in each cycle of an APB
        transfer, followed by an access in the first cycle after the reset
        ends. A core reset in mid-traffic is followed by a new scene at the
-       same node addresses.
+       same node addresses. A last phase runs traffic with ``test_mode`` at 1
+       and the resets driven through the bypass.
    * - ``test=backpressure``
      - Long stretches of ``leaf_out_ready``, ``ray_done_ready`` and
        ``node_req_ready`` at 0 on leaf-dense nodes, random
        ``node_fill_valid`` gaps.
    * - ``test=box_edges``
      - Negative directions at halfway values, axis-aligned rays, planes at
-       the origin, scales at both exponent limits, overflow on a finite
-       axis.
+       the origin, scales at both exponent limits, exponent sums from 240 to
+       254 that must not saturate, overflow on a finite axis.
    * - ``test=stack_restart``
      - Stack overflow and drops, restarts with replay, a restart that needs
        a level beyond the sixteenth.
    * - ``test=cache_collide``
      - Three nodes of one set, misses joining entries, a fill completing in
        the C3 of another pass for the same node, two pinned ways and a third
-       node, a miss and a fill in the same odd cycle.
+       node, a miss and a fill in the same odd cycle. Pairs of nodes of one
+       set whose indices differ only in bit 16 and above miss while both
+       entries are open.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root

@@ -22,6 +22,9 @@ WIDE = 255
 # Leaf-only child blocks are placed here, away from the nodes, so that nodes.hex stays dense.
 LEAF_REGION = 0x100000
 
+# Nodes at or above this index go to far.hex with their index, because the L1 model holds 8192 lines.
+FAR_REGION = 8192
+
 
 # Exact coordinates
 
@@ -74,7 +77,10 @@ class Scene:
         return base
 
     def node_count(self):
-        return max(self.nodes) + 1
+        return max(index for index in self.nodes if index < FAR_REGION) + 1
+
+    def far_nodes(self):
+        return sorted(index for index in self.nodes if index >= FAR_REGION)
 
     def node_bytes(self):
         return {index: node.to_bytes() for index, node in self.nodes.items()}
@@ -251,17 +257,22 @@ def write_case(out, name, scene, rays, results):
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
     count = scene.node_count()
+    far = scene.far_nodes()
     records = sum(len(r.leaves) for r in results)
-    assert records < 1 << 16 and len(rays) < 1 << 16
+    assert records < 1 << 16 and len(rays) < 1 << 16 and len(far) <= 64
 
     write_lines(os.path.join(folder, "params.hex"),
-                [f"{scene.root:08x}", f"{len(rays):08x}", f"{records:08x}", f"{count:08x}"])
+                [f"{scene.root:08x}", f"{len(rays):08x}", f"{records:08x}", f"{count:08x}", f"{len(far):08x}"])
 
     # node lines, byte 0 in the low bits
     empty = bytes(64)
     write_lines(os.path.join(folder, "nodes.hex"),
                 [(scene.nodes[i].to_bytes() if i in scene.nodes else empty)[::-1].hex()
                  for i in range(count)])
+
+    # far nodes, each line led by its index
+    write_lines(os.path.join(folder, "far.hex"),
+                [f"{i:08x}" + scene.nodes[i].to_bytes()[::-1].hex() for i in far])
 
     write_lines(os.path.join(folder, "rays.hex"), [f"{ray.to_bits():072x}" for ray in rays])
 
@@ -459,6 +470,45 @@ def case_cache_collide(out):
     write_case(out, "cache_collide", scene, rays, results)
 
 
+# Case: cache_alias
+
+def case_cache_alias(out):
+    rng = random.Random(1007)
+    alias = 0x10000
+    halves = {1: ([0, 0, 0], [127, 255, 255]), 2: ([128, 0, 0], [255, 255, 255])}
+    blocks = {False: iter(range(0x200, 0x400, 8)), True: iter(range(0x200 + alias, 0x400 + alias, 8))}
+
+    # The right half repeats the left half's node indices with bit 16 set, so that each pair
+    # shares a set and many pairs are open at once, in different miss-table entries.
+    def plan(depth, box):
+        right = box[0][0] >= 128
+        if depth == 0:
+            children = [("node", halves[1], 0), ("node", halves[2], 0)]
+            return children + [("empty", None, 0)] * 4, 1
+        if depth == 1:
+            return [("node", random_inside(rng, box, 0.4, 0.7), 0) for _ in range(6)], 0x40 + alias * right
+        if depth == 2:
+            children = [("node", random_inside(rng, box, 0.4, 0.8), 0) for _ in range(3)]
+            return children + [("empty", None, 0)] * 3, next(blocks[right])
+        children = [("leaf", random_inside(rng, box, 0.3, 0.9), 1 + 16 * right + i) for i in range(3)]
+        return children + [("empty", None, 0)] * 3, None
+
+    scene = new_scene(([0] * 3, [255] * 3), plan)
+    low = sorted(index for index in scene.nodes if 0x40 <= index < alias)
+    assert [index + alias for index in low] == scene.far_nodes()
+
+    # rays from both sides, so that each node of a pair is missed while the other is open
+    rays = []
+    for number in range(24):
+        start = -300.0 if number % 2 else 555.0
+        origin = [start, rng.uniform(20, 235), rng.uniform(20, 235)]
+        target = [127.5, rng.uniform(40, 215), rng.uniform(40, 215)]
+        rays.append(make_ray(rng, origin, target))
+    give_ids(rng, rays)
+    results = solve("cache_alias", scene, rays, 1007, 0.0)
+    write_case(out, "cache_alias", scene, rays, results)
+
+
 # Case: box_edges
 
 def bits_of(value):
@@ -514,6 +564,14 @@ def edge_tests():
         ("overflow, tmax 2^127", edge_ray((0.0, 0.0, 0.0), (1.0, 1.0, 1.0), tmax=0x7F000000)),
         ("step above BF16 max, wide", edge_ray((0.0, 0.0, 0.0), (0x3FFFFFFF, 1.0, 1.0))),
         ("negative overflow", edge_ray((0.0, 0.0, 0.0), (-1.0, 1.0, 1.0)))]))
+
+    tests.append(("y scale 2^113", edge_node((0, 0, 0), (127, 240, 127), [
+        ((0, 0, 0), (8, 0, 8)), ((0, 1, 0), (8, 2, 8)), ((0, 0, 0), (8, 255, 8)),
+        ((2, 0, 2), (6, 0, 6)), none, ((0, 3, 0), (8, 3, 8))]), [
+        ("exponent sum 240, zero-width slab behind", edge_ray((-10.0, 5.0, -10.0), (1.0, 1.0, 1.0))),
+        ("exponent sum 240, zero-width slab at t 12", edge_ray((-10.0, -12.0, -10.0), (1.0, 1.0, 1.0))),
+        ("exponent sum 241, negative invdir", edge_ray((-10.0, 6.0, -10.0), (1.0, -2.0, 1.0))),
+        ("exponent sum 254, slab at t 0", edge_ray((-10.0, 0.0, -10.0), (1.0, 16384.0, 1.0)))]))
 
     tests.append(("scale e = 255", edge_node((0, 0, 0), (WIDE, 127, 127), [
         ((0, 0, 0), (8, 8, 8)), ((0, 9, 0), (8, 12, 8)), ((0, 2, 2), (8, 4, 4)),
@@ -624,6 +682,7 @@ CASES = {
     "box_edges": case_box_edges,
     "stack_restart": case_stack_restart,
     "cache_collide": case_cache_collide,
+    "cache_alias": case_cache_alias,
 }
 
 

@@ -1,7 +1,8 @@
 // Cluster L1 model
 
 module l1_model #(
-  parameter int MAX_NODES = 8192
+  parameter int MAX_NODES = 8192,
+  parameter int MAX_FAR = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,6 +32,8 @@ module l1_model #(
 
   logic [511:0] nodes [MAX_NODES];
   int node_count = 0;
+  logic [543:0] far_nodes [MAX_FAR];
+  int far_count = 0;
 
   request_t open[$];
   int latency_min = 4;
@@ -104,6 +107,37 @@ module l1_model #(
     node_count = count;
   endtask
 
+  // Load the nodes beyond the dense lines, each with its index
+  task automatic load_far(string folder, int count);
+    if (count > MAX_FAR) begin
+      report($sformatf("%s holds %0d far nodes, more than %0d", folder, count, MAX_FAR));
+      return;
+    end
+    far_count = count;
+    if (count > 0) begin
+      $readmemh({folder, "/far.hex"}, far_nodes, 0, count - 1);
+    end
+  endtask
+
+  // Find a far node by its index
+  function automatic int far_line(logic [31:0] index);
+    for (int i = 0; i < far_count; i++) begin
+      if (far_nodes[i][543:512] == index) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Look up the line of a node
+  function automatic logic [511:0] line_of(logic [31:0] index);
+    int far = far_line(index);
+    if (far >= 0) begin
+      return far_nodes[far][511:0];
+    end
+    return index < 32'(MAX_NODES) ? nodes[index] : '0;
+  endfunction
+
   // Queue a fill whose tag matches no open entry
   task automatic send_stray(logic [7:0] tag);
     request_t entry;
@@ -142,7 +176,7 @@ module l1_model #(
       return;
     end
 
-    if (req_index >= 32'(node_count)) begin
+    if (req_index >= 32'(node_count) && far_line(req_index) < 0) begin
       report($sformatf("request for node %0h, beyond the %0d nodes of the scene", req_index, node_count));
     end
     foreach (open[i]) begin
@@ -185,7 +219,7 @@ module l1_model #(
       return;
     end
 
-    line = open[holding_entry].index < 32'(MAX_NODES) ? nodes[open[holding_entry].index] : '0;
+    line = line_of(open[holding_entry].index);
     if (open[holding_entry].stray) begin
       line = {16{$urandom()}};
     end

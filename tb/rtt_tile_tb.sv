@@ -30,6 +30,7 @@ module rtt_tile_tb;
   logic apb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic [63:0] cycle = '0;
   real core_period_ns = 0.9375;
   int core_period_ps;
@@ -86,7 +87,7 @@ module rtt_tile_tb;
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        ('0),
     .scan_out       (scan_out),
     .ray_in_valid   (ray_in_valid),
@@ -202,7 +203,7 @@ module rtt_tile_tb;
   string first_error;
 
   // Case data
-  logic [31:0] params [4];
+  logic [31:0] params [5];
   logic [71:0] counters [MAX_RAYS];
   logic [31:0] case_root;
   int case_rays = 0;
@@ -477,8 +478,8 @@ module rtt_tile_tb;
 
   task automatic load_case(string name);
     string folder = {"tests/cases/", name};
-    string files[7] = '{"params.hex", "nodes.hex", "rays.hex", "leaves.hex", "index.hex", "counters.hex",
-                        "visits.hex"};
+    string files[8] = '{"params.hex", "nodes.hex", "far.hex", "rays.hex", "leaves.hex", "index.hex",
+                        "counters.hex", "visits.hex"};
 
     foreach (files[i]) begin
       if (!file_exists({folder, "/", files[i]})) begin
@@ -496,6 +497,7 @@ module rtt_tile_tb;
     end
     $readmemh({folder, "/counters.hex"}, counters, 0, case_rays - 1);
     l1.load(folder, case_nodes);
+    l1.load_far(folder, int'(params[4]));
     dispatch.load(folder, case_rays);
     intersection.load(folder, case_rays, case_records);
     $display("[%0t] cycle %0d: case %s: root %08h, %0d rays, %0d leaf records, %0d nodes", $realtime, cycle, name,
@@ -790,6 +792,16 @@ module rtt_tile_tb;
     end
     drain_check("cache_collide sweep");
     l1.beat_gap_min = 0;
+
+    // Miss both nodes of an alias pair, which differ in index bit 16, from both sides at once
+    load_case("cache_alias");
+    for (int round = 0; round < 24; round++) begin
+      reg_write(REG_ROOT, case_root);
+      set_traffic(2 + round % 6, 12 + round, 0, 4, 0, round % 3);
+      send_rays(0, case_rays);
+      wait_quiet($sformatf("cache_alias, round %0d", round));
+    end
+    drain_check("cache_alias");
 
     // Miss-heavy mix on a scene larger than the cache
     load_case("workload");
@@ -1167,7 +1179,56 @@ module rtt_tile_tb;
     // Final scene after the sweeps
     set_traffic(5, 60, 0, 30, 1, 2);
     run_rays(1, case_rays / 2, "scene A after the reset sweeps");
+    drain_check("scene A after the reset sweeps");
+
+    test_mode_phase();
     drain_check("reset");
+  endtask
+
+  // Use the tile with the reset synchronizers bypassed, then leave test mode through a reset
+  task automatic test_mode_phase();
+    logic [31:0] value;
+
+    dispatch.poke_in_reset = 1'b0;
+    l1.poke_in_reset = 1'b0;
+    intersection.poke_in_reset = 1'b0;
+
+    // Enter test mode with both resets released
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    $display("[%0t] cycle %0d: test_mode set", $realtime, cycle);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL in test mode");
+    expect_register(REG_ROOT, case_root, "ROOT in test mode");
+    run_rays(case_rays / 2, 8, "rays in test mode");
+    drain_check("test mode");
+
+    // Reset both domains through the bypass
+    both_reset_pulse();
+    @(negedge core_clk);
+    reg_read(REG_STATUS, value);
+    if (value != 32'd0) begin
+      report($sformatf("STATUS reads %08h after a reset in test mode", value));
+    end
+    enable_tile(case_root);
+    run_rays(case_rays / 2 + 8, 8, "rays after a reset in test mode");
+    drain_check("reset in test mode");
+
+    // Leave test mode while both resets are asserted
+    @(negedge core_clk);
+    #(quiet_offset(core_period_ps) * 1ps);
+    core_reset_begin();
+    apb_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    test_mode = 1'b0;
+    $display("[%0t] cycle %0d: test_mode cleared in reset", $realtime, cycle);
+    #(APB_RESET_CYCLES * APB_PERIOD_PS * 1ps);
+    apb_rst_n = 1'b1;
+    #(CORE_RESET_CYCLES * core_period_ps * 1ps);
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    reg_access_retry(1'b1, REG_ROOT, case_root, value);
+    reg_access_retry(1'b1, REG_CONTROL, 32'd1, value);
+    run_rays(case_rays / 2 + 16, 8, "rays after leaving test mode");
   endtask
 
   // Main sequence
@@ -1186,7 +1247,7 @@ module rtt_tile_tb;
       "backpressure":  watchdog_cycles = 170000;
       "box_edges":     watchdog_cycles = 10000;
       "stack_restart": watchdog_cycles = 40000;
-      "cache_collide": watchdog_cycles = 90000;
+      "cache_collide": watchdog_cycles = 180000;
       "apb":           watchdog_cycles = 180000;
       "leaf_rules":    watchdog_cycles = 20000;
       default:         watchdog_cycles = 400000;
