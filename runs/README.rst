@@ -78,6 +78,17 @@ counts are not available.
      - 11,757 after synthesis
      - 105,941
      - ``place-1.rst``
+   * - place-3
+     - 16
+     - detailed placement, pins held
+     - -343.5
+     - -205.0
+     - -9.5
+     - not routed
+     - not routed
+     - not recorded
+     - 105,637
+     - ``place-1.rst``
    * - cts-trial
      - 16
      - clock tree and repair

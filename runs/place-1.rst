@@ -105,6 +105,11 @@ inside the lanes:
 The path from ``survive_order`` to the stack SRAM shows the cost of the
 unregistered sort in C14.
 
+Run place-3 (``make place`` on commit 22b5f5e) repeated this on the
+committed flow: 105,637 cells placed, WNS -343.5 ps, TNS -205.0 ns, hold WNS
+-9.5 ps, SLVT 10.3%, and ``flow/check_floorplan.py`` printed ``FLOORPLAN
+CHECK PASSED``. Its picture is ``layout.png``.
+
 A trial clock tree (``flow/cts.tcl``) was built once on an earlier snapshot
 with the pins still misplaced. It took the 14 SRAM clock pins off before the
 tree and hung them on leaves afterwards. After repair, setup WNS was -283 ps

@@ -9,7 +9,7 @@ and a 32-bit APB port on its own clock.
 
 ![Placed tile](runs/layout.png)
 
-The picture is the placed database of run `place-1` (see `runs/`).
+The picture is the placed database of run place-3 (see `runs/`).
 
 **Status: not signed off.** The RTL passes its testbench against the reference
 model and the flow reaches global and detailed placement, but placed timing
@@ -24,14 +24,14 @@ not been declared. Open items stand in `signoff/pending`.
 | Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, run bench-1 |
 | Results against the reference model | bit for bit | all 10 runs pass | run bench-1 |
 | Line and branch coverage | 90% | passed | run bench-1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 23 of 30 (missed) / passed | run bench-1 |
-| Placed standard cells | about 52,000 (estimate) | 105,685 at `RAYS` = 16, the smallest size | run place-1 |
-| Core clock, setup at SS | 937.5 ps | WNS -387.4 ps, TNS -214.4 ns (not met) | run place-1, placed, ideal clocks |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 (missed by one) / 15 of 20 | mutant run after commit 7ccd750 |
+| Placed standard cells | about 52,000 (estimate) | 105,637 at `RAYS` = 16, the smallest size | run place-3 |
+| Core clock, setup at SS | 937.5 ps | WNS -343.5 ps, TNS -205.0 ns (not met) | run place-3, placed, ideal clocks |
 | Outline | aspect 1.5, long edge south, 50% starting utilization | core 246.24 x 164.16 um at 50% | run place-1 |
-| SLVT share | at most 25% of cells | 10.2% | run place-1, placed |
+| SLVT share | at most 25% of cells | 10.3% | run place-3, placed |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Scan | chains of at most 1,000 flops | 16 chains, 79 to 829 flops | run place-1 |
-| Pins on their edges, south order | as the specification | not met: the flow's I/O placement moved them | `flow/check_floorplan.py` on place-1 |
+| Pins on their edges, south order | as the specification | met | `flow/check_floorplan.py` on place-3 |
 | Clock tree, routing, IR drop, DRC, LVS | sign-off | not run | |
 
 ## Layout of the repository
@@ -67,6 +67,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, the unit benches, `signoff run --only
 lock,design,bench,mutants`, the flow through global and detailed placement,
 `signoff run --early` on the placed database and `flow/check_floorplan.py`.
+It takes about an hour on four threads (placement alone about 40 minutes),
+well over the 20-minute aim, because the tile is twice its planned size.
+Until the mutant bar is met, the mutant check stands in `signoff/pending`.
 
 Other targets:
 
