@@ -38,3 +38,11 @@ clean:
 
 # CI: function groups, then the flow through placement
 ci: model-test unit mutants
+
+# Sign-off: the tile from its sources to GDS, the command, then the project's own checks
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

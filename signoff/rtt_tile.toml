@@ -3,10 +3,17 @@
 include = "signoff/rtt_tile.limits.toml"
 design = "design.json"
 
+# A large flat tile: every tool gets four times its usual time
+patience = 4
+
+# The flow's work folder; -D flow_work=... names another run
+[vars]
+flow_work = "build/rtt_tile"
+
 [files]
-synth = "build/rtt_tile/results/1_2_yosys.v"
-odb = "build/rtt_tile/results/6_final.odb"
-gds = "build/rtt_tile/results/6_final.gds"
+synth = "$flow_work/results/1_2_yosys.v"
+odb = "$flow_work/results/6_final.odb"
+gds = "$flow_work/results/6_final.gds"
 
 # Modes
 # One SDC serves both; it reads SIGNOFF_MODE for the periods and the case analysis.
