@@ -33,6 +33,7 @@
     "rtl/box_order.sv",
     "rtl/box_plane_frame.sv",
     "rtl/box_plane_round.sv",
+    "rtl/box_plane_product.sv",
     "rtl/box_plane_sum.sv",
     "rtl/box_round16.sv",
     "rtl/box_scale.sv",

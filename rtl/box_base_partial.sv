@@ -11,20 +11,30 @@ module box_base_partial (
   output logic [47:0]        carry_row,
   output logic signed [10:0] exponent,
   output logic               sign,
-  output logic               zero
+  output logic               zero,
+  output logic               overflow
 );
 
   logic        infinite;
   logic [7:0]  d_exponent;
   logic [23:0] d_significand;
   logic [24:0][47:0] rows;
+  logic              all_ones;
+  logic signed [10:0] rounded_exponent;
+  logic              offset_flush;
+
+  // Flush a tiny offset and flag an overflowing one, both after its rounding increment
+  assign all_ones = &offset_significand;
+  assign rounded_exponent = offset_exponent + $signed({10'd0, offset_round_up & all_ones});
+  assign offset_flush = offset_zero | (rounded_exponent <= 11'sd0);
+  assign overflow = ~offset_zero & (rounded_exponent >= 11'sd255);
 
   // Multiply by 1.0 on an infinite axis so that the base is the offset
   assign infinite = invdir[30:23] == 8'hFF;
   assign d_exponent = infinite ? 8'd127 : invdir[30:23];
   assign d_significand = infinite ? 24'h800000 : {1'b1, invdir[22:0]};
   assign sign = offset_sign ^ (~infinite & invdir[31]);
-  assign zero = offset_zero | (d_exponent == 8'd0);
+  assign zero = offset_flush | (d_exponent == 8'd0);
 
   // One row for each offset bit, plus the rounding increment of the offset as one more d
   always_comb begin

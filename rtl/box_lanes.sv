@@ -42,6 +42,8 @@ module box_lanes (
   logic clk_s2;
   logic clk_m1;
   logic clk_m2;
+  logic clk_plane;
+  logic clk_product;
   logic clk_align;
   logic clk_round;
   logic clk_mode;
@@ -53,6 +55,8 @@ module box_lanes (
   clock_gate #(.SIZE(5)) u_gate_s2 (.clk(clk), .enable(valid[1]), .test_enable(scan_en), .gated_clk(clk_s2));
   clock_gate #(.SIZE(5)) u_gate_m1 (.clk(clk), .enable(valid[2]), .test_enable(scan_en), .gated_clk(clk_m1));
   clock_gate #(.SIZE(5)) u_gate_m2 (.clk(clk), .enable(valid[3]), .test_enable(scan_en), .gated_clk(clk_m2));
+  clock_gate #(.SIZE(5)) u_gate_plane (.clk(clk), .enable(valid[2] | valid[3]), .test_enable(scan_en), .gated_clk(clk_plane));
+  clock_gate #(.SIZE(5)) u_gate_product (.clk(clk), .enable(valid[3] | valid[4]), .test_enable(scan_en), .gated_clk(clk_product));
   clock_gate #(.SIZE(5)) u_gate_align (.clk(clk), .enable(valid[4] | valid[5]), .test_enable(scan_en), .gated_clk(clk_align));
   clock_gate #(.SIZE(5)) u_gate_round (.clk(clk), .enable(valid[5] | valid[6]), .test_enable(scan_en), .gated_clk(clk_round));
   clock_gate #(.SIZE(5)) u_gate_mode (.clk(clk), .enable(valid[5]), .test_enable(scan_en), .gated_clk(clk_mode));
@@ -114,17 +118,17 @@ module box_lanes (
 
   logic [2:0]        base_sign_m2;
   logic [2:0][7:0]   base_exponent_m2;
-  logic [2:0][7:0]   base_high_m2;
-  logic [2:0]        increment_down_m2;
-  logic [2:0]        increment_up_m2;
+  logic [2:0][8:0]   value_down_m2;
+  logic [2:0][8:0]   value_up_m2;
   logic [2:0]        base_zero_m2;
+  logic [2:0][1:0][4:0] shift_m2;
+  logic [2:0][1:0]   shift_all_m2;
+  logic [2:0][1:0]   far_m2;
   logic [2:0]        wide_m2;
   logic [2:0]        infinite_m2;
 
-  logic [2:0]        negative_m1;
   logic [2:0][15:0]  step_down_m1;
   logic [2:0][15:0]  step_up_m1;
-  logic [2:0]        negative_m2;
   logic [2:0][15:0]  step_down_m2;
   logic [2:0][15:0]  step_up_m2;
 
@@ -153,12 +157,15 @@ module box_lanes (
       logic signed [10:0] exponent_sum;
       logic               base_sign;
       logic               product_zero;
-      logic [7:0]         base_high;
+      logic [8:0]         value_down;
+      logic [8:0]         value_up;
       logic [7:0]         base_exponent;
-      logic               increment_down;
-      logic               increment_up;
       logic               base_zero;
       logic               base_overflow;
+      logic               base_top;
+      logic [1:0][4:0]    shift;
+      logic [1:0]         shift_all;
+      logic [1:0]         far;
 
       // C6: scale, its BF16 bounds, and the offset alignment
       box_scale u_scale (
@@ -215,8 +222,7 @@ module box_lanes (
         .significand    (offset_significand),
         .round_up       (offset_round_up),
         .exponent       (offset_exponent),
-        .zero           (offset_zero),
-        .overflow       (offset_overflow)
+        .zero           (offset_zero)
       );
 
       always_ff @(posedge clk_s2) begin
@@ -225,7 +231,7 @@ module box_lanes (
         offset_exponent_s2[axis] <= offset_exponent;
         offset_sign_s2[axis] <= offset_sign_s1[axis];
         offset_zero_s2[axis] <= offset_zero;
-        wide_s2[axis] <= scale_wide_s1[axis] | offset_infinite_s1[axis] | offset_overflow;
+        wide_s2[axis] <= scale_wide_s1[axis] | offset_infinite_s1[axis];
         infinite_s2[axis] <= infinite_s1[axis];
         invdir_s2[32*axis +: 32] <= invdir_s1[32*axis +: 32];
       end
@@ -242,7 +248,8 @@ module box_lanes (
         .carry_row         (carry_row),
         .exponent          (exponent_sum),
         .sign              (base_sign),
-        .zero              (product_zero)
+        .zero              (product_zero),
+        .overflow          (offset_overflow)
       );
 
       always_ff @(posedge clk_m1) begin
@@ -251,9 +258,8 @@ module box_lanes (
         exponent_sum_m1[axis] <= exponent_sum;
         base_sign_m1[axis] <= base_sign;
         product_zero_m1[axis] <= product_zero;
-        wide_m1[axis] <= wide_s2[axis];
+        wide_m1[axis] <= wide_s2[axis] | offset_overflow;
         infinite_m1[axis] <= infinite_s2[axis];
-        negative_m1[axis] <= negative_s1[axis];
         step_down_m1[axis] <= step_down_s1[axis];
         step_up_m1[axis] <= step_up_s1[axis];
       end
@@ -265,24 +271,53 @@ module box_lanes (
         .exponent_sum  (exponent_sum_m1[axis]),
         .sign          (base_sign_m1[axis]),
         .product_zero  (product_zero_m1[axis]),
-        .high          (base_high),
+        .value_down    (value_down),
+        .value_up      (value_up),
         .exponent      (base_exponent),
-        .increment_down(increment_down),
-        .increment_up  (increment_up),
         .zero          (base_zero),
-        .overflow      (base_overflow)
+        .overflow      (base_overflow),
+        .top           (base_top)
       );
+
+      // Place the base against each step for both product tops, then pick one
+      for (genvar side = 0; side < 2; side++) begin : g_place
+        logic [1:0][7:0]        top_exponent;
+        logic [1:0][4:0]        top_shift;
+        logic [1:0]             top_shift_all;
+        logic [1:0]             top_far;
+        logic [7:0]             step_exponent;
+
+        assign step_exponent = (side == 0) ? step_down_m1[axis][14:7] : step_up_m1[axis][14:7];
+        assign top_exponent[0] = exponent_sum_m1[axis][7:0];
+        assign top_exponent[1] = exponent_sum_m1[axis][7:0] + 8'd1;
+
+        for (genvar top = 0; top < 2; top++) begin : g_top
+          logic signed [9:0] distance;
+          logic [9:0]        amount;
+
+          assign distance = $signed({2'b00, top_exponent[top]}) - $signed({2'b00, step_exponent});
+          assign amount = 10'sd17 - distance;
+          assign top_shift_all[top] = amount[9] ? 1'b0 : (amount >= 10'd29);
+          assign top_shift[top] = top_shift_all[top] ? 5'd0 : amount[4:0];
+          assign top_far[top] = distance >= 10'sd17;
+        end
+
+        assign shift[side] = top_shift[base_top];
+        assign shift_all[side] = top_shift_all[base_top];
+        assign far[side] = top_far[base_top];
+      end
 
       always_ff @(posedge clk_m2) begin
         base_sign_m2[axis] <= base_sign_m1[axis];
         base_exponent_m2[axis] <= base_exponent;
-        base_high_m2[axis] <= base_high;
-        increment_down_m2[axis] <= increment_down;
-        increment_up_m2[axis] <= increment_up;
+        value_down_m2[axis] <= value_down;
+        value_up_m2[axis] <= value_up;
         base_zero_m2[axis] <= base_zero;
+        shift_m2[axis] <= shift;
+        shift_all_m2[axis] <= shift_all;
+        far_m2[axis] <= far;
         wide_m2[axis] <= wide_m1[axis] | (~infinite_m1[axis] & base_overflow);
         infinite_m2[axis] <= infinite_m1[axis];
-        negative_m2[axis] <= negative_m1[axis];
         step_down_m2[axis] <= step_down_m1[axis];
         step_up_m2[axis] <= step_up_m1[axis];
       end
@@ -290,8 +325,7 @@ module box_lanes (
   endgenerate
 
   // Carried node fields and tmin, loaded in odd cycles
-  logic [287:0]     planes_s2;
-  logic [287:0]     planes_m2;
+  logic [5:0][2:0][1:0][7:0] planes_s2;
   logic [47:0]      types_s2;
   logic [47:0]      types_m2;
   logic [47:0]      types_mode;
@@ -318,22 +352,72 @@ module box_lanes (
     .key  (tmin_key)
   );
 
+  // Order the planes of each axis by the sign of the direction
   always_ff @(posedge clk_s2) begin
-    planes_s2 <= planes_q;
+    for (int child = 0; child < 6; child++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        if (negative_s1[axis]) begin
+          planes_s2[child][axis][0] <= planes_q[8*(6*child+3+axis) +: 8];
+          planes_s2[child][axis][1] <= planes_q[8*(6*child+axis) +: 8];
+        end else begin
+          planes_s2[child][axis][0] <= planes_q[8*(6*child+axis) +: 8];
+          planes_s2[child][axis][1] <= planes_q[8*(6*child+3+axis) +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_s2) begin
     types_s2 <= types_q;
     child_base_s2 <= child_base_q;
     tmin_key_s2 <= tmin_key;
   end
 
   always_ff @(posedge clk_m2) begin
-    planes_m2 <= planes_s2;
     types_m2 <= types_s2;
     child_base_m2 <= child_base_s2;
     tmin_key_m2 <= tmin_key_s2;
   end
 
+  // C9 and C10: plane times step for children 0..2, then 3..5
+  logic                        group_plane;
+  logic [2:0][2:0][1:0][7:0]   plane_p;
+  logic [2:0][2:0][1:0][15:0]  product_p;
+  logic [2:0][2:0][1:0]        plane_zero_p;
+
+  assign group_plane = valid[3];
+
+  // Load children 3..5 into the same registers one cycle later, so that no group select sits before the adders
+  always_ff @(posedge clk_plane) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      plane_p[lane] <= group_plane ? planes_s2[lane+3] : planes_s2[lane];
+    end
+  end
+
+  generate
+    for (genvar lane = 0; lane < 3; lane++) begin : g_product_lane
+      for (genvar axis = 0; axis < 3; axis++) begin : g_product_axis
+        for (genvar side = 0; side < 2; side++) begin : g_side
+          logic [15:0] product;
+          logic        plane_zero;
+
+          box_plane_product u_product (
+            .plane     (plane_p[lane][axis][side]),
+            .step      ((side == 0) ? step_down_m1[axis] : step_up_m1[axis]),
+            .product   (product),
+            .plane_zero(plane_zero)
+          );
+
+          always_ff @(posedge clk_product) begin
+            product_p[lane][axis][side] <= product;
+            plane_zero_p[lane][axis][side] <= plane_zero;
+          end
+        end
+      end
+    end
+  endgenerate
+
   // C10 and C11: frames of each axis, then sums for children 0..2 and 3..5
-  logic                        group_sum;
   logic [2:0][1:0][15:0]       step_frame;
   logic [2:0][1:0][15:0]       base_key_frame;
   logic [2:0][1:0][15:0]       near_key_frame;
@@ -341,15 +425,15 @@ module box_lanes (
   logic [2:0][1:0]             use_near_frame;
   logic [2:0]                  wide_frame;
   logic [2:0]                  infinite_frame;
-  logic [2:0][2:0][1:0][29:0]  sum_a;
+  logic [2:0][2:0][1:0][28:0]  magnitude_a;
+  logic [2:0][2:0][1:0]        negative_a;
   logic [2:0][2:0][1:0]        plane_zero_a;
-
-  assign group_sum = valid[5];
 
   generate
     for (genvar axis = 0; axis < 3; axis++) begin : g_frame_axis
       for (genvar side = 0; side < 2; side++) begin : g_side
-        logic signed [29:0] window;
+        logic [28:0]        window;
+        logic               opposite;
         logic [15:0]        base_key;
         logic [15:0]        near_key;
         logic               use_base;
@@ -361,12 +445,15 @@ module box_lanes (
         box_plane_frame u_frame (
           .base_sign     (base_sign_m2[axis]),
           .base_exponent (base_exponent_m2[axis]),
-          .base_high     (base_high_m2[axis]),
-          .base_increment(side == 0 ? increment_down_m2[axis] : increment_up_m2[axis]),
+          .base_value    (side == 0 ? value_down_m2[axis] : value_up_m2[axis]),
           .base_zero     (base_zero_m2[axis]),
+          .shift         (shift_m2[axis][side]),
+          .shift_all     (shift_all_m2[axis][side]),
+          .far           (far_m2[axis][side]),
           .step          (step),
           .round_up      (side == 1),
           .window        (window),
+          .opposite      (opposite),
           .base_key      (base_key),
           .near_key      (near_key),
           .use_base      (use_base),
@@ -382,28 +469,21 @@ module box_lanes (
         end
 
         for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-          logic [7:0]         low_plane;
-          logic [7:0]         high_plane;
-          logic [7:0]         plane;
-          logic signed [29:0] sum;
-          logic               plane_zero;
-
-          // Order the planes by the sign of the direction
-          assign low_plane = group_sum ? planes_m2[8*(6*(lane+3)+axis) +: 8] : planes_m2[8*(6*lane+axis) +: 8];
-          assign high_plane = group_sum ? planes_m2[8*(6*(lane+3)+3+axis) +: 8] : planes_m2[8*(6*lane+3+axis) +: 8];
-          assign plane = ((side == 0) ^ negative_m2[axis]) ? low_plane : high_plane;
+          logic [28:0] magnitude;
+          logic        negative;
 
           box_plane_sum u_sum (
-            .plane     (plane),
-            .step      (step),
-            .window    (window),
-            .sum       (sum),
-            .plane_zero(plane_zero)
+            .window   (window),
+            .opposite (opposite),
+            .product  (product_p[lane][axis][side]),
+            .magnitude(magnitude),
+            .negative (negative)
           );
 
           always_ff @(posedge clk_align) begin
-            sum_a[lane][axis][side] <= sum;
-            plane_zero_a[lane][axis][side] <= plane_zero;
+            magnitude_a[lane][axis][side] <= magnitude;
+            negative_a[lane][axis][side] <= negative;
+            plane_zero_a[lane][axis][side] <= plane_zero_p[lane][axis][side];
           end
         end
       end
@@ -426,7 +506,8 @@ module box_lanes (
           logic [15:0] key;
 
           box_plane_round u_round (
-            .sum       (sum_a[lane][axis][side]),
+            .magnitude (magnitude_a[lane][axis][side]),
+            .negative  (negative_a[lane][axis][side]),
             .plane_zero(plane_zero_a[lane][axis][side]),
             .step      (step_frame[axis][side]),
             .base_key  (base_key_frame[axis][side]),

@@ -23,11 +23,10 @@ module box_offset_align (
   logic [23:0] a_significand;
   logic [23:0] b_significand;
   logic        swap;
-  logic [7:0]  small_exponent;
-  logic [23:0] small_significand;
-  logic [7:0]  shift;
-  logic [25:0] extended;
-  logic [25:0] lost_mask;
+  logic [1:0][7:0]  shift;
+  logic [1:0][23:0] candidate;
+  logic [1:0][25:0] aligned;
+  logic [1:0]       lost;
 
   // Decode p and -o with subnormals read as zero
   assign a_sign = point[31];
@@ -47,15 +46,28 @@ module box_offset_align (
   assign big_significand = swap ? b_significand : a_significand;
   assign exponent = swap ? b_exponent : a_exponent;
   assign sign = swap ? b_sign : a_sign;
-  assign small_significand = swap ? a_significand : b_significand;
-  assign small_exponent = swap ? a_exponent : b_exponent;
   assign subtract = a_sign ^ b_sign;
 
-  // Align the smaller operand and keep a sticky bit
-  assign shift = exponent - small_exponent;
-  assign extended = {small_significand, 2'b00};
-  assign small_aligned = (shift >= 8'd26) ? 26'd0 : extended >> shift;
-  assign lost_mask = (shift >= 8'd26) ? {26{1'b1}} : ~({26{1'b1}} << shift);
-  assign small_sticky = |(extended & lost_mask);
+  // Align both operands against each other while the larger one is found
+  assign shift[0] = a_exponent - b_exponent;
+  assign shift[1] = b_exponent - a_exponent;
+  assign candidate[0] = b_significand;
+  assign candidate[1] = a_significand;
+
+  generate
+    for (genvar order = 0; order < 2; order++) begin : g_order
+      logic [25:0] extended;
+      logic [25:0] lost_mask;
+
+      assign extended = {candidate[order], 2'b00};
+      assign aligned[order] = (shift[order] >= 8'd26) ? 26'd0 : extended >> shift[order];
+      assign lost_mask = (shift[order] >= 8'd26) ? {26{1'b1}} : ~({26{1'b1}} << shift[order]);
+      assign lost[order] = |(extended & lost_mask);
+    end
+  endgenerate
+
+  // Keep the smaller operand and its sticky bit
+  assign small_aligned = aligned[swap];
+  assign small_sticky = lost[swap];
 
 endmodule

@@ -9,8 +9,7 @@ module box_offset_normalize (
   output logic [23:0]        significand,
   output logic               round_up,
   output logic signed [10:0] exponent,
-  output logic               zero,
-  output logic               overflow
+  output logic               zero
 );
 
   logic [27:0]        x;
@@ -21,8 +20,6 @@ module box_offset_normalize (
   logic [26:0]        shifted;
   logic               round_bit;
   logic               sticky;
-  logic               all_ones;
-  logic signed [10:0] rounded_exponent;
 
   // Add or subtract the aligned significands
   assign x = {1'b0, big_significand, 3'b000};
@@ -53,13 +50,8 @@ module box_offset_normalize (
   // A carry already fixes the position, so the zero count is not used then
   assign exponent = carry ? $signed({3'b000, big_exponent}) + 11'sd1 : $signed({3'b000, big_exponent}) - $signed({6'd0, zeros});
 
-  // Round to nearest even; the increment itself is added in the multiplier
+  // Round to nearest even; the increment itself and the flush and overflow checks follow in the multiplier stage
   assign round_up = round_bit & (sticky | significand[0]);
-  assign all_ones = &significand;
-  assign rounded_exponent = exponent + $signed({10'd0, round_up & all_ones});
-
-  // Flush tiny results and flag overflow on the rounded value
-  assign zero = (sum == 28'd0) | (rounded_exponent <= 11'sd0);
-  assign overflow = (sum != 28'd0) & (rounded_exponent >= 11'sd255);
+  assign zero = sum == 28'd0;
 
 endmodule

@@ -1,7 +1,8 @@
 // Plane add, directed rounding
 
 module box_plane_round (
-  input  logic signed [29:0] sum,
+  input  logic [28:0]        magnitude,
+  input  logic               negative,
   input  logic               plane_zero,
   input  logic [15:0]        step,
   input  logic [15:0]        base_key,
@@ -18,10 +19,9 @@ module box_plane_round (
   localparam logic [15:0] KEY_ZERO = 16'h8000;
   localparam logic [15:0] KEY_POS_INF = 16'hFF80;
 
-  logic               negative;
-  logic [28:0]        magnitude;
   logic [4:0]         zeros;
   logic [28:0]        normalized;
+  logic [28:0]        above;
   logic               inexact;
   logic               result_sign;
   logic               away;
@@ -29,16 +29,18 @@ module box_plane_round (
   logic signed [10:0] unrounded_exponent;
   logic signed [10:0] final_exponent;
   logic [6:0]         fraction;
-  logic [15:0]        bits;
+  logic               tiny;
+  logic               huge;
+  logic [14:0]        rounded_bits;
+  logic               rounded_nonzero;
   logic [15:0]        rounded_key;
   logic               rounded_positive;
+  logic               rounded_negative;
   logic [15:0]        plane_key;
   logic               plane_positive;
   logic               plane_negative;
 
-  // Take the magnitude and the sign of the exact sum
-  assign negative = sum[29];
-  assign magnitude = negative ? 29'(-sum) : 29'(sum);
+  // Take the sign of the exact sum
   assign result_sign = step[15] ^ negative;
 
   // Normalize so that bit 28 carries the leading one
@@ -48,8 +50,17 @@ module box_plane_round (
   );
 
   assign normalized = magnitude << zeros;
-  assign inexact = normalized[20:0] != 21'd0;
   assign unrounded_exponent = $signed({3'b000, step[14:7]}) + 11'sd18 - $signed({6'd0, zeros});
+
+  // Find the bits below the kept eight without waiting for the shift
+  always_comb begin
+    above = magnitude;
+    for (int span = 1; span < 29; span = 2 * span) begin
+      above = above | (above >> span);
+    end
+  end
+
+  assign inexact = |(magnitude[20:0] & above[28:8]);
 
   // Round away from zero only in the direction of the mode
   assign away = round_up ? ~result_sign : result_sign;
@@ -58,26 +69,26 @@ module box_plane_round (
   assign fraction = bumped[8] ? 7'd0 : bumped[6:0];
 
   // Apply the tiny and overflow rules of directed rounding
+  assign tiny = unrounded_exponent <= 11'sd0;
+  assign huge = final_exponent >= 11'sd255;
+
   always_comb begin
-    if (magnitude == 29'd0) begin
-      bits = 16'h0000;
-    end else if (unrounded_exponent <= 11'sd0) begin
-      bits = away ? {result_sign, 8'd1, 7'd0} : {result_sign, 15'd0};
-    end else if (final_exponent >= 11'sd255) begin
-      bits = away ? {result_sign, 8'hFF, 7'd0} : {result_sign, 8'hFE, 7'h7F};
+    if (tiny) begin
+      rounded_bits = {8'd1, 7'd0};
+    end else if (huge) begin
+      rounded_bits = away ? {8'hFF, 7'd0} : {8'hFE, 7'h7F};
     end else begin
-      bits = {result_sign, final_exponent[7:0], fraction};
+      rounded_bits = {final_exponent[7:0], fraction};
     end
   end
 
-  box_key u_key (
-    .value(bits),
-    .key  (rounded_key)
-  );
+  // Build the key from the sign, because a rounded zero is known from the flags
+  assign rounded_nonzero = above[0] & ~(tiny & ~away);
+  assign rounded_key = rounded_nonzero ? {~result_sign, rounded_bits ^ {15{result_sign}}} : KEY_ZERO;
+  assign rounded_positive = rounded_nonzero & ~result_sign;
+  assign rounded_negative = rounded_nonzero & result_sign;
 
   // Pick the base, the base moved by one step, or the rounded sum
-  assign rounded_positive = (bits[14:0] != 15'd0) & ~bits[15];
-
   always_comb begin
     if (use_base | plane_zero) begin
       plane_key = base_key;
@@ -90,7 +101,7 @@ module box_plane_round (
     end else begin
       plane_key = rounded_key;
       plane_positive = rounded_positive;
-      plane_negative = (bits[14:0] != 15'd0) & bits[15];
+      plane_negative = rounded_negative;
     end
   end
 

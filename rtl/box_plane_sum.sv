@@ -1,35 +1,25 @@
-// Plane add, product and sum
+// Plane add, magnitude and sign of the sum
 
 module box_plane_sum (
-  input  logic [7:0]         plane,
-  input  logic [15:0]        step,
-  input  logic signed [29:0] window,
-  output logic signed [29:0] sum,
-  output logic               plane_zero
+  input  logic [28:0] window,
+  input  logic        opposite,
+  input  logic [15:0] product,
+  output logic [28:0] magnitude,
+  output logic        negative
 );
 
-  logic [7:0]       significand;
-  logic [8:0][29:0] rows;
-  logic [29:0]      sum_row;
-  logic [29:0]      carry_row;
+  logic [29:0] scaled;
+  logic [29:0] forward;
+  logic [29:0] backward;
 
-  // One row for each plane bit, product bit 0 on window bit 3
-  assign significand = {1'b1, step[6:0]};
+  // Product bit 0 sits on window bit 3
+  assign scaled = {11'd0, product, 3'b000};
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      rows[bit_index] = plane[bit_index] ? 30'({significand, 3'b000}) << bit_index : 30'd0;
-    end
-    rows[8] = window;
-  end
+  // Form both differences at once so that no negate follows the add
+  assign forward = opposite ? scaled - {1'b0, window} : scaled + {1'b0, window};
+  assign backward = {1'b0, window} - scaled;
 
-  box_compress #(.ROWS(9), .WIDTH(30)) u_compress (
-    .rows (rows),
-    .sum  (sum_row),
-    .carry(carry_row)
-  );
-
-  assign sum = $signed(sum_row + carry_row);
-  assign plane_zero = plane == 8'd0;
+  assign negative = opposite & forward[29];
+  assign magnitude = negative ? backward[28:0] : forward[28:0];
 
 endmodule
