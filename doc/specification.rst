@@ -207,17 +207,23 @@ stages carry a bubble.
      - odd
      - Node data from the macros, captured into the lanes' input registers.
        Count the leaf-type children and give back six minus that count.
-   * - C6 to C8
+   * - C6 to C9
      - 
-     - FP32 transform of the ray into the node frame.
-   * - C9 to C12
+     - FP32 transform of the ray into the node frame. The offset is aligned
+       in C6 and added in C7, the product is formed in C8 and summed and
+       rounded to the BF16 base bounds in C9.
+   * - C9 to C13
      - 
-     - BF16 slabs, children 0 to 2 and then 3 to 5. In C12, read tmax from
-       the register file (cull read port) and cull.
+     - BF16 slabs, children 0 to 2 one cycle ahead of 3 to 5. Each group
+       has its planes multiplied by the steps (C9 or C10), the base added
+       (C10 or C11), the sums rounded (C11 or C12) and the slab test done
+       (C12 or C13). In C12, read tmax from the register file (cull read
+       port).
    * - C13 to C14
      - 
-     - Sort the surviving children, split leaves from internal children and
-       choose the next node from the trail.
+     - Cull the children and order them in pairs in C13. Sort the surviving
+       children, split leaves from internal children and choose the next
+       node from the trail.
    * - C15
      - odd
      - Push up to four stack entries, one in each stack macro. Put the leaves
@@ -392,7 +398,8 @@ conservative for either sign. It never rejects a child that the same test in
 exact arithmetic on the FP32 values ``off``, ``base`` and ``sd`` would accept.
 The FP32 steps themselves round to nearest, as the requirements state.
 
-For each axis, in C6 to C8:
+For each axis, in C6 to C9, with steps 8 to 10 for the planes of each child
+in C9 to C12:
 
 #. ``off = RNE32(p - o)``. An overflow gives plus or minus infinity. A
    result whose rounded magnitude is below 2^-126 becomes zero of its sign.
@@ -434,15 +441,16 @@ For each axis, in C6 to C8:
    the origin included.
 #. On a wide axis the entry is minus infinity and the exit plus infinity.
 
-For each child, in C9 to C12, children 0 to 2 in one cycle and 3 to 5 in the
-next:
+For each child, in C12 and C13, children 0 to 2 in one cycle and 3 to 5 in
+the next:
 
 11. ``E`` is the largest of the three entries and ``X`` the smallest of the
     three exits. ``tmin16 = RD16(tmin)``.
 12. The slab test hits when the type byte is not empty and
     ``max(E, tmin16) <= X``.
-13. In C12, ``tmax16 = RU16(tmax)``, with tmax from the cull read. The child
-    survives when the slab test hits and ``max(E, tmin16) <= tmax16``.
+13. In C13, ``tmax16 = RU16(tmax)``, with tmax from the cull read in C12.
+    The child survives when the slab test hits and
+    ``max(E, tmin16) <= tmax16``.
 14. In C13 and C14 the survivors are sorted by ``E`` ascending, with ties
     broken by child index ascending. Leaves and internal children are then
     split, each keeping this order.

@@ -6,7 +6,7 @@ module box_base_partial (
   input  logic signed [10:0] offset_exponent,
   input  logic               offset_sign,
   input  logic               offset_zero,
-  input  logic [31:0]        invdir,
+  input  logic [31:0]        factor,
   output logic [47:0]        sum_row,
   output logic [47:0]        carry_row,
   output logic signed [10:0] exponent,
@@ -15,13 +15,12 @@ module box_base_partial (
   output logic               overflow
 );
 
-  logic        infinite;
-  logic [7:0]  d_exponent;
-  logic [23:0] d_significand;
-  logic [24:0][47:0] rows;
-  logic              all_ones;
+  logic [7:0]         d_exponent;
+  logic [23:0]        d_significand;
+  logic [24:0][47:0]  rows;
+  logic               all_ones;
   logic signed [10:0] rounded_exponent;
-  logic              offset_flush;
+  logic               offset_flush;
 
   // Flush a tiny offset and flag an overflowing one, both after its rounding increment
   assign all_ones = &offset_significand;
@@ -29,11 +28,10 @@ module box_base_partial (
   assign offset_flush = offset_zero | (rounded_exponent <= 11'sd0);
   assign overflow = ~offset_zero & (rounded_exponent >= 11'sd255);
 
-  // Multiply by 1.0 on an infinite axis so that the base is the offset
-  assign infinite = invdir[30:23] == 8'hFF;
-  assign d_exponent = infinite ? 8'd127 : invdir[30:23];
-  assign d_significand = infinite ? 24'h800000 : {1'b1, invdir[22:0]};
-  assign sign = offset_sign ^ (~infinite & invdir[31]);
+  // The factor is the inverse direction, or 1.0 on an infinite axis
+  assign d_exponent = factor[30:23];
+  assign d_significand = {1'b1, factor[22:0]};
+  assign sign = offset_sign ^ factor[31];
   assign zero = offset_flush | (d_exponent == 8'd0);
 
   // One row for each offset bit, plus the rounding increment of the offset as one more d

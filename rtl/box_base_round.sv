@@ -15,6 +15,10 @@ module box_base_round (
 );
 
   logic [47:0]        product;
+  logic [47:0]        propagate;
+  logic [47:0]        generated;
+  logic [47:0]        chain;
+  logic [47:0]        settled;
   logic [2:0]         exponent_low;
   logic [2:0]         exponent_high;
   logic [1:0][23:0]   significand;
@@ -35,6 +39,12 @@ module box_base_round (
   assign product = sum_row + carry_row;
   assign top = product[47];
 
+  // Check runs of ones and zeros in the sum from the rows alone, so that they wait only for one sum bit
+  assign propagate = sum_row ^ carry_row;
+  assign generated = sum_row & carry_row;
+  assign chain = {propagate[47:1] ^ generated[46:0], 1'b1};
+  assign settled = {propagate[47:1] ~^ (generated[46:0] | propagate[46:0]), ~propagate[0]};
+
   // Judge the exponent for each possible increment before the sum is known
   always_comb begin
     for (int step = 0; step < 3; step++) begin
@@ -48,15 +58,17 @@ module box_base_round (
   assign significand[0] = product[46:23];
   assign round_bit[1] = product[23];
   assign round_bit[0] = product[22];
-  assign sticky[1] = product[22:0] != 23'd0;
-  assign sticky[0] = product[21:0] != 22'd0;
+  assign sticky[1] = ~&settled[22:0];
+  assign sticky[0] = ~&settled[21:0];
 
   generate
     for (genvar position = 0; position < 2; position++) begin : g_position
+      localparam int LOW = 23 + position;
+
       assign round_up[position] = round_bit[position] & (sticky[position] | significand[position][0]);
-      assign carry_low[position] = round_up[position] & (&significand[position][15:0]);
-      assign carry_all[position] = carry_low[position] & (&significand[position][23:16]);
-      assign low_nonzero[position] = ~carry_low[position] & ((significand[position][15:0] != 16'd0) | round_up[position]);
+      assign carry_low[position] = round_up[position] & product[LOW] & (&chain[LOW+15:LOW+1]);
+      assign carry_all[position] = carry_low[position] & (&chain[LOW+23:LOW+16]);
+      assign low_nonzero[position] = ~carry_low[position] & (~(~product[LOW] & (&settled[LOW+15:LOW+1])) | round_up[position]);
       assign flush[position] = product_zero | (carry_all[position] ? exponent_low[position+1] : exponent_low[position]);
       assign too_big[position] = carry_all[position] ? exponent_high[position+1] : exponent_high[position];
       assign kept[position] = {1'b0, significand[position][23:16]};

@@ -97,7 +97,7 @@ module box_lanes (
   logic [2:0]        offset_sign_s1;
   logic [2:0]        subtract_s1;
   logic [2:0]        offset_infinite_s1;
-  logic [95:0]       invdir_s1;
+  logic [95:0]       factor_s1;
 
   logic [2:0][23:0]        offset_significand_s2;
   logic [2:0]              offset_round_up_s2;
@@ -106,7 +106,7 @@ module box_lanes (
   logic [2:0]              offset_zero_s2;
   logic [2:0]              wide_s2;
   logic [2:0]              infinite_s2;
-  logic [95:0]             invdir_s2;
+  logic [95:0]             factor_s2;
 
   logic [2:0][47:0]  sum_row_m1;
   logic [2:0][47:0]  carry_row_m1;
@@ -209,7 +209,7 @@ module box_lanes (
         offset_sign_s1[axis] <= offset_sign;
         subtract_s1[axis] <= subtract;
         offset_infinite_s1[axis] <= offset_infinite;
-        invdir_s1[32*axis +: 32] <= invdir_q[32*axis +: 32];
+        factor_s1[32*axis +: 32] <= infinite ? 32'h3F80_0000 : invdir_q[32*axis +: 32];
       end
 
       // C7: offset sum, normalized but not yet rounded
@@ -233,7 +233,7 @@ module box_lanes (
         offset_zero_s2[axis] <= offset_zero;
         wide_s2[axis] <= scale_wide_s1[axis] | offset_infinite_s1[axis];
         infinite_s2[axis] <= infinite_s1[axis];
-        invdir_s2[32*axis +: 32] <= invdir_s1[32*axis +: 32];
+        factor_s2[32*axis +: 32] <= factor_s1[32*axis +: 32];
       end
 
       // C8: offset times inverse direction in carry-save form
@@ -243,7 +243,7 @@ module box_lanes (
         .offset_exponent   (offset_exponent_s2[axis]),
         .offset_sign       (offset_sign_s2[axis]),
         .offset_zero       (offset_zero_s2[axis]),
-        .invdir            (invdir_s2[32*axis +: 32]),
+        .factor            (factor_s2[32*axis +: 32]),
         .sum_row           (sum_row),
         .carry_row         (carry_row),
         .exponent          (exponent_sum),
@@ -380,19 +380,29 @@ module box_lanes (
   end
 
   // C9 and C10: plane times step for children 0..2, then 3..5
-  logic                        group_plane;
+  logic [2:0]                  group_plane;
   logic [2:0][2:0][1:0][7:0]   plane_p;
   logic [2:0][2:0][1:0][15:0]  product_p;
   logic [2:0][2:0][1:0]        plane_zero_p;
 
-  assign group_plane = valid[3];
-
   // Load children 3..5 into the same registers one cycle later, so that no group select sits before the adders
-  always_ff @(posedge clk_plane) begin
-    for (int lane = 0; lane < 3; lane++) begin
-      plane_p[lane] <= group_plane ? planes_s2[lane+3] : planes_s2[lane];
+  generate
+    for (genvar lane = 0; lane < 3; lane++) begin : g_plane_lane
+      // Keep one copy of valid[3] for each lane, because a merged one would fan out across the tile
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          group_plane[lane] <= 1'b0;
+        end else begin
+          group_plane[lane] <= valid[2];
+        end
+      end
+
+      always_ff @(posedge clk_plane) begin
+        plane_p[lane] <= group_plane[lane] ? planes_s2[lane+3] : planes_s2[lane];
+      end
     end
-  end
+  endgenerate
 
   generate
     for (genvar lane = 0; lane < 3; lane++) begin : g_product_lane

@@ -25,10 +25,11 @@ module box_plane_round (
   logic               inexact;
   logic               result_sign;
   logic               away;
-  logic [8:0]         bumped;
-  logic signed [10:0] unrounded_exponent;
-  logic signed [10:0] final_exponent;
+  logic               bump;
+  logic               carry;
   logic [6:0]         fraction;
+  logic signed [10:0] unrounded_exponent;
+  logic [7:0]         exponent_next;
   logic               tiny;
   logic               huge;
   logic [14:0]        rounded_bits;
@@ -36,9 +37,12 @@ module box_plane_round (
   logic [15:0]        rounded_key;
   logic               rounded_positive;
   logic               rounded_negative;
-  logic [15:0]        plane_key;
-  logic               plane_positive;
-  logic               plane_negative;
+  logic               early;
+  logic [15:0]        early_key;
+  logic               early_positive;
+  logic               early_negative;
+  logic [15:0]        early_final;
+  logic [15:0]        late_final;
 
   // Take the sign of the exact sum
   assign result_sign = step[15] ^ negative;
@@ -51,6 +55,7 @@ module box_plane_round (
 
   assign normalized = magnitude << zeros;
   assign unrounded_exponent = $signed({3'b000, step[14:7]}) + 11'sd18 - $signed({6'd0, zeros});
+  assign exponent_next = unrounded_exponent[7:0] + 8'd1;
 
   // Find the bits below the kept eight without waiting for the shift
   always_comb begin
@@ -64,21 +69,23 @@ module box_plane_round (
 
   // Round away from zero only in the direction of the mode
   assign away = round_up ? ~result_sign : result_sign;
-  assign bumped = {1'b0, normalized[28:21]} + {8'd0, inexact & away};
-  assign final_exponent = unrounded_exponent + $signed({10'd0, bumped[8]});
-  assign fraction = bumped[8] ? 7'd0 : bumped[6:0];
+  assign bump = inexact & away;
+  assign carry = bump & (&normalized[27:21]);
+  assign fraction = normalized[27:21] + {6'd0, bump};
 
-  // Apply the tiny and overflow rules of directed rounding
+  // Apply the tiny and overflow rules of directed rounding, with both exponents judged ahead
   assign tiny = unrounded_exponent <= 11'sd0;
-  assign huge = final_exponent >= 11'sd255;
+  assign huge = carry ? (unrounded_exponent >= 11'sd254) : (unrounded_exponent >= 11'sd255);
 
   always_comb begin
     if (tiny) begin
       rounded_bits = {8'd1, 7'd0};
     end else if (huge) begin
       rounded_bits = away ? {8'hFF, 7'd0} : {8'hFE, 7'h7F};
+    end else if (carry) begin
+      rounded_bits = {exponent_next, 7'd0};
     end else begin
-      rounded_bits = {final_exponent[7:0], fraction};
+      rounded_bits = {unrounded_exponent[7:0], fraction};
     end
   end
 
@@ -88,34 +95,35 @@ module box_plane_round (
   assign rounded_positive = rounded_nonzero & ~result_sign;
   assign rounded_negative = rounded_nonzero & result_sign;
 
-  // Pick the base, the base moved by one step, or the rounded sum
-  always_comb begin
-    if (use_base | plane_zero) begin
-      plane_key = base_key;
-      plane_positive = base_key > KEY_ZERO;
-      plane_negative = base_key < KEY_ZERO;
-    end else if (use_near) begin
-      plane_key = near_key;
-      plane_positive = near_key > KEY_ZERO;
-      plane_negative = near_key < KEY_ZERO;
-    end else begin
-      plane_key = rounded_key;
-      plane_positive = rounded_positive;
-      plane_negative = rounded_negative;
-    end
-  end
+  // Settle every case that does not need the rounded sum while the sum is rounded
+  assign early = use_base | plane_zero | use_near;
+  assign early_key = (use_base | plane_zero) ? base_key : near_key;
+  assign early_positive = early_key > KEY_ZERO;
+  assign early_negative = early_key < KEY_ZERO;
 
   // Turn an infinite or wide axis into an open interval or an empty one
   always_comb begin
     if (wide) begin
-      key = round_up ? KEY_POS_INF : KEY_NEG_INF;
+      early_final = round_up ? KEY_POS_INF : KEY_NEG_INF;
     end else if (infinite & round_up) begin
-      key = plane_negative ? KEY_NEG_INF : KEY_POS_INF;
+      early_final = early_negative ? KEY_NEG_INF : KEY_POS_INF;
     end else if (infinite) begin
-      key = plane_positive ? KEY_POS_INF : KEY_NEG_INF;
+      early_final = early_positive ? KEY_POS_INF : KEY_NEG_INF;
     end else begin
-      key = plane_key;
+      early_final = early_key;
     end
   end
+
+  always_comb begin
+    if (infinite & round_up) begin
+      late_final = rounded_negative ? KEY_NEG_INF : KEY_POS_INF;
+    end else if (infinite) begin
+      late_final = rounded_positive ? KEY_POS_INF : KEY_NEG_INF;
+    end else begin
+      late_final = rounded_key;
+    end
+  end
+
+  assign key = (wide | early) ? early_final : late_final;
 
 endmodule
