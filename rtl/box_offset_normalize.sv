@@ -33,7 +33,15 @@ module box_offset_normalize (
     .count(zeros)
   );
 
-  assign shifted = sum[26:0] << zeros;
+  // Shift by the high count bits first, because the leading-zero tree settles them first
+  always_comb begin
+    shifted = sum[26:0];
+    for (int level = 4; level >= 0; level--) begin
+      if (zeros[level]) begin
+        shifted = shifted << (1 << level);
+      end
+    end
+  end
 
   always_comb begin
     if (carry) begin

@@ -53,7 +53,15 @@ module box_plane_round (
     .count(zeros)
   );
 
-  assign normalized = magnitude << zeros;
+  // Shift by the high count bits first, because the leading-zero tree settles them first
+  always_comb begin
+    normalized = magnitude;
+    for (int level = 4; level >= 0; level--) begin
+      if (zeros[level]) begin
+        normalized = normalized << (1 << level);
+      end
+    end
+  end
   assign unrounded_exponent = $signed({3'b000, step[14:7]}) + 11'sd18 - $signed({6'd0, zeros});
   assign exponent_next = unrounded_exponent[7:0] + 8'd1;
 
