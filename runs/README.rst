@@ -100,5 +100,38 @@ counts are not available.
      - +5.1% from 16,029 hold buffers
      - not recorded
      - ``place-1.rst``
+   * - lanes-base
+     - lanes alone
+     - Yosys and ABC mapping
+     - -176.9 register to register
+     - -83.0 register to register
+     - not run
+     - not placed
+     - not routed
+     - 6,339
+     - 52,541
+     - ``lanes-1.rst``
+   * - lanes-r6
+     - lanes alone
+     - Yosys and ABC mapping
+     - +181.8 register to register
+     - 0
+     - not run
+     - not placed
+     - not routed
+     - 6,141
+     - 50,338
+     - ``lanes-1.rst``
+   * - lanes-r6-place
+     - lanes alone
+     - detailed placement
+     - +42.6 register to register
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 6,126
+     - 49,426
+     - ``lanes-1.rst``
 
 Function runs are recorded in ``bench-1.rst``.
