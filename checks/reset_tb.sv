@@ -65,31 +65,31 @@ module reset_tb;
   int faults = 0;
   int samples = 0;
 
-  task automatic report(input string name, input logic [63:0] value);
+  task automatic report(input string name, input string value);
     faults++;
     if (faults <= 20) begin
-      $display("FAULT %0.3f ns: %s is %b", $realtime, name, value);
+      $display("FAULT %0.3f ns: %s is %s", $realtime, name, value);
     end
   endtask
 
   always @(negedge core_clk) begin
     if (check_core) begin
       samples++;
-      if ($isunknown(ray_in_ready)) report("ray_in_ready", 64'(ray_in_ready));
-      if ($isunknown(node_req_valid)) report("node_req_valid", 64'(node_req_valid));
-      if ($isunknown(node_fill_ready)) report("node_fill_ready", 64'(node_fill_ready));
-      if ($isunknown(leaf_out_valid)) report("leaf_out_valid", 64'(leaf_out_valid));
-      if ($isunknown(ray_done_valid)) report("ray_done_valid", 64'(ray_done_valid));
-      if ($isunknown(scan_out)) report("scan_out", 64'(scan_out));
+      if ($isunknown(ray_in_ready)) report("ray_in_ready", $sformatf("%b", ray_in_ready));
+      if ($isunknown(node_req_valid)) report("node_req_valid", $sformatf("%b", node_req_valid));
+      if ($isunknown(node_fill_ready)) report("node_fill_ready", $sformatf("%b", node_fill_ready));
+      if ($isunknown(leaf_out_valid)) report("leaf_out_valid", $sformatf("%b", leaf_out_valid));
+      if ($isunknown(ray_done_valid)) report("ray_done_valid", $sformatf("%b", ray_done_valid));
+      if ($isunknown(scan_out)) report("scan_out", $sformatf("%b", scan_out));
     end
   end
 
   always @(negedge apb_clk) begin
     if (check_apb) begin
       samples++;
-      if ($isunknown(apb_pready)) report("apb_pready", 64'(apb_pready));
-      if ($isunknown(apb_pslverr)) report("apb_pslverr", 64'(apb_pslverr));
-      if ($isunknown(apb_prdata)) report("apb_prdata", 64'(apb_prdata));
+      if ($isunknown(apb_pready)) report("apb_pready", $sformatf("%b", apb_pready));
+      if ($isunknown(apb_pslverr)) report("apb_pslverr", $sformatf("%b", apb_pslverr));
+      if ($isunknown(apb_prdata)) report("apb_prdata", $sformatf("%b", apb_prdata));
     end
   end
 
