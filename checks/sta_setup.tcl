@@ -1,0 +1,70 @@
+# Timing session for one corner
+
+foreach name {CHECK_DB CHECK_CORNER} {
+  if {![info exists ::env($name)]} {
+    puts "sta: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CHECK_CORNER)
+if {$corner ni {SS FF}} {
+  puts "sta: corner $corner is neither SS nor FF"
+  exit 1
+}
+
+suppress_message STA 1212
+suppress_message STA 1140
+
+# Read the kit and macro views of one corner
+# Each session loads exactly one corner, because two in one session mix their delays.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    lappend libraries $library_dir/asap7sc7p5t_[format $pattern $vt $corner]
+  }
+}
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeregfile_64x64} {
+  lappend libraries $library_dir/$macro.lib
+}
+foreach path $libraries {
+  if {![file readable $path]} {
+    puts "sta: no Liberty file $path"
+    exit 1
+  }
+}
+foreach path $libraries {
+  read_liberty $path
+}
+puts "sta: [llength $libraries] Liberty files at $corner"
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# Propagate clocks once a tree is built
+set ::clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+
+# Read the functional constraints
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(CHECK_PROJECT)/flow/rtt_tile.sdc
+
+# Annotate parasitics
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted, $::env(CHECK_SPEF)"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # Estimate clock wires on M5, as the clock tree step does
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, no SPEF"
+}
+puts "sta: clock tree [expr {$::clock_tree_built ? {built, clocks propagated} : {not built, ideal clocks}}]"
+puts "sta: parasitics $parasitics"
