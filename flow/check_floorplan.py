@@ -18,6 +18,8 @@ TARGET_UTILIZATION = 50.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.5
 MAX_CHAIN = 1000
+SLVT_LIMIT = 25.0
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 
 SOUTH = ["ray_in_", "node_req_", "node_fill_"]
 EAST = ["leaf_out_", "leaf_res_", "ray_done_"]
@@ -61,6 +63,15 @@ def area(block, master):
 
 
 def check_outline(block, synth_block):
+    die = block.getDieArea()
+    die_width = microns(block, die.dx())
+    die_height = microns(block, die.dy())
+    die_aspect = die_width / die_height
+    if abs(die_aspect - ASPECT) > 0.01 * ASPECT:
+        fault(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.3f}, planned {ASPECT} with the long edge south")
+    else:
+        passed(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.3f}, long edge south", len(faults))
+
     core = block.getCoreArea()
     width = microns(block, core.dx())
     height = microns(block, core.dy())
@@ -76,6 +87,32 @@ def check_outline(block, synth_block):
         fault(f"starting utilization {utilization:.1f}%, planned {TARGET_UTILIZATION:.0f}%")
     else:
         passed(f"starting utilization {utilization:.1f}% of synthesized cells and macros", len(faults))
+
+
+def check_threshold_mix(block):
+    counts = {"SL": 0, "L": 0, "R": 0}
+    other = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in PHYSICAL_TYPES or re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        if match:
+            counts[match[1]] += 1
+        else:
+            other += 1
+    total = sum(counts.values()) + other
+    if total == 0:
+        fault("no standard cells")
+        return
+    share = 100.0 * counts["SL"] / total
+    mix = f"SLVT {counts['SL']}, LVT {counts['L']}, RVT {counts['R']} of {total} standard cells"
+    if other:
+        fault(f"{other} standard cells of no known threshold voltage")
+    if share > SLVT_LIMIT:
+        fault(f"SLVT share {share:.1f}%, at most {SLVT_LIMIT:.0f}% ({mix})")
+    else:
+        passed(f"SLVT share {share:.1f}%, at most {SLVT_LIMIT:.0f}% ({mix})", len(faults))
 
 
 def macro_boxes(block):
@@ -329,17 +366,21 @@ def check_chains(block):
 
 def main():
     if len(sys.argv) != 2:
-        print("usage: check_floorplan.py PLACED.odb")
+        print("usage: check_floorplan.py DATABASE.odb (placed or later)")
         return 2
     path = sys.argv[1]
     synth_path = os.path.join(os.path.dirname(path), "1_synth.odb")
-    print(f"checking {path} against the floorplan and scan targets")
+    print(f"checking {path} against the floorplan, scan and layout targets")
+    if not os.path.isfile(path) or not os.path.isfile(synth_path):
+        print(f"FLOORPLAN CHECK FAILED: {path} or {synth_path} is missing")
+        return 1
     settings = flow_settings()
     block = load(path)
     check_outline(block, load(synth_path))
     check_macros(block, float(settings.get("MACRO_PLACE_HALO", "2").split()[0]))
     check_pins(block)
     check_layers(block, settings)
+    check_threshold_mix(block)
     check_chains(block)
     if faults:
         print(f"FLOORPLAN CHECK FAILED: {len(faults)} faults")
