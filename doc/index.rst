@@ -12,3 +12,5 @@ ASAP7 hard macro ``rtt_tile`` at 1.067 GHz.
   power, clock and test the block.
 * ``design_review.rst``: the failing cases found in review, their fixes and
   the tests that cover them.
+* ``checks.rst``: the project's own checks beside sign-off (scan shift,
+  reset, layout targets and the register-file port table).

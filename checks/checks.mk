@@ -1,0 +1,48 @@
+# Project checks beside sign-off
+#
+# Each target reads results that the flow has already written; none of them
+# starts a flow stage. Name another database with SCAN_DB, LAYOUT_DB or
+# PORT_DB, for example the placed one.
+
+FLOW_WORK   ?= build/rtt_tile
+CHECKS_WORK ?= build/checks
+PYTHON      ?= python3
+
+CHECK_RESULTS := $(FLOW_WORK)/results
+RESET_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
+SCAN_DB       ?= $(CHECK_RESULTS)/6_final.odb
+LAYOUT_DB     ?= $(CHECK_RESULTS)/6_final.odb
+PORT_DB       ?= $(CHECK_RESULTS)/6_final.odb
+
+# Parasitics come from the SPEF beside a database, else from placement
+LAYOUT_SPEF   ?= $(wildcard $(basename $(LAYOUT_DB)).spef)
+PORT_SPEF     ?= $(wildcard $(basename $(PORT_DB)).spef)
+
+CHECK_OPENROAD = openroad -no_init -no_splash -exit
+CHECK_ENV = CHECK_PROJECT=$(CURDIR)
+
+.PHONY: checks check-scan check-reset check-layout port-table
+
+checks: check-scan check-reset check-layout port-table
+
+# Shift a pattern through every scan chain
+check-scan:
+	$(PYTHON) checks/scan_check.py $(SCAN_DB) --work $(CHECKS_WORK)/scan
+
+# Four-state simulation of each reset
+check-reset:
+	$(PYTHON) checks/reset_check.py $(RESET_NETLIST) --work $(CHECKS_WORK)/reset
+
+# Outline, utilization and Vt mix, then the clock insertion delay at the port registers
+check-layout:
+	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DB)
+	$(CHECK_ENV) CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=SS \
+	  $(CHECK_OPENROAD) checks/clock_latency.tcl
+
+# Register file ports, one corner per session
+port-table:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECK_ENV) CHECK_DB=$(PORT_DB) CHECK_SPEF=$(PORT_SPEF) CHECK_CORNER=SS \
+	  PORT_TABLE=$(CHECKS_WORK)/port_table_ss.rst $(CHECK_OPENROAD) checks/port_table.tcl
+	$(CHECK_ENV) CHECK_DB=$(PORT_DB) CHECK_SPEF=$(PORT_SPEF) CHECK_CORNER=FF \
+	  PORT_TABLE=$(CHECKS_WORK)/port_table_ff.rst $(CHECK_OPENROAD) checks/port_table.tcl

@@ -1,0 +1,234 @@
+Caura-RTT project checks
+========================
+
+``rtt_tile`` carries 16 scan chains, two reset domains with their own
+synchronizers, an outline that is fixed at RTL freeze, a Vt mix with an SLVT
+cap and a register file in standard cells whose ports are timed as single
+cycles. The sign-off command judges function, timing and layout, but it does
+not shift the chains, it does not simulate the resets in four states, and it
+does not hold the outline, the starting utilization or the Vt mix to their
+targets. You cover those with the four checks in ``checks/``, which also write
+the register-file port table that the run records carry.
+
+Every check reads results that the flow has already written and starts no
+flow stage. Each one prints its progress, ends with a line that says PASSED
+or FAILED, and exits non-zero on a fault, on a missing file or tool, on a
+report line that it cannot read and on a time-out.
+
+Running the checks
+------------------
+
+The targets are in ``checks/checks.mk``. They read the flow's results under
+``$(FLOW_WORK)/results`` (``build/rtt_tile`` unless you set ``FLOW_WORK``) and
+write into ``build/checks``. ``make checks`` runs all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Target
+     - Input (make variable, default)
+     - Tools
+     - Time on the full tile
+   * - ``check-scan``
+     - ``SCAN_DB``, ``6_final.odb``
+     - OpenROAD, Verilator 5
+     - about 9 min, mostly the Verilator build
+   * - ``check-reset``
+     - ``RESET_NETLIST``, ``1_2_yosys.v``
+     - Icarus Verilog 13
+     - about 1 min
+   * - ``check-layout``
+     - ``LAYOUT_DB``, ``6_final.odb``, and ``1_synth.odb`` beside it
+     - OpenROAD
+     - about 1 min
+   * - ``port-table``
+     - ``PORT_DB``, ``6_final.odb``, and its SPEF if one lies beside it
+     - OpenROAD
+     - about 1 min for each corner after placement
+
+Sign-off uses the final database. To check an earlier stage, name its
+database, for example::
+
+    make check-layout LAYOUT_DB=build/rtt_tile/results/3_place.odb
+
+Scan shift
+----------
+
+``checks/scan_check.py DATABASE --work FOLDER`` writes the netlist of the
+database with OpenROAD and traces every chain from ``scan_in[i]`` through the
+``SI`` pins of the ``SDFHx1`` flip-flops, and through any buffers and
+inverters between them, to ``scan_out[i]``. The trace gives each chain's length
+and polarity. Because ``SDFHx1`` has only a ``QN`` output, every flip-flop
+inverts, so a chain of odd length shows the pattern inverted unless an
+inverter on the path restores it. The trace fails when a chain forks, loops,
+misses its output port, or when the chains together do not hold every scan
+flip-flop.
+
+The netlist is then simulated in Verilator with ``scan_en`` and ``test_mode``
+at 1, both resets released and both clock ports driven by one 100 MHz shift
+clock. The cell models are written at run time from the kit's Liberty files
+into the work folder, and the SRAMs use the project's macro models. Each chain
+gets its own stream: pairs of ones and zeros, a walking one, a walking zero
+and then seeded random bits, 300 bits longer than the longest chain. A new
+bit is applied and every ``scan_out`` bit is read on each falling edge. A
+chain passes when its output repeats its input stream exactly, after as many
+shifts as the trace found flip-flops and with the traced polarity. For a
+chain that fails, the check searches for the delay and polarity at which the
+output does repeat the stream and prints them, so that a chain that is
+shorter or longer than the database says can be told from a broken one.
+
+With ``--netlist FILE`` the check simulates that netlist against the chains
+traced in the database. You use it to try an edited copy.
+
+Note that a shift test sees only the length, polarity and continuity of each
+chain. Two flip-flops that trade places inside one chain still shift the
+pattern correctly, so the order within a chain is taken from the database.
+
+Reset
+-----
+
+``checks/reset_check.py NETLIST --work FOLDER`` simulates the synthesized
+netlist in Icarus Verilog with four-state values. The RTL is not used,
+because Icarus 13 rejects the loop-variable indices into two-dimensional
+packed arrays on the left of assignments in ``box_slab`` and ``box_sort``. The kit cells come from the Liberty
+files as in the scan check, and the SRAMs from the project's macro models.
+
+Every register, memory and input starts unknown. Both resets assert 1 ns
+into the run, and two core cycles later the neighbors drive their valids
+low and their readies high, as they would once they are in reset themselves.
+Every payload input stays unknown unless an APB access drives it. There are
+three runs, each from that unknown start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Sequence
+   * - ``both``
+     - Both resets together at power-up for 32 ``core_clk`` cycles, an APB
+       write of CONTROL.ENABLE and a read of STATUS.
+   * - ``core``
+     - As ``both``, then ``core_rst_n`` alone for 32 cycles, asserted in the
+       middle of a core-register read, and a read after it.
+   * - ``apb``
+     - As ``both``, then ``apb_rst_n`` alone for 4 ``apb_clk`` cycles, asserted
+       in the middle of a write to ROOT, which the master abandons, and a read
+       after it.
+
+The resets have the minimum lengths that the Caura-RTT interface document
+gives in section Resets. From the second edge of each clock after the
+neighbors go quiet, the control outputs of that clock's domain are sampled
+on every falling edge until the end of the run, through every later reset.
+One unknown or floating bit fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Control outputs
+   * - ``core_clk``
+     - ``ray_in_ready``, ``node_req_valid``, ``node_fill_ready``,
+       ``leaf_out_valid``, ``ray_done_valid``, ``scan_out``
+   * - ``apb_clk``
+     - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+
+``leaf_res`` has no ready, so it has no control output. ``scan_out`` is tied
+to 0 in the synthesized netlist and is driven by the chains only after
+placement.
+
+Layout targets
+--------------
+
+``check-layout`` runs ``flow/check_floorplan.py`` on the database and then
+reports the clock insertion delay. The script holds the database to these
+targets, besides the macro, pin, layer and chain rules of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Measured as
+     - Limit
+   * - Outline aspect
+     - die width over die height, and the same for the core
+     - 1.5 within 1%, wider than tall, so the long edge is south
+   * - Starting utilization
+     - area of the synthesized cells and macros in ``1_synth.odb`` over the
+       core area
+     - 50% within 2 points
+   * - SLVT share
+     - SLVT cells over all standard cells of the database, with tap, filler
+       and decap cells left out
+     - at most 25%
+
+Utilization counts the macros, as the floorplan derivation in the
+Caura-RTT specification does.
+
+When the database has a clock tree, ``checks/clock_latency.tcl`` then prints,
+for each clock at the SS corner, the early, mean and late insertion delay at
+the registers next to the data ports (south and east ports for ``core_clk``,
+APB ports for ``apb_clk``). This is a report only. Port budgets and the skew
+of port registers are judged by the sign-off command. A database without a
+tree gets a line that says so.
+
+Register file port table
+------------------------
+
+``checks/port_table.tcl`` runs in OpenROAD with one corner per session,
+because loading several corners in one session mixes their delays. You set
+``CHECK_DB``, ``CHECK_CORNER`` (``SS`` or ``FF``), ``PORT_TABLE`` (the output
+file), ``CHECK_PROJECT`` (the checkout) and, if you have one, ``CHECK_SPEF``.
+``make port-table`` runs it at SS and at FF and writes
+``build/checks/port_table_ss.rst`` and ``port_table_ff.rst``. The constraints
+are ``flow/rtt_tile.sdc`` in the ``func`` mode. Clocks are propagated when the
+database has a tree. Without a SPEF, parasitics are estimated from placement,
+and the table says so.
+
+The ports are found in the flat netlist by the names that synthesis keeps
+from ``ray_state_file``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Port
+     - Kind
+     - Paths
+   * - Issue
+     - read
+     - every path into the registers that the node-pointer flip-flops feed
+       (``c2_node``)
+   * - Cull
+     - read
+     - every path into the registers in ``u_box_lanes`` that the tmax
+       flip-flops feed
+   * - Leaf hand-off
+     - read
+     - every path into the registers in ``u_leaf_handoff`` that the tmax
+       flip-flops feed
+   * - Intake
+     - write
+     - from the registers of ``u_ray_intake``, ``u_core_regs`` (the root),
+       ``u_scheduler`` (the free flags) and the cycle phase to the file's
+       flip-flops and clock-gate enables
+   * - Writeback
+     - write
+     - from the registers of ``u_traverse_ctrl`` to the file's flip-flops and
+       clock-gate enables
+   * - Leaf result
+     - write
+     - from the registers of ``u_leaf_handoff`` and from the tmax flip-flops
+       through the compare beside each slot to the file's flip-flops and
+       clock-gate enables
+
+A read port's consumer registers take the read data unchanged, so every path
+into them belongs to the port. The table gives, for each port, the number of
+endpoints, the worst setup and hold slack, the worst setup path, and the
+longest net on the worst path of any endpoint, with its routed length or,
+before routing, half the perimeter of its pins. The check fails when a port
+has no paths, when a field or a consumer is missing, or when a startpoint of
+a write port belongs to none of the three.
