@@ -33,7 +33,7 @@ write into ``build/checks``. ``make checks`` runs all four.
    * - ``check-scan``
      - ``SCAN_DB``, ``6_final.odb``
      - OpenROAD, Verilator 5
-     - about 9 min, mostly the Verilator build
+     - about 8 min, mostly the Verilator build
    * - ``check-reset``
      - ``RESET_NETLIST``, ``1_2_yosys.v``
      - Icarus Verilog 13
