@@ -11,9 +11,10 @@ targets. You cover those with the four checks in ``checks/``, which also write
 the register-file port table that the run records carry.
 
 Every check reads results that the flow has already written and starts no
-flow stage. Each one prints its progress, ends with a line that says PASSED
-or FAILED, and exits non-zero on a fault, on a missing file or tool, on a
-report line that it cannot read and on a time-out.
+flow stage. Each one prints its progress and exits non-zero on a fault, on a
+missing file or tool, on a report line that it cannot read and on a
+time-out. The scan, reset and layout checks end with a line that says PASSED
+or FAILED.
 
 Running the checks
 ------------------
@@ -41,11 +42,11 @@ write into ``build/checks``. ``make checks`` runs all four.
    * - ``check-layout``
      - ``LAYOUT_DB``, ``6_final.odb``, and ``1_synth.odb`` beside it
      - OpenROAD
-     - about 1 min
+     - 1 to 2 min
    * - ``port-table``
      - ``PORT_DB``, ``6_final.odb``, and its SPEF if one lies beside it
      - OpenROAD
-     - about 1 min for each corner after placement
+     - 1 to 2 min for each corner
 
 Sign-off uses the final database. To check an earlier stage, name its
 database, for example::
