@@ -10,8 +10,18 @@ foreach name {SCAN_DB SCAN_NETLIST SCAN_CHAINS} {
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
-# Write the netlist for simulation
-write_verilog $::env(SCAN_NETLIST)
+# Write the netlist for simulation, without taps, fillers and decaps
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {!$signals} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 puts "scan: netlist written to $::env(SCAN_NETLIST)"
 
 proc is_repeater {inst} {
