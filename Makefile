@@ -32,6 +32,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
 
 include flow/flow.mk
+include checks/checks.mk
 
 clean:
 	rm -rf build/*
