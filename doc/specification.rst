@@ -1014,7 +1014,9 @@ Bench runs
 The testbench in ``tb/`` has at most twelve runs, which together take less
 than 40 s. Its L1 model answers after a random latency, reorders requests
 and interleaves the beats of different nodes. Its intersection-unit model
-answers every leaf after a random delay, out of order.
+answers every leaf after a random delay, out of order. The port models drive
+their inputs a twentieth of a period after each rising edge of ``core_clk``,
+and every run checks that no core output changes between rising edges.
 
 .. list-table::
    :header-rows: 1

@@ -274,8 +274,8 @@ module dispatch_model #(
     bad_sent = 0;
   endfunction
 
-  // Drive ray_in and ray_done between clock edges
-  always @(negedge clk) begin
+  // Drive ray_in and ray_done just after each rising edge
+  always @(posedge clk) begin
     started_valid <= 1'b0;
     finished_valid <= 1'b0;
 

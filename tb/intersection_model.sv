@@ -323,8 +323,8 @@ module intersection_model #(
     end
   endfunction
 
-  // Drive the east ports between clock edges
-  always @(negedge clk) begin
+  // Drive the east ports just after each rising edge
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
       clear_slots();

@@ -238,8 +238,8 @@ module l1_model #(
     end
   endtask
 
-  // Drive the L1 ports between clock edges
-  always @(negedge clk) begin
+  // Drive the L1 ports just after each rising edge
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
       clear_counts();

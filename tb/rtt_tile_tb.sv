@@ -27,6 +27,7 @@ module rtt_tile_tb;
 
   // Clocks, resets and cycle count
   logic core_clk = 1'b0;
+  logic model_clk = 1'b0;
   logic apb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
@@ -126,7 +127,7 @@ module rtt_tile_tb;
   );
 
   l1_model l1 (
-    .clk       (core_clk),
+    .clk       (model_clk),
     .rst_n     (core_rst_n),
     .cycle     (cycle),
     .req_valid (node_req_valid),
@@ -140,7 +141,7 @@ module rtt_tile_tb;
   );
 
   dispatch_model dispatch (
-    .clk           (core_clk),
+    .clk           (model_clk),
     .rst_n         (core_rst_n),
     .cycle         (cycle),
     .ray_in_valid  (ray_in_valid),
@@ -159,7 +160,7 @@ module rtt_tile_tb;
   );
 
   intersection_model intersection (
-    .clk           (core_clk),
+    .clk           (model_clk),
     .rst_n         (core_rst_n),
     .cycle         (cycle),
     .leaf_out_valid(leaf_out_valid),
@@ -240,6 +241,17 @@ module rtt_tile_tb;
     end
   end
 
+  // Run the port models a twentieth of a period after each rising edge of core_clk. Inputs then change just
+  // after the edge, so a register that captures on the falling edge takes a different value.
+  always @(posedge core_clk) begin
+    #(core_period_ps / 20 * 1ps);
+    model_clk = 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    model_clk = 1'b0;
+  end
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
@@ -317,6 +329,29 @@ module rtt_tile_tb;
                                                 ray_done_valid})) begin
       report("unknown value on a core control output");
     end
+  end
+
+  // Check that the core outputs change only at a rising edge of core_clk. The outputs are taken with the
+  // models' inputs and compared at the next rising edge, before the edge updates them.
+  logic [148:0] outputs_now;
+  logic [148:0] outputs_early;
+  bit           outputs_held = 1'b0;
+
+  assign outputs_now = {ray_in_ready, node_req_valid, node_req_index, node_req_tag, node_fill_ready, leaf_out_valid,
+                        leaf_out_node, leaf_out_tmax, leaf_out_type, leaf_out_slot, ray_done_valid, ray_done_id};
+
+  always @(posedge model_clk) begin
+    outputs_early = outputs_now;
+    outputs_held = core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (outputs_held && core_rst_n && cycle > 64 && outputs_now !== outputs_early) begin
+      report($sformatf("core outputs changed between clock edges: leaf_out %0b %08h %08h %02h slot %0d, node_req %0b %08h, ray_done %0b %06h",
+                       leaf_out_valid, leaf_out_node, leaf_out_tmax, leaf_out_type, leaf_out_slot, node_req_valid,
+                       node_req_index, ray_done_valid, ray_done_id));
+    end
+    outputs_held = 1'b0;
   end
 
   always @(negedge apb_clk) begin
