@@ -1051,7 +1051,11 @@ and every run checks that no core output changes between rising edges.
    * - ``test=box_edges``
      - Negative directions at halfway values, axis-aligned rays, planes at
        the origin, scales at both exponent limits, exponent sums from 240 to
-       254 that must not saturate, overflow on a finite axis.
+       254 that must not saturate, overflow on a finite axis. On each axis
+       and for both signs of the direction, a base 17 or more binades above
+       the step, with tmin or tmax on the plane moved by one BF16 step and
+       one step beyond it. A base that cancels a plane's product but for
+       2^-8, with tmax on that entry and one step below it.
    * - ``test=stack_restart``
      - Stack overflow and drops, restarts with replay, a restart that needs
        a level beyond the sixteenth.

@@ -606,7 +606,70 @@ def edge_tests():
         ((4, 0, 0), (20, 8, 8)), ((2, 0, 0), (20, 8, 8)), ((0, 0, 0), (20, 8, 8))]), [
         ("nearest is the last child", edge_ray((-10.0, 4.0, 4.0), (1.0, 64.0, 64.0))),
         ("from the far side, all E equal", edge_ray((30.0, 4.0, 4.0), (-1.0, 64.0, 64.0)))]))
+
+    # The base cancels the product of plane 1 but for 2^-8, so the entry sum has 26 leading zeros.
+    tests.append(("near cancellation", edge_node((0, 0, 0), (WIDE, 127, WIDE), [
+        ((0, 0, 0), (0, 3, 0)), ((0, 1, 0), (0, 3, 0)), ((0, 2, 0), (0, 3, 0)),
+        ((0, 0, 0), (0, 1, 0)), ((0, 1, 0), (0, 2, 0)), ((0, 1, 0), (0, 1, 0))]), [
+        ("entry y = 2^-8, tmax 2^-8", edge_ray((0.0, 0.99609375, 0.0), (1.0, 1.0, 1.0), tmax=2.0 ** -8)),
+        ("entry y = 2^-8, tmax one step below", edge_ray((0.0, 0.99609375, 0.0), (1.0, 1.0, 1.0),
+                                                         tmax=bf16_step(2.0 ** -8, -1)))]))
+    tests += far_base_tests()
     return tests
+
+
+def far_base_tests():
+    """One axis whose base lies 17 or more binades above its step, the other two wide.
+
+    Every nonzero plane of that axis gives the base moved by one BF16 step, so the
+    rays put tmin or tmax exactly on that value and one step beyond it.
+    """
+    tests = []
+    frames = [(1032.0, 110), (0.2470703125, 100), (-0.7578125, 100)]
+    planes = [(0, 255), (1, 255), (0, 0), (255, 255), (3, 7), (0, 1)]
+    for axis in range(3):
+        for sign in (1.0, -1.0):
+            for base, exponent in frames:
+                if sign < 0 and base < 0:
+                    continue
+                scale = [WIDE, WIDE, WIDE]
+                scale[axis] = exponent
+                children = []
+                for low, high in planes:
+                    child_low = [0, 0, 0]
+                    child_high = [255, 255, 255]
+                    child_low[axis] = low
+                    child_high[axis] = high
+                    children.append((tuple(child_low), tuple(child_high)))
+                node = edge_node((0, 0, 0), tuple(scale), children)
+                origin = [0.0, 0.0, 0.0]
+                origin[axis] = -sign * base
+                invdir = [1.0, 1.0, 1.0]
+                invdir[axis] = sign
+                step_up = bf16_step(base, 1)
+                step_down = bf16_step(base, -1)
+                name = f"far base {base} on axis {'xyz'[axis]}, invdir {sign:+.0f}"
+                if sign > 0:
+                    rays = [("tmin on the moved exit", edge_ray(tuple(origin), tuple(invdir), tmin=step_up)),
+                            ("tmin one step above it", edge_ray(tuple(origin), tuple(invdir),
+                                                               tmin=bf16_step(step_up, 1)))]
+                else:
+                    rays = [("tmax on the moved entry", edge_ray(tuple(origin), tuple(invdir), tmax=step_down)),
+                            ("tmax one step below it", edge_ray(tuple(origin), tuple(invdir),
+                                                                tmax=bf16_step(step_down, -1)))]
+                tests.append((name, node, rays))
+    return tests
+
+
+def bf16_step(value, direction):
+    """The BF16 value next to an exact BF16 value, up or down."""
+    bits = f32_round(value) >> 16
+    assert f32_value(bits << 16) == value, f"{value} is not a BF16 value"
+    if (direction > 0) == (value >= 0):
+        bits += 1
+    else:
+        bits -= 1
+    return f32_value(bits << 16)
 
 
 def boundary_rays(node, base):
