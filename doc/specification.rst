@@ -1036,7 +1036,9 @@ and every run checks that no core output changes between rising edges.
      - Warm cache, every slot busy, a window of at least 20,000 cycles in
        which rays retire and new rays arrive. Reads NODE_VISITS at both ends
        of the window and prints ``FIGURE peak_visits_per_kcycle N``
-       (rounded down). The goal is at least 499.
+       (rounded down). The goal is at least 499. No set of the scene holds
+       more than two nodes, so the warm-up requests no node twice and the
+       window has no miss.
    * - ``test=reset``
      - Each reset alone and both together, at the minimum length, in
        mid-traffic, from a random start state and in each cycle of an APB

@@ -50,6 +50,8 @@ module l1_model #(
 
   bit poke_in_reset = 1'b0;
   int requests = 0;
+  int repeats = 0;
+  bit asked [logic [31:0]];
   int strays = 0;
   int errors = 0;
   string first_error;
@@ -159,6 +161,12 @@ module l1_model #(
     strays = 0;
   endfunction
 
+  // Start counting repeated requests afresh, after the cache has been cleared
+  function automatic void forget_requests();
+    asked.delete();
+    repeats = 0;
+  endfunction
+
   // Accept requests
   task automatic take_request();
     request_t entry;
@@ -192,6 +200,10 @@ module l1_model #(
     entry.stray = 1'b0;
     open.push_back(entry);
     requests++;
+    if (asked.exists(req_index)) begin
+      repeats++;
+    end
+    asked[req_index] = 1'b1;
   endtask
 
   // Send fill beats, low half first per node, nodes interleaved

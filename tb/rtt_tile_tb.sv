@@ -675,7 +675,15 @@ module rtt_tile_tb;
     load_case("peak");
     enable_tile(case_root);
     set_traffic(4, 20, 0, 0, 0, 0);
+    l1.forget_requests();
     run_rays(0, case_rays, "peak, warm-up");
+
+    // No set of this scene holds more than two nodes, and an invalid way is chosen before a valid one, so no
+    // node may be evicted and requested again
+    if (l1.repeats != 0) begin
+      report($sformatf("%0d of %0d requests in the warm-up asked again for a node already filled", l1.repeats,
+                       l1.requests));
+    end
 
     // Keep every slot busy with fresh IDs
     dispatch.renumber = 1'b1;
@@ -711,6 +719,9 @@ module rtt_tile_tb;
              dispatch.accepted - accepted_start, l1.requests - misses_start);
     if (dispatch.completed == retired_start || dispatch.accepted == accepted_start) begin
       report("no ray retired or arrived inside the peak window");
+    end
+    if (l1.requests != misses_start) begin
+      report($sformatf("%0d cache misses inside the peak window on a warm cache", l1.requests - misses_start));
     end
     $display("FIGURE peak_visits_per_kcycle %0d", rate);
     drain_check("peak");
