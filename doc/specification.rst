@@ -1066,7 +1066,8 @@ and every run checks that no core output changes between rising edges.
        the C3 of another pass for the same node, two pinned ways and a third
        node, a miss and a fill in the same odd cycle. Pairs of nodes of one
        set whose indices differ only in bit 16 and above miss while both
-       entries are open.
+       entries are open. A scene with four or more nodes in every set meets
+       victims, pins and set waits in each set.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root

@@ -509,6 +509,40 @@ def case_cache_alias(out):
     write_case(out, "cache_alias", scene, rays, results)
 
 
+# Case: cache_sets
+
+def case_cache_sets(out):
+    rng = random.Random(1008)
+
+    # Five levels of nodes at consecutive indices give every set four or more nodes
+    def plan(depth, box):
+        if depth < 3:
+            return [("node", random_inside(rng, box, 0.3, 0.6), 0) for _ in range(6)], None
+        if depth == 3:
+            children = [("node", random_inside(rng, box, 0.4, 0.8), 0) for _ in range(2)]
+            children += [("leaf", random_inside(rng, box, 0.3, 0.7), rng.randint(1, 0x7F))]
+            return children + [("empty", None, 0)] * 3, None
+        children = [("leaf", random_inside(rng, box, 0.3, 0.8), rng.randint(1, 0x7F)) for _ in range(3)]
+        return children + [("empty", None, 0)] * 3, None
+
+    scene = new_scene(([-1024] * 3, [1024] * 3), plan)
+    sets = {}
+    for index in scene.nodes:
+        sets[index % 128] = sets.get(index % 128, 0) + 1
+    assert len(sets) == 128 and min(sets.values()) >= 3
+
+    deep = [box for depth, box in scene.boxes.values() if depth == 4]
+    rays = []
+    for _ in range(128):
+        origin = [rng.uniform(-3000, 3000) for _ in range(3)]
+        low, high = rng.choice(deep)
+        target = [float(low[a] + (high[a] - low[a]) * Fraction(rng.random())) for a in range(3)]
+        rays.append(make_ray(rng, origin, target))
+    give_ids(rng, rays)
+    results = solve("cache_sets", scene, rays, 1008, 0.25)
+    write_case(out, "cache_sets", scene, rays, results)
+
+
 # Case: box_edges
 
 def bits_of(value):
@@ -746,6 +780,7 @@ CASES = {
     "stack_restart": case_stack_restart,
     "cache_collide": case_cache_collide,
     "cache_alias": case_cache_alias,
+    "cache_sets": case_cache_sets,
 }
 
 

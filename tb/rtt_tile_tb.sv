@@ -849,6 +849,14 @@ module rtt_tile_tb;
     end
     drain_check("cache_alias");
 
+    // Four or more nodes in every set, so that victims, pins and set waits meet in each of them
+    load_case("cache_sets");
+    reg_write(REG_ROOT, case_root);
+    set_traffic(1, 80, 0, 20, 1, 0);
+    l1.beat_gap_max = 6;
+    run_rays(0, case_rays, "cache_sets");
+    drain_check("cache_sets");
+
     // Miss-heavy mix on a scene larger than the cache
     load_case("workload");
     reg_write(REG_ROOT, case_root);
