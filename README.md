@@ -65,8 +65,9 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model self-test, the unit benches, `signoff run --only
-lock,design,bench,mutants`, the flow through global and detailed placement,
-`signoff run --early` on the placed database and `flow/check_floorplan.py`.
+lock,design,bench,coverage,mutants`, the flow through global and detailed
+placement, `signoff run --early` on the placed database and
+`flow/check_floorplan.py`.
 It takes about an hour on four threads (placement alone about 40 minutes),
 well over the 20-minute aim, because the tile is twice its planned size.
 Until the mutant bar is met, the mutant check stands in `signoff/pending`.
