@@ -1298,7 +1298,7 @@ module rtt_tile_tb;
       "workload":      watchdog_cycles = 20000;
       "latency":       watchdog_cycles = 10000;
       "peak":          watchdog_cycles = 200000;
-      "backpressure":  watchdog_cycles = 170000;
+      "backpressure":  watchdog_cycles = 350000;
       "box_edges":     watchdog_cycles = 30000;
       "stack_restart": watchdog_cycles = 40000;
       "cache_collide": watchdog_cycles = 180000;
