@@ -847,6 +847,17 @@ module rtt_tile_tb;
       send_rays(0, case_rays);
       wait_quiet($sformatf("cache_alias, round %0d", round));
     end
+
+    // Sweep a fixed L1 latency so that a fill closes in the C3 of a pass for its alias
+    for (int latency = 0; latency < 24; latency++) begin
+      reg_write(REG_ROOT, case_root);
+      set_traffic(latency, latency, 0, 4, 0, latency % 3);
+      l1.beat_gap_min = latency % 2;
+      l1.beat_gap_max = latency % 2;
+      send_rays(0, case_rays);
+      wait_quiet($sformatf("cache_alias, L1 latency %0d", latency));
+    end
+    l1.beat_gap_min = 0;
     drain_check("cache_alias");
 
     // Four or more nodes in every set, so that victims, pins and set waits meet in each of them
