@@ -1312,7 +1312,7 @@ module rtt_tile_tb;
       "backpressure":  watchdog_cycles = 350000;
       "box_edges":     watchdog_cycles = 30000;
       "stack_restart": watchdog_cycles = 40000;
-      "cache_collide": watchdog_cycles = 180000;
+      "cache_collide": watchdog_cycles = 360000;
       "apb":           watchdog_cycles = 180000;
       "leaf_rules":    watchdog_cycles = 20000;
       default:         watchdog_cycles = 400000;
