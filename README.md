@@ -23,8 +23,8 @@ not been declared. Open items stand in `signoff/pending`.
 | Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, run bench-1 (commit b2be6d6) |
 | Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, run bench-1 |
 | Results against the reference model | bit for bit | all 10 runs pass | run bench-1 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.6% of branches | run signoff-ci (commit 5318ab7) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | run signoff-ci (commit 5318ab7) |
+| Line and branch coverage | 90% | 99.8% of lines, 99.6% of branches | run signoff-final (commit 72bff0a) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | run signoff-final (commit 72bff0a) |
 | Placed standard cells | about 52,000 (estimate) | 105,637 at `RAYS` = 16, the smallest size | run place-3 |
 | Core clock, setup at SS | 937.5 ps | WNS -343.5 ps, TNS -205.0 ns (not met) | run place-3, placed, ideal clocks |
 | Outline | aspect 1.5, long edge south, 50% starting utilization | core 246.24 x 164.16 um at 50% | run place-1 |
