@@ -1022,7 +1022,9 @@ Bench runs
 The testbench in ``tb/`` has at most twelve runs, which together take less
 than 40 s. Its L1 model answers after a random latency, reorders requests
 and interleaves the beats of different nodes. Its intersection-unit model
-answers every leaf after a random delay, out of order.
+answers every leaf after a random delay, out of order. The port models drive
+their inputs a twentieth of a period after each rising edge of ``core_clk``,
+and every run checks that no core output changes between rising edges.
 
 .. list-table::
    :header-rows: 1
@@ -1042,7 +1044,9 @@ answers every leaf after a random delay, out of order.
      - Warm cache, every slot busy, a window of at least 20,000 cycles in
        which rays retire and new rays arrive. Reads NODE_VISITS at both ends
        of the window and prints ``FIGURE peak_visits_per_kcycle N``
-       (rounded down). The goal is at least 499.
+       (rounded down). The goal is at least 499. No set of the scene holds
+       more than two nodes, so the warm-up requests no node twice and the
+       window has no miss.
    * - ``test=reset``
      - Each reset alone and both together, at the minimum length, in
        mid-traffic, from a random start state and in each cycle of an APB
@@ -1057,7 +1061,11 @@ answers every leaf after a random delay, out of order.
    * - ``test=box_edges``
      - Negative directions at halfway values, axis-aligned rays, planes at
        the origin, scales at both exponent limits, exponent sums from 240 to
-       254 that must not saturate, overflow on a finite axis.
+       254 that must not saturate, overflow on a finite axis. On each axis
+       and for both signs of the direction, a base 17 or more binades above
+       the step, with tmin or tmax on the plane moved by one BF16 step and
+       one step beyond it. A base that cancels a plane's product but for
+       2^-8, with tmax on that entry and one step below it.
    * - ``test=stack_restart``
      - Stack overflow and drops, restarts with replay, a restart that needs
        a level beyond the sixteenth.
@@ -1066,7 +1074,8 @@ answers every leaf after a random delay, out of order.
        the C3 of another pass for the same node, two pinned ways and a third
        node, a miss and a fill in the same odd cycle. Pairs of nodes of one
        set whose indices differ only in bit 16 and above miss while both
-       entries are open.
+       entries are open. A scene with four or more nodes in every set meets
+       victims, pins and set waits in each set.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root

@@ -27,6 +27,7 @@ module rtt_tile_tb;
 
   // Clocks, resets and cycle count
   logic core_clk = 1'b0;
+  logic model_clk = 1'b0;
   logic apb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
@@ -126,7 +127,7 @@ module rtt_tile_tb;
   );
 
   l1_model l1 (
-    .clk       (core_clk),
+    .clk       (model_clk),
     .rst_n     (core_rst_n),
     .cycle     (cycle),
     .req_valid (node_req_valid),
@@ -140,7 +141,7 @@ module rtt_tile_tb;
   );
 
   dispatch_model dispatch (
-    .clk           (core_clk),
+    .clk           (model_clk),
     .rst_n         (core_rst_n),
     .cycle         (cycle),
     .ray_in_valid  (ray_in_valid),
@@ -159,7 +160,7 @@ module rtt_tile_tb;
   );
 
   intersection_model intersection (
-    .clk           (core_clk),
+    .clk           (model_clk),
     .rst_n         (core_rst_n),
     .cycle         (cycle),
     .leaf_out_valid(leaf_out_valid),
@@ -240,6 +241,17 @@ module rtt_tile_tb;
     end
   end
 
+  // Run the port models a twentieth of a period after each rising edge of core_clk. Inputs then change just
+  // after the edge, so a register that captures on the falling edge takes a different value.
+  always @(posedge core_clk) begin
+    #(core_period_ps / 20 * 1ps);
+    model_clk = 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    model_clk = 1'b0;
+  end
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
@@ -317,6 +329,29 @@ module rtt_tile_tb;
                                                 ray_done_valid})) begin
       report("unknown value on a core control output");
     end
+  end
+
+  // Check that the core outputs change only at a rising edge of core_clk. The outputs are taken with the
+  // models' inputs and compared at the next rising edge, before the edge updates them.
+  logic [148:0] outputs_now;
+  logic [148:0] outputs_early;
+  bit           outputs_held = 1'b0;
+
+  assign outputs_now = {ray_in_ready, node_req_valid, node_req_index, node_req_tag, node_fill_ready, leaf_out_valid,
+                        leaf_out_node, leaf_out_tmax, leaf_out_type, leaf_out_slot, ray_done_valid, ray_done_id};
+
+  always @(posedge model_clk) begin
+    outputs_early = outputs_now;
+    outputs_held = core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (outputs_held && core_rst_n && cycle > 64 && outputs_now !== outputs_early) begin
+      report($sformatf("core outputs changed between clock edges: leaf_out %0b %08h %08h %02h slot %0d, node_req %0b %08h, ray_done %0b %06h",
+                       leaf_out_valid, leaf_out_node, leaf_out_tmax, leaf_out_type, leaf_out_slot, node_req_valid,
+                       node_req_index, ray_done_valid, ray_done_id));
+    end
+    outputs_held = 1'b0;
   end
 
   always @(negedge apb_clk) begin
@@ -640,7 +675,15 @@ module rtt_tile_tb;
     load_case("peak");
     enable_tile(case_root);
     set_traffic(4, 20, 0, 0, 0, 0);
+    l1.forget_requests();
     run_rays(0, case_rays, "peak, warm-up");
+
+    // No set of this scene holds more than two nodes, and an invalid way is chosen before a valid one, so no
+    // node may be evicted and requested again
+    if (l1.repeats != 0) begin
+      report($sformatf("%0d of %0d requests in the warm-up asked again for a node already filled", l1.repeats,
+                       l1.requests));
+    end
 
     // Keep every slot busy with fresh IDs
     dispatch.renumber = 1'b1;
@@ -676,6 +719,9 @@ module rtt_tile_tb;
              dispatch.accepted - accepted_start, l1.requests - misses_start);
     if (dispatch.completed == retired_start || dispatch.accepted == accepted_start) begin
       report("no ray retired or arrived inside the peak window");
+    end
+    if (l1.requests != misses_start) begin
+      report($sformatf("%0d cache misses inside the peak window on a warm cache", l1.requests - misses_start));
     end
     $display("FIGURE peak_visits_per_kcycle %0d", rate);
     drain_check("peak");
@@ -801,7 +847,26 @@ module rtt_tile_tb;
       send_rays(0, case_rays);
       wait_quiet($sformatf("cache_alias, round %0d", round));
     end
+
+    // Sweep a fixed L1 latency so that a fill closes in the C3 of a pass for its alias
+    for (int latency = 0; latency < 24; latency++) begin
+      reg_write(REG_ROOT, case_root);
+      set_traffic(latency, latency, 0, 4, 0, latency % 3);
+      l1.beat_gap_min = latency % 2;
+      l1.beat_gap_max = latency % 2;
+      send_rays(0, case_rays);
+      wait_quiet($sformatf("cache_alias, L1 latency %0d", latency));
+    end
+    l1.beat_gap_min = 0;
     drain_check("cache_alias");
+
+    // Four or more nodes in every set, so that victims, pins and set waits meet in each of them
+    load_case("cache_sets");
+    reg_write(REG_ROOT, case_root);
+    set_traffic(1, 80, 0, 20, 1, 0);
+    l1.beat_gap_max = 6;
+    run_rays(0, case_rays, "cache_sets");
+    drain_check("cache_sets");
 
     // Miss-heavy mix on a scene larger than the cache
     load_case("workload");
@@ -1244,10 +1309,10 @@ module rtt_tile_tb;
       "workload":      watchdog_cycles = 20000;
       "latency":       watchdog_cycles = 10000;
       "peak":          watchdog_cycles = 200000;
-      "backpressure":  watchdog_cycles = 170000;
-      "box_edges":     watchdog_cycles = 10000;
+      "backpressure":  watchdog_cycles = 350000;
+      "box_edges":     watchdog_cycles = 30000;
       "stack_restart": watchdog_cycles = 40000;
-      "cache_collide": watchdog_cycles = 180000;
+      "cache_collide": watchdog_cycles = 360000;
       "apb":           watchdog_cycles = 180000;
       "leaf_rules":    watchdog_cycles = 20000;
       default:         watchdog_cycles = 400000;
