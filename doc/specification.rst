@@ -302,9 +302,13 @@ those it will not need as soon as it knows.
 "Seen from Cn" means that a selection in Cn or later sees the credits, so the
 credit counter is updated at the end of C4, C5 and C15. Each leaf that
 ``leaf_out`` transfers frees its entry for a selection two cycles after the
-transfer. Note that the count in C5 starts at the read data of node data
-macro 1, which holds bytes 16 to 31, and ends at the credit counter in the
-same cycle.
+transfer.
+
+The count in C5 starts at the read data of node data macro 1, which holds
+bytes 16 to 31. To keep that path short, the count goes only into a 3-bit
+compare that sets the registered credit flag seen by C6, and the counter
+register subtracts it one cycle later. The scheduler reads only the flag, so
+the delay cannot be seen.
 
 At peak, a pass selected in cycle t meets these holders of credits:
 
@@ -362,7 +366,10 @@ is timed as a single-cycle path, with no exception.
    * - leaf result
      - tmax
      - Written only when hit is 1 and the returned tmax is below the stored
-       one in FP32 order.
+       one in FP32 order. The compare is made one cycle before the write,
+       and the value waits in a register for that cycle. Both tmax reads
+       return the waiting value, so the result is seen as written at the
+       end of the compare cycle.
 
 Each read is one cycle from a registered index to its consumer's register.
 A read in the cycle of a write returns the old value. Each field of each slot
@@ -611,6 +618,28 @@ by one and, when hit is 1, lowers tmax by the minimum rule, so results that
 return out of order never raise it. A result with hit 0 never changes tmax,
 whatever its tmax field holds. A result for a slot of ``RAYS`` or above, or
 for a slot with no outstanding leaf, is ignored and counted in ERRORS.
+
+The ``leaf_res`` pins go straight into registers, because the east edge
+leaves only about 440 ps inside the tile. The result is checked and applied
+in the next cycle, as the following table shows for a result presented in
+cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - t
+     - Register valid, hit, tmax and slot at the pins.
+   * - t+1
+     - Decode the slot and check it against ``RAYS`` and the
+       outstanding-leaf count. Lower the count, or register the error event
+       of an ignored result. Compare tmax with the slot's field, or with a
+       result of the cycle before that still waits for the same slot.
+   * - t+2
+     - Write the waiting tmax into the field. Reads in this cycle return
+       the waiting value.
 
 Configuration
 -------------

@@ -39,9 +39,7 @@ module leaf_handoff #(
   input  logic [31:0]          leaf_res_tmax,
   input  logic [7:0]           leaf_res_slot,
 
-  output logic                 lr_valid,
-  output logic [SLOT_BITS-1:0] lr_slot,
-  output logic                 lr_hit,
+  output logic [RAYS-1:0]      lr_hits,
   output logic [31:0]          lr_tmax,
 
   output logic [RAYS-1:0]      leaves_zero,
@@ -99,11 +97,18 @@ module leaf_handoff #(
     end
   end
 
-  // Sum the registered terms first. The C5 count starts at the node SRAM output, so it meets only the last subtractor.
-  logic [CREDIT_BITS-1:0] available_q;
+  // Hold the count with the last C5 count still in it, and take that count off one cycle later. The C5 count
+  // starts at the node SRAM output, so it meets only a 3-bit compare on its way to the registered credit flag.
+  logic [CREDIT_BITS-1:0] held_q;
+  logic [CREDIT_BITS-1:0] available;
   logic [CREDIT_BITS-1:0] settled;
+  logic [CREDIT_BITS-1:0] margin;
+  logic                   credit_next;
+  logic                   credit_q;
 
-  assign settled = available_q
+  assign available = held_q - CREDIT_BITS'(carried_types_q[0]);
+
+  assign settled = available
                  + (c4_kill ? CREDIT_BITS'(RESERVE) : '0)
                  + (c5_valid ? CREDIT_BITS'(RESERVE) : '0)
                  + CREDIT_BITS'(carried_types_q[CARRY_STAGES-1])
@@ -111,15 +116,22 @@ module leaf_handoff #(
                  - (issue_q ? CREDIT_BITS'(RESERVE) : '0)
                  - CREDIT_BITS'(lq_push_count);
 
+  // Decide whether six credits remain once this cycle's leaf-type children are taken
+  assign margin = settled - CREDIT_BITS'(RESERVE);
+  assign credit_next = (settled >= CREDIT_BITS'(2 * RESERVE)) ||
+                       ((settled >= CREDIT_BITS'(RESERVE)) && (leaf_types <= margin[2:0]));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      available_q <= CREDIT_BITS'(DEPTH);
+      held_q <= CREDIT_BITS'(DEPTH);
+      credit_q <= 1'b1;
     end else begin
-      available_q <= settled - CREDIT_BITS'(leaf_types);
+      held_q <= settled;
+      credit_q <= credit_next;
     end
   end
 
-  assign credit_ok = available_q >= CREDIT_BITS'(RESERVE);
+  assign credit_ok = credit_q;
 
   // Spread the pushes over eight lanes, one per low pointer value. Each lane's record select and row are registered from the next write pointer.
   localparam int ROW_BITS = POINTER_BITS - 3;
@@ -350,38 +362,46 @@ module leaf_handoff #(
     leaf_out_slot <= 8'(read_slot_q);
   end
 
-  // Register the result port together with its slot check
-  logic [RAYS-1:0] port_select;
-  logic [RAYS-1:0] zero_next;
-  logic [RAYS-1:0] result_select_q;
-  logic            port_known;
-
-  always_comb begin
-    for (int slot = 0; slot < RAYS; slot++) begin
-      port_select[slot] = leaf_res_slot == 8'(slot);
-    end
-  end
-
-  // Ignore a result for a slot beyond the last or with no leaf outstanding. The check uses the count of the
-  // next cycle, when the result takes effect, so that lr_valid leaves a flop.
-  assign port_known = |(port_select & ~zero_next);
+  // Register the result port as it arrives. Its slot is decoded in the next cycle, where the result also
+  // lowers the slot's count, so the late east-edge inputs reach flops only.
+  logic        result_valid_q;
+  logic        result_hit_q;
+  logic [31:0] result_tmax_q;
+  logic [7:0]  result_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lr_valid <= 1'b0;
-      ev_leaf_error <= 1'b0;
+      result_valid_q <= 1'b0;
     end else begin
-      lr_valid <= leaf_res_valid && port_known;
-      ev_leaf_error <= leaf_res_valid && !port_known;
+      result_valid_q <= leaf_res_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lr_hit <= leaf_res_hit;
-    lr_tmax <= leaf_res_tmax;
-    lr_slot <= SLOT_BITS'(leaf_res_slot);
-    result_select_q <= port_select;
+    result_hit_q <= leaf_res_hit;
+    result_tmax_q <= leaf_res_tmax;
+    result_slot_q <= leaf_res_slot;
   end
+
+  // Take the result for a slot below RAYS with a leaf outstanding, and count any other as an error
+  logic [RAYS-1:0] result_here;
+
+  always_comb begin
+    for (int slot = 0; slot < RAYS; slot++) begin
+      result_here[slot] = result_valid_q && (result_slot_q == 8'(slot)) && !leaves_zero[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_leaf_error <= 1'b0;
+    end else begin
+      ev_leaf_error <= result_valid_q && (result_here == '0);
+    end
+  end
+
+  assign lr_hits = result_hit_q ? result_here : '0;
+  assign lr_tmax = result_tmax_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -413,22 +433,17 @@ module leaf_handoff #(
   for (genvar slot = 0; slot < RAYS; slot++) begin : g_slot
     logic                  clear_here;
     logic                  push_here;
-    logic                  result_here;
-    logic                  last_leaf;
     logic                  count_clock;
     logic [COUNT_BITS-1:0] added;
     logic [COUNT_BITS-1:0] outstanding_q;
 
     assign clear_here = rst || (intake_valid && intake_slot == SLOT_BITS'(slot));
     assign push_here = (counted_pushes_q != 3'd0) && counted_select_q[slot];
-    assign result_here = lr_valid && result_select_q[slot];
     assign added = push_here ? COUNT_BITS'(counted_pushes_q) : '0;
-    assign last_leaf = outstanding_q == COUNT_BITS'(1);
-    assign zero_next[slot] = clear_here || (!push_here && (leaves_zero[slot] || (last_leaf && result_here)));
 
     clock_gate #(.SIZE(2)) u_count_gate (
       .clk        (clk),
-      .enable     (clear_here || push_here || result_here),
+      .enable     (clear_here || push_here || result_here[slot]),
       .test_enable(scan_en),
       .gated_clk  (count_clock)
     );
@@ -437,7 +452,7 @@ module leaf_handoff #(
       if (clear_here) begin
         outstanding_q <= '0;
       end else begin
-        outstanding_q <= outstanding_q + added - COUNT_BITS'(result_here);
+        outstanding_q <= outstanding_q + added - COUNT_BITS'(result_here[slot]);
       end
     end
 
@@ -447,9 +462,6 @@ module leaf_handoff #(
       if (!rst && push_here) begin
         assert (COUNT_BITS'(outstanding_q + added) >= outstanding_q);
       end
-      if (!rst && result_here) begin
-        assert (!leaves_zero[slot]);
-      end
     end
   end
 
@@ -458,7 +470,7 @@ module leaf_handoff #(
     if (!rst) begin
       assert (lq_push_count <= carried_types_q[CARRY_STAGES-1]);
       assert (!(c4_kill && c5_valid));
-      assert (available_q <= CREDIT_BITS'(DEPTH));
+      assert (available <= CREDIT_BITS'(DEPTH));
       assert (used_q <= (POINTER_BITS + 1)'(DEPTH));
     end
   end

@@ -5,6 +5,7 @@ module ray_state_file #(
   parameter int SLOT_BITS = $clog2(RAYS)
 ) (
   input  logic                 clk,
+  input  logic                 rst,
   input  logic                 scan_en,
 
   input  logic                 intake_valid,
@@ -16,9 +17,7 @@ module ray_state_file #(
   input  logic [SLOT_BITS-1:0] wb_slot,
   input  logic [31:0]          wb_node,
 
-  input  logic                 result_valid,
-  input  logic [SLOT_BITS-1:0] result_slot,
-  input  logic                 result_hit,
+  input  logic [RAYS-1:0]      result_hits,
   input  logic [31:0]          result_tmax,
 
   input  logic [SLOT_BITS-1:0] issue_slot,
@@ -34,37 +33,62 @@ module ray_state_file #(
   logic [31:0] node_q [RAYS];
   logic [31:0] tmax_q [RAYS];
 
-  // Compare two FP32 values in IEEE order, with -0 equal to +0
+  // Compare two FP32 values in IEEE order, with -0 equal to +0. One magnitude compare serves both signs.
   function automatic logic fp32_less(input logic [31:0] a, input logic [31:0] b);
     logic both_zero;
     logic magnitude_less;
-    logic magnitude_greater;
-    both_zero = (a[30:0] == 31'd0) && (b[30:0] == 31'd0);
+    logic magnitude_equal;
+    both_zero = (a[30:0] | b[30:0]) == 31'd0;
     magnitude_less = a[30:0] < b[30:0];
-    magnitude_greater = a[30:0] > b[30:0];
-    if (both_zero) begin
-      fp32_less = 1'b0;
-    end else if (a[31] != b[31]) begin
-      fp32_less = a[31];
+    magnitude_equal = a[30:0] == b[30:0];
+    if (a[31] != b[31]) begin
+      fp32_less = a[31] && !both_zero;
     end else if (a[31]) begin
-      fp32_less = magnitude_greater;
+      fp32_less = !magnitude_less && !magnitude_equal;
     end else begin
       fp32_less = magnitude_less;
     end
   endfunction
 
+  // Decide each leaf result one cycle before its write. The decided value waits in a register for that
+  // cycle, so the compare has a whole cycle and the clock-gate enable comes from a flop. A later result for
+  // the same slot compares against the waiting value, and the reads take the waiting value meanwhile.
+  logic [RAYS-1:0] lower;
+  logic [RAYS-1:0] waiting_q;
+  logic [31:0]     waiting_tmax_q;
+  logic            below_waiting;
+  logic            waiting_clock;
+
+  assign below_waiting = fp32_less(result_tmax, waiting_tmax_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_q <= '0;
+    end else begin
+      waiting_q <= lower;
+    end
+  end
+
+  clock_gate #(.SIZE(5)) u_waiting_gate (
+    .clk        (clk),
+    .enable     (result_hits != '0),
+    .test_enable(scan_en),
+    .gated_clk  (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_tmax_q <= result_tmax;
+  end
+
   // Read ports
   assign issue_node = node_q[issue_slot];
-  assign cull_tmax = tmax_q[cull_slot];
-  assign leaf_tmax = tmax_q[leaf_slot];
+  assign cull_tmax = waiting_q[cull_slot] ? waiting_tmax_q : tmax_q[cull_slot];
+  assign leaf_tmax = waiting_q[leaf_slot] ? waiting_tmax_q : tmax_q[leaf_slot];
 
   // Slot fields on their own clock gates
   for (genvar slot = 0; slot < RAYS; slot++) begin : g_slot
     logic        intake_here;
     logic        wb_here;
-    logic        result_here;
-    logic        result_nearer;
-    logic        result_lower;
     logic        node_clock;
     logic        tmax_clock;
     logic [31:0] node_field;
@@ -72,11 +96,9 @@ module ray_state_file #(
 
     assign intake_here = intake_valid && (intake_slot == SLOT_BITS'(slot));
     assign wb_here = wb_valid && (wb_slot == SLOT_BITS'(slot));
-    assign result_here = result_valid && (result_slot == SLOT_BITS'(slot));
 
-    // Compare beside every slot to keep the result slot off the compare path. The valid comes late from its own slot check, so it is applied last.
-    assign result_nearer = result_hit && (result_slot == SLOT_BITS'(slot)) && fp32_less(result_tmax, tmax_field);
-    assign result_lower = result_valid && result_nearer;
+    // Compare beside every slot to keep the result slot off the compare path
+    assign lower[slot] = result_hits[slot] && (waiting_q[slot] ? below_waiting : fp32_less(result_tmax, tmax_field));
 
     clock_gate #(.SIZE(5)) u_node_gate (
       .clk        (clk),
@@ -87,18 +109,18 @@ module ray_state_file #(
 
     clock_gate #(.SIZE(5)) u_tmax_gate (
       .clk        (clk),
-      .enable     (intake_here || result_lower),
+      .enable     (intake_here || waiting_q[slot]),
       .test_enable(scan_en),
       .gated_clk  (tmax_clock)
     );
 
-    // Steer data by the writeback and result slot matches, which settle early. Intake never shares a slot with them.
+    // Steer data by the writeback match and the waiting flag. Intake never shares a slot with them.
     always_ff @(posedge node_clock) begin
       node_field <= wb_here ? wb_node : intake_node;
     end
 
     always_ff @(posedge tmax_clock) begin
-      tmax_field <= result_here ? result_tmax : intake_tmax;
+      tmax_field <= waiting_q[slot] ? waiting_tmax_q : intake_tmax;
     end
 
     assign node_q[slot] = node_field;
@@ -109,7 +131,8 @@ module ray_state_file #(
   always_ff @(posedge clk) begin
     if (intake_valid) begin
       assert (!(wb_valid && wb_slot == intake_slot));
-      assert (!(result_valid && result_slot == intake_slot));
+      assert (!result_hits[intake_slot]);
+      assert (!waiting_q[intake_slot]);
     end
   end
 

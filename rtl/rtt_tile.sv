@@ -355,9 +355,7 @@ module rtt_tile #(
   end
 
   // Register file
-  logic                 result_valid;
-  logic [SLOT_BITS-1:0] result_slot;
-  logic                 result_hit;
+  logic [RAYS-1:0]      result_hits;
   logic [31:0]          result_tmax;
   logic [SLOT_BITS-1:0] leaf_read_slot;
   logic [31:0]          leaf_read_tmax;
@@ -365,6 +363,7 @@ module rtt_tile #(
 
   ray_state_file #(.RAYS(RAYS)) u_ray_state_file (
     .clk         (core_clk),
+    .rst         (rst),
     .scan_en     (scan_en),
     .intake_valid(intake_valid),
     .intake_slot (intake_slot),
@@ -373,9 +372,7 @@ module rtt_tile #(
     .wb_valid    (wb_valid),
     .wb_slot     (wb_slot),
     .wb_node     (wb_node),
-    .result_valid(result_valid),
-    .result_slot (result_slot),
-    .result_hit  (result_hit),
+    .result_hits (result_hits),
     .result_tmax (result_tmax),
     .issue_slot  (c1_slot),
     .issue_node  (issue_node),
@@ -524,9 +521,7 @@ module rtt_tile #(
     .leaf_res_hit  (leaf_res_hit),
     .leaf_res_tmax (leaf_res_tmax),
     .leaf_res_slot (leaf_res_slot),
-    .lr_valid      (result_valid),
-    .lr_slot       (result_slot),
-    .lr_hit        (result_hit),
+    .lr_hits       (result_hits),
     .lr_tmax       (result_tmax),
     .leaves_zero   (leaves_zero),
     .intake_valid  (intake_valid),

@@ -40,9 +40,7 @@ module leaf_handoff_tb #(
   logic                 leaf_res_hit = 1'b0;
   logic [31:0]          leaf_res_tmax = '0;
   logic [7:0]           leaf_res_slot = '0;
-  logic                 lr_valid;
-  logic [SLOT_BITS-1:0] lr_slot;
-  logic                 lr_hit;
+  logic [RAYS-1:0]      lr_hits;
   logic [31:0]          lr_tmax;
   logic [RAYS-1:0]      leaves_zero;
   logic                 ev_leaf_out;
@@ -77,9 +75,7 @@ module leaf_handoff_tb #(
     .leaf_res_hit  (leaf_res_hit),
     .leaf_res_tmax (leaf_res_tmax),
     .leaf_res_slot (leaf_res_slot),
-    .lr_valid      (lr_valid),
-    .lr_slot       (lr_slot),
-    .lr_hit        (lr_hit),
+    .lr_hits       (lr_hits),
     .lr_tmax       (lr_tmax),
     .leaves_zero   (leaves_zero),
     .ev_leaf_out   (ev_leaf_out),
@@ -114,6 +110,7 @@ module leaf_handoff_tb #(
   logic [7:0]  last_result_slot = '0;
   logic        last_result_hit = 1'b0;
   logic [31:0] last_result_tmax = '0;
+  bit          error_due = 1'b0;
   bit          dequeue_due = 1'b0;
 
   // Statistics
@@ -154,12 +151,14 @@ module leaf_handoff_tb #(
     last_handshake = 1'b0;
     last_valid = 1'b0;
     last_result = 1'b0;
+    error_due = 1'b0;
     dequeue_due = 1'b0;
   endtask
 
   // Compare the outputs of the current cycle
   task automatic check_outputs();
-    logic [47:0] record;
+    logic [47:0]     record;
+    logic [RAYS-1:0] hits;
 
     // Expect a new record to carry its slot's tmax as the read port gave it in the load cycle
     if (leaf_out_valid && (!last_valid || last_handshake)) begin
@@ -184,20 +183,22 @@ module leaf_handoff_tb #(
 
     check("ev_leaf_out", 64'(ev_leaf_out), 64'(last_handshake));
 
-    // Result port, one cycle after the pins
-    check("lr_valid", 64'(lr_valid), 64'(last_result && outstanding_of(last_result_slot) != 0));
+    // Result port: the hit mask one cycle after the pins, the error event one cycle after that
+    hits = '0;
+    if (last_result && last_result_hit && outstanding_of(last_result_slot) != 0) begin
+      hits[last_result_slot[SLOT_BITS-1:0]] = 1'b1;
+    end
+    check("lr_hits", 64'(lr_hits), 64'(hits));
     if (last_result) begin
-      check("lr_slot", 64'(lr_slot), 64'(last_result_slot[SLOT_BITS-1:0]));
-      check("lr_hit", 64'(lr_hit), 64'(last_result_hit));
       check("lr_tmax", 64'(lr_tmax), 64'(last_result_tmax));
     end
-    check("ev_leaf_error", 64'(ev_leaf_error), 64'(last_result && outstanding_of(last_result_slot) == 0));
+    check("ev_leaf_error", 64'(ev_leaf_error), 64'(error_due));
 
     for (int s = 0; s < RAYS; s++) begin
       check($sformatf("leaves_zero[%0d]", s), 64'(leaves_zero[s]), 64'(outstanding[s] == 0));
     end
 
-    check("credit count", 64'(dut.available_q), 64'(available));
+    check("credit count", 64'(dut.available), 64'(available));
     check("credit_ok", 64'(credit_ok), 64'(available >= RESERVE));
     if (queued > DEPTH) begin
       check("queue overflow", 64'(queued), 64'(DEPTH));
@@ -356,6 +357,7 @@ module leaf_handoff_tb #(
     end else if (last_result) begin
       results_ignored++;
     end
+    error_due = last_result && !result_known;
     outstanding[int'(counted_slot)] += counted_pushes;
     if (intake_valid) begin
       outstanding[int'(intake_slot)] = 0;
@@ -454,7 +456,7 @@ module leaf_handoff_tb #(
     check("leaf_out_valid after reset", 64'(leaf_out_valid), 64'(0));
     check("credit_ok after reset", 64'(credit_ok), 64'(1));
     check("leaves_zero after reset", 64'(leaves_zero), 64'({RAYS{1'b1}}));
-    check("lr_valid after reset", 64'(lr_valid), 64'(0));
+    check("lr_hits after reset", 64'(lr_hits), 64'(0));
   endtask
 
   initial begin
