@@ -636,10 +636,10 @@ Collisions and order
    * - Data SRAMs
      - Even cycles: pass read in C4. Odd cycles: fill write of one beat.
    * - Stack SRAMs
-     - Read-ahead on the read port in C1. Pushes on the write port in C15
-       and C16, each write cycle belonging to one pass. One slot never has
-       a push and a read-ahead in the same cycle, because it has one pass
-       in flight.
+     - Reads on the read port in C1 and C14. Pushes on the write port in
+       C16 and C17, each read and write cycle belonging to one pass. One
+       slot never has a push and a read in the same cycle, because it has
+       one pass in flight.
    * - Second miss on a node with an open entry
      - The pass joins the entry and parks. No request is sent.
    * - Fill completing in the C3 of a pass for the same node

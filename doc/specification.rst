@@ -191,7 +191,8 @@ stages carry a bubble.
    * - C1
      - odd
      - Read node pointer and tmax from the register file (pass read port).
-       Address the stack read-ahead at the slot's top entry.
+       Address the stack read-ahead at the slot's top entry and at the entry
+       five places above it.
    * - C2
      - even
      - Read the tag SRAM at the node's set and the ray SRAM at the slot.
@@ -216,26 +217,33 @@ stages carry a bubble.
        the register file (cull read port) and cull.
    * - C13 to C14
      - 
-     - Sort the surviving children, split leaves from internal children and
-       choose the next node from the trail.
+     - Sort the surviving children and split leaves from internal children.
+       Take the slot's stack state in C13 and look up the trail in C14. In
+       C14, read the four stack entries above the top and register the
+       sorted children.
    * - C15
      - odd
-     - Push up to four stack entries, one in each stack macro. Put the leaves
-       into the leaf queue and give back the credits of leaf-type children
-       that were not pushed.
+     - Put the leaves into the leaf queue and give back the credits of
+       leaf-type children that were not pushed. Choose the next node.
    * - C16
      - even
+     - Push up to four stack entries, one in each stack macro, and update
+       the slot's stack and trail state. Register the writeback.
+   * - C17
+     - odd
      - Push the fifth entry if there is one. Write back the node pointer
        (writeback port) and make the slot READY, or move it to DRAIN.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-A pass selected in cycle 0 makes its slot READY at the end of C16. Cycle 17
-is odd, so the ray is selected again in cycle 18 at the earliest. The hit
-latency is therefore 18 cycles, exactly the limit. A slot that became READY
-at the end of C17 would give the same figure, so the pipeline has one cycle
-of slack. A second added stage would give 20 cycles.
+A pass selected in cycle 0 makes its slot READY at the end of C17, and the
+ray is selected again in cycle 18 at the earliest. The hit latency is
+therefore 18 cycles, exactly the limit. Because selection falls on even
+cycles only, a slot that became READY at the end of C16 would give the same
+figure. The cycle that this leaves is spent on registering the sorted
+children at the end of C14, so that the choice of the next node starts from
+flip-flops. One more stage would give 20 cycles.
 
 The scheduler can select once every two cycles, which gives a peak of 500
 visits per 1,000 cycles. With an 18-cycle loop, nine passes are in flight at
@@ -266,10 +274,10 @@ Single-port macros by cycle
 
 Intake has priority over retire on the ray SRAM. Retire can wait only while
 intake fills FREE slots, so the wait is bounded by ``RAYS`` intake writes.
-The stack SRAMs have separate read and write ports. The read-ahead is on the
-read port in C1. Pushes use the write port in C15 and C16, and because passes
-are selected two cycles apart, each write-port cycle belongs to exactly one
-pass.
+The stack SRAMs have separate read and write ports. A pass reads in C1 and
+C14, and pushes use the write port in C16 and C17. Because passes are
+selected two cycles apart, each read-port and write-port cycle belongs to
+exactly one pass.
 
 Leaf queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +370,7 @@ is timed as a single-cycle path, with no exception.
      - Root and the record's tmax. Writes FREE slots only.
    * - writeback
      - node pointer
-     - End of C16.
+     - End of C17.
    * - leaf result
      - tmax
      - Written only when hit is 1 and the returned tmax is below the stored
@@ -520,10 +528,17 @@ Stack SRAMs
 
 Ring position ``i`` of slot ``r`` lies in stack macro ``i mod 4`` at word
 ``2r + i/4``. An entry holds the node index in bits [31:0] and the level in
-bits [39:32]. The top entry is read ahead in C1 for every pass. C15 writes
+bits [39:32]. The top entry is read ahead in C1 for every pass. C16 writes
 up to four pushes, which fall in four different macros because they occupy
-consecutive ring positions, and C16 writes the fifth. A slot never reads and
+consecutive ring positions, and C17 writes the fifth. A slot never reads and
 writes its stack in the same cycle, since it has only one pass in flight.
+
+A push onto a full ring sets the drop level from the newest entry that it
+overwrites, which lies one to five places above the top. The number of
+pushes is known only in C15, from the registered sort, so the entries are
+read before that, whether or not the pass pushes: the fifth place in C1 on
+the macro beside the top entry's, and the first to fourth places in C14 on
+all four macros. C15 takes the level of the one that the pushes reach last.
 
 Node cache
 ----------

@@ -233,6 +233,7 @@ module traverse_ctrl_tb;
                             input logic [2:0] int_child[6], input int leaf_count,
                             input logic [2:0] leaf_child[6], input logic [7:0] leaf_type[6]);
     int          at15;
+    int          at16;
     int          at17;
     int          level;
     int          pick;
@@ -243,6 +244,7 @@ module traverse_ctrl_tb;
     bit          replaying;
 
     at15 = (c14 + 1) % HISTORY;
+    at16 = (c14 + 2) % HISTORY;
     at17 = (c14 + 3) % HISTORY;
     level = depth[slot];
     replaying = level < replay[slot];
@@ -259,9 +261,9 @@ module traverse_ctrl_tb;
       count_replay_leaves++;
     end
 
-    exp_visit[at15] = 1'b1;
-    exp_restart[at15] = 1'b0;
-    exp_error[at15] = 1'b0;
+    exp_visit[at16] = 1'b1;
+    exp_restart[at16] = 1'b0;
+    exp_error[at16] = 1'b0;
     drops = 0;
     finish = 1'b0;
 
@@ -306,7 +308,7 @@ module traverse_ctrl_tb;
       count_pop++;
     end else if (dropped[slot]) begin
       if (drop_level[slot] > LEVELS) begin
-        exp_error[at15] = 1'b1;
+        exp_error[at16] = 1'b1;
         finish = 1'b1;
         count_error++;
       end else begin
@@ -319,7 +321,7 @@ module traverse_ctrl_tb;
         depth[slot] = 0;
         dropped[slot] = 1'b0;
         drop_level[slot] = 0;
-        exp_restart[at15] = 1'b1;
+        exp_restart[at16] = 1'b1;
         count_restart++;
       end
     end else begin
@@ -327,7 +329,7 @@ module traverse_ctrl_tb;
       count_finish++;
     end
 
-    exp_drops[at15] = drops;
+    exp_drops[at16] = drops;
     count_drops += drops;
     exp_wb[at17] = !finish;
     exp_fin[at17] = finish;
