@@ -316,7 +316,9 @@ The count in C5 starts at the read data of node data macro 1, which holds
 bytes 16 to 31. To keep that path short, the count goes only into a 3-bit
 compare that sets the registered credit flag seen by C6, and the counter
 register subtracts it one cycle later. The scheduler reads only the flag, so
-the delay cannot be seen.
+the delay cannot be seen. The returns of C5 and C15 and the dequeue are
+summed one cycle ahead, from the values that their own registers load, so
+that the flag's sum has few terms.
 
 At peak, a pass selected in cycle t meets these holders of credits:
 

@@ -44,24 +44,39 @@ module box_sort (
     end
   end
 
-  // Place each survivor at its rank
+  // Count the survivors of each kind
   always_comb begin
-    int_child = '0;
-    leaf_child = '0;
-    leaf_type = '0;
     int_count = 3'd0;
     leaf_count = 3'd0;
     for (int child = 0; child < 6; child++) begin
       int_count = int_count + {2'b00, survive[child] & internal[child]};
       leaf_count = leaf_count + {2'b00, leaf[child]};
-      for (int position = 0; position < 6; position++) begin
-        if (survive[child] & internal[child] & (rank[child] == 3'(position))) begin
-          int_child[3*position +: 3] = 3'(child);
-        end
-        if (leaf[child] & (rank[child] == 3'(position))) begin
-          leaf_child[3*position +: 3] = 3'(child);
-          leaf_type[8*position +: 8] = child_type[child];
-        end
+    end
+  end
+
+  // Place each survivor at its rank. Survivors of one kind have distinct ranks, so every position is an AND-OR
+  // over the children rather than a priority chain.
+  logic [5:0][5:0] int_at;
+  logic [5:0][5:0] leaf_at;
+
+  always_comb begin
+    for (int position = 0; position < 6; position++) begin
+      for (int child = 0; child < 6; child++) begin
+        int_at[position][child] = survive[child] & internal[child] & (rank[child] == 3'(position));
+        leaf_at[position][child] = leaf[child] & (rank[child] == 3'(position));
+      end
+    end
+  end
+
+  always_comb begin
+    int_child = '0;
+    leaf_child = '0;
+    leaf_type = '0;
+    for (int position = 0; position < 6; position++) begin
+      for (int child = 0; child < 6; child++) begin
+        int_child[3*position +: 3] = int_child[3*position +: 3] | ({3{int_at[position][child]}} & 3'(child));
+        leaf_child[3*position +: 3] = leaf_child[3*position +: 3] | ({3{leaf_at[position][child]}} & 3'(child));
+        leaf_type[8*position +: 8] = leaf_type[8*position +: 8] | ({8{leaf_at[position][child]}} & child_type[child]);
       end
     end
   end

@@ -13,6 +13,7 @@ module leaf_handoff #(
   input  logic                 issue,
   output logic                 credit_ok,
   input  logic                 c4_kill,
+  input  logic                 c4_valid,
   input  logic                 c5_valid,
   input  logic [47:0]          c5_types,
 
@@ -101,25 +102,33 @@ module leaf_handoff #(
   // starts at the node SRAM output, so it meets only a 3-bit compare on its way to the registered credit flag.
   logic [CREDIT_BITS-1:0] held_q;
   logic [CREDIT_BITS-1:0] available;
+  logic [4:0]             early_q;
+  logic [5:0]             change;
   logic [CREDIT_BITS-1:0] settled;
   logic [CREDIT_BITS-1:0] margin;
-  logic                   credit_next;
   logic                   credit_q;
 
   assign available = held_q - CREDIT_BITS'(carried_types_q[0]);
 
-  assign settled = available
-                 + (c4_kill ? CREDIT_BITS'(RESERVE) : '0)
-                 + (c5_valid ? CREDIT_BITS'(RESERVE) : '0)
-                 + CREDIT_BITS'(carried_types_q[CARRY_STAGES-1])
-                 + CREDIT_BITS'(dequeued_q)
-                 - (issue_q ? CREDIT_BITS'(RESERVE) : '0)
-                 - CREDIT_BITS'(lq_push_count);
+  // Sum the returns of C5 and C15 and the dequeue a cycle ahead, from the values their registers are loaded with
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_q <= '0;
+    end else begin
+      early_q <= (c4_valid ? 5'(RESERVE) : 5'd0) + 5'(carried_types_q[CARRY_STAGES-2]) + 5'(load_stage);
+    end
+  end
+
+  assign change = 6'(early_q)
+                + (c4_kill ? 6'(RESERVE) : 6'd0)
+                - 6'(carried_types_q[0])
+                - (issue_q ? 6'(RESERVE) : 6'd0)
+                - 6'(lq_push_count);
+
+  assign settled = held_q + {{(CREDIT_BITS - 6){change[5]}}, change};
 
   // Decide whether six credits remain once this cycle's leaf-type children are taken
   assign margin = settled - CREDIT_BITS'(RESERVE);
-  assign credit_next = (settled >= CREDIT_BITS'(2 * RESERVE)) ||
-                       ((settled >= CREDIT_BITS'(RESERVE)) && (leaf_types <= margin[2:0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +136,8 @@ module leaf_handoff #(
       credit_q <= 1'b1;
     end else begin
       held_q <= settled;
-      credit_q <= credit_next;
+      credit_q <= (settled >= CREDIT_BITS'(2 * RESERVE)) ||
+                  ((settled >= CREDIT_BITS'(RESERVE)) && (leaf_types <= margin[2:0]));
     end
   end
 
@@ -470,6 +480,7 @@ module leaf_handoff #(
     if (!rst) begin
       assert (lq_push_count <= carried_types_q[CARRY_STAGES-1]);
       assert (!(c4_kill && c5_valid));
+      assert (early_q == (c5_valid ? 5'(RESERVE) : 5'd0) + 5'(carried_types_q[CARRY_STAGES-1]) + 5'(dequeued_q));
       assert (available <= CREDIT_BITS'(DEPTH));
       assert (used_q <= (POINTER_BITS + 1)'(DEPTH));
     end

@@ -33,14 +33,28 @@ module ray_state_file #(
   logic [31:0] node_q [RAYS];
   logic [31:0] tmax_q [RAYS];
 
-  // Compare two FP32 values in IEEE order, with -0 equal to +0. One magnitude compare serves both signs.
+  // Compare two FP32 values in IEEE order, with -0 equal to +0. The magnitudes are compared a byte at a time
+  // and the bytes then combined, which keeps the compare shallow.
   function automatic logic fp32_less(input logic [31:0] a, input logic [31:0] b);
-    logic both_zero;
-    logic magnitude_less;
-    logic magnitude_equal;
-    both_zero = (a[30:0] | b[30:0]) == 31'd0;
-    magnitude_less = a[30:0] < b[30:0];
-    magnitude_equal = a[30:0] == b[30:0];
+    logic [31:0] a_magnitude;
+    logic [31:0] b_magnitude;
+    logic [3:0]  byte_less;
+    logic [3:0]  byte_equal;
+    logic        both_zero;
+    logic        magnitude_less;
+    logic        magnitude_equal;
+    a_magnitude = {1'b0, a[30:0]};
+    b_magnitude = {1'b0, b[30:0]};
+    for (int index = 0; index < 4; index++) begin
+      byte_less[index] = a_magnitude[8 * index +: 8] < b_magnitude[8 * index +: 8];
+      byte_equal[index] = a_magnitude[8 * index +: 8] == b_magnitude[8 * index +: 8];
+    end
+    magnitude_less = byte_less[3] ||
+                     (byte_equal[3] && byte_less[2]) ||
+                     (byte_equal[3] && byte_equal[2] && byte_less[1]) ||
+                     (byte_equal[3] && byte_equal[2] && byte_equal[1] && byte_less[0]);
+    magnitude_equal = &byte_equal;
+    both_zero = (a_magnitude | b_magnitude) == 32'd0;
     if (a[31] != b[31]) begin
       fp32_less = a[31] && !both_zero;
     end else if (a[31]) begin

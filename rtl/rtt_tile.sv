@@ -503,6 +503,7 @@ module rtt_tile #(
     .credit_ok     (credit_ok),
     .issue         (issue_valid),
     .c4_kill       (c4_kill),
+    .c4_valid      (stage_valid[4]),
     .c5_valid      (stage_valid[5]),
     .c5_types      (node_data[207:160]),
     .lq_push_count (lq_push_count),

@@ -20,6 +20,7 @@ module leaf_handoff_tb #(
   logic                 issue = 1'b0;
   logic                 credit_ok;
   logic                 c4_kill = 1'b0;
+  logic                 c4_valid = 1'b0;
   logic                 c5_valid = 1'b0;
   logic [47:0]          c5_types = '0;
   logic                 intake_valid = 1'b0;
@@ -55,6 +56,7 @@ module leaf_handoff_tb #(
     .issue         (issue),
     .credit_ok     (credit_ok),
     .c4_kill       (c4_kill),
+    .c4_valid      (c4_valid),
     .c5_valid      (c5_valid),
     .c5_types      (c5_types),
     .intake_valid  (intake_valid),
@@ -272,6 +274,7 @@ module leaf_handoff_tb #(
 
     // Kill a missed pass in C4 and count the node's leaf children in C5
     c4_kill = issued[past(4)] && killed[past(4)];
+    c4_valid = issued[past(4)] && !killed[past(4)];
     kills += int'(c4_kill);
     c5_valid = issued[past(5)] && !killed[past(5)];
     c5_types = c5_valid ? node_types(leaf_types[past(5)]) : {$urandom, 16'($urandom)};
@@ -441,6 +444,7 @@ module leaf_handoff_tb #(
     rst = 1'b1;
     issue = 1'b0;
     c4_kill = 1'b0;
+    c4_valid = 1'b0;
     c5_valid = 1'b0;
     lq_push_count = '0;
     leaf_res_valid = 1'b0;
