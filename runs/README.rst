@@ -100,5 +100,60 @@ counts are not available.
      - +5.1% from 16,029 hold buffers
      - not recorded
      - ``place-1.rst``
+   * - ctrl-synth-0
+     - 16
+     - Yosys mapping, timed unplaced
+     - -217.9
+     - -123.2
+     - not timed
+     - not placed
+     - not placed
+     - 11,757
+     - 91,083
+     - ``ctrl-synth.rst``
+   * - ctrl-synth-1
+     - 16
+     - Yosys mapping, timed unplaced
+     - -198.3
+     - -95.8
+     - not timed
+     - not placed
+     - not placed
+     - 11,786
+     - 91,126
+     - ``ctrl-synth.rst``
+   * - ctrl-synth-2
+     - 16
+     - Yosys mapping, timed unplaced
+     - -190.1
+     - -91.2
+     - not timed
+     - not placed
+     - not placed
+     - 11,871
+     - 91,959
+     - ``ctrl-synth.rst``
+   * - ctrl-synth-3
+     - 16
+     - Yosys mapping, timed unplaced
+     - -216.0
+     - -102.9
+     - not timed
+     - not placed
+     - not placed
+     - 11,999
+     - 93,120
+     - ``ctrl-synth.rst``
+   * - ctrl-synth-4
+     - 16
+     - Yosys mapping, timed unplaced
+     - -221.5
+     - -102.7
+     - not timed
+     - not placed
+     - not placed
+     - 11,957
+     - 92,654
+     - ``ctrl-synth.rst``
 
 Function runs are recorded in ``bench-1.rst``.
