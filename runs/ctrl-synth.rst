@@ -113,3 +113,9 @@ Open items
   the next control path, at +69.8 ps.
 * No placement was run on these commits, so the post-placement figures of
   these paths are not known.
+* ``signoff run signoff/rtt_tile.toml --only lock,design,bench,mutants`` on
+  4959663 caught 24 of 30 mutants over all modules, against the bar of 26
+  (25 of 30 in the last recorded draw), and passed the control-logic draw.
+  No survivor lies in traversal control, the leaf hand-off, the register
+  file or the sort. The survivors are in the miss table, the line state,
+  the fill path, the lanes' rounding and a leaf-queue entry's clock gate.
