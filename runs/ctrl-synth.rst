@@ -116,6 +116,7 @@ Open items
 * ``signoff run signoff/rtt_tile.toml --only lock,design,bench,mutants`` on
   4959663 caught 24 of 30 mutants over all modules, against the bar of 26
   (25 of 30 in the last recorded draw), and passed the control-logic draw.
-  No survivor lies in traversal control, the leaf hand-off, the register
-  file or the sort. The survivors are in the miss table, the line state,
-  the fill path, the lanes' rounding and a leaf-queue entry's clock gate.
+  No survivor lies in the logic changed here. The survivors are in the
+  miss table, the line state, the fill path and the lanes' rounding, and
+  one inverts the clock of a leaf-queue entry's clock gate, a kind that
+  survived before these changes too.
