@@ -191,7 +191,8 @@ stages carry a bubble.
    * - C1
      - odd
      - Read node pointer and tmax from the register file (pass read port).
-       Address the stack read-ahead at the slot's top entry.
+       Address the stack read-ahead at the slot's top entry and at the entry
+       five places above it.
    * - C2
      - even
      - Read the tag SRAM at the node's set and the ray SRAM at the slot.
@@ -221,27 +222,33 @@ stages carry a bubble.
        port).
    * - C13 to C14
      - 
-     - Cull the children and order them in pairs in C13. Sort the surviving
-       children, split leaves from internal children and choose the next
-       node from the trail.
+     - Cull the children and order them in pairs in C13, and take the
+       slot's stack state. Sort the surviving children and split leaves from
+       internal children in C14, look up the trail, read the four stack
+       entries above the top and register the sorted children.
    * - C15
      - odd
-     - Push up to four stack entries, one in each stack macro. Put the leaves
-       into the leaf queue and give back the credits of leaf-type children
-       that were not pushed.
+     - Put the leaves into the leaf queue and give back the credits of
+       leaf-type children that were not pushed. Choose the next node.
    * - C16
      - even
+     - Push up to four stack entries, one in each stack macro, and update
+       the slot's stack and trail state. Register the writeback.
+   * - C17
+     - odd
      - Push the fifth entry if there is one. Write back the node pointer
        (writeback port) and make the slot READY, or move it to DRAIN.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-A pass selected in cycle 0 makes its slot READY at the end of C16. Cycle 17
-is odd, so the ray is selected again in cycle 18 at the earliest. The hit
-latency is therefore 18 cycles, exactly the limit. A slot that became READY
-at the end of C17 would give the same figure, so the pipeline has one cycle
-of slack. A second added stage would give 20 cycles.
+A pass selected in cycle 0 makes its slot READY at the end of C17, and the
+ray is selected again in cycle 18 at the earliest. The hit latency is
+therefore 18 cycles, exactly the limit. Because selection falls on even
+cycles only, a slot that became READY at the end of C16 would give the same
+figure. The cycle that this leaves is spent on registering the sorted
+children at the end of C14, so that the choice of the next node starts from
+flip-flops. One more stage would give 20 cycles.
 
 The scheduler can select once every two cycles, which gives a peak of 500
 visits per 1,000 cycles. With an 18-cycle loop, nine passes are in flight at
@@ -272,10 +279,10 @@ Single-port macros by cycle
 
 Intake has priority over retire on the ray SRAM. Retire can wait only while
 intake fills FREE slots, so the wait is bounded by ``RAYS`` intake writes.
-The stack SRAMs have separate read and write ports. The read-ahead is on the
-read port in C1. Pushes use the write port in C15 and C16, and because passes
-are selected two cycles apart, each write-port cycle belongs to exactly one
-pass.
+The stack SRAMs have separate read and write ports. A pass reads in C1 and
+C14, and pushes use the write port in C16 and C17. Because passes are
+selected two cycles apart, each read-port and write-port cycle belongs to
+exactly one pass.
 
 Leaf queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,9 +315,15 @@ those it will not need as soon as it knows.
 "Seen from Cn" means that a selection in Cn or later sees the credits, so the
 credit counter is updated at the end of C4, C5 and C15. Each leaf that
 ``leaf_out`` transfers frees its entry for a selection two cycles after the
-transfer. Note that the count in C5 starts at the read data of node data
-macro 1, which holds bytes 16 to 31, and ends at the credit counter in the
-same cycle.
+transfer.
+
+The count in C5 starts at the read data of node data macro 1, which holds
+bytes 16 to 31. To keep that path short, the count goes only into a 3-bit
+compare that sets the registered credit flag seen by C6, and the counter
+register subtracts it one cycle later. The scheduler reads only the flag, so
+the delay cannot be seen. The returns of C5 and C15 and the dequeue are
+summed one cycle ahead, from the values that their own registers load, so
+that the flag's sum has few terms.
 
 At peak, a pass selected in cycle t meets these holders of credits:
 
@@ -364,11 +377,14 @@ is timed as a single-cycle path, with no exception.
      - Root and the record's tmax. Writes FREE slots only.
    * - writeback
      - node pointer
-     - End of C16.
+     - End of C17.
    * - leaf result
      - tmax
      - Written only when hit is 1 and the returned tmax is below the stored
-       one in FP32 order.
+       one in FP32 order. The compare is made one cycle before the write,
+       and the value waits in a register for that cycle. Both tmax reads
+       return the waiting value, so the result is seen as written at the
+       end of the compare cycle.
 
 Each read is one cycle from a registered index to its consumer's register.
 A read in the cycle of a write returns the old value. Each field of each slot
@@ -521,10 +537,17 @@ Stack SRAMs
 
 Ring position ``i`` of slot ``r`` lies in stack macro ``i mod 4`` at word
 ``2r + i/4``. An entry holds the node index in bits [31:0] and the level in
-bits [39:32]. The top entry is read ahead in C1 for every pass. C15 writes
+bits [39:32]. The top entry is read ahead in C1 for every pass. C16 writes
 up to four pushes, which fall in four different macros because they occupy
-consecutive ring positions, and C16 writes the fifth. A slot never reads and
+consecutive ring positions, and C17 writes the fifth. A slot never reads and
 writes its stack in the same cycle, since it has only one pass in flight.
+
+A push onto a full ring sets the drop level from the newest entry that it
+overwrites, which lies one to five places above the top. The number of
+pushes is known only in C15, from the registered sort, so the entries are
+read before that, whether or not the pass pushes: the fifth place in C1 on
+the macro beside the top entry's, and the first to fourth places in C14 on
+all four macros. C15 takes the level of the one that the pushes reach last.
 
 Node cache
 ----------
@@ -619,6 +642,28 @@ by one and, when hit is 1, lowers tmax by the minimum rule, so results that
 return out of order never raise it. A result with hit 0 never changes tmax,
 whatever its tmax field holds. A result for a slot of ``RAYS`` or above, or
 for a slot with no outstanding leaf, is ignored and counted in ERRORS.
+
+The ``leaf_res`` pins go straight into registers, because the east edge
+leaves only about 440 ps inside the tile. The result is checked and applied
+in the next cycle, as the following table shows for a result presented in
+cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - t
+     - Register valid, hit, tmax and slot at the pins.
+   * - t+1
+     - Decode the slot and check it against ``RAYS`` and the
+       outstanding-leaf count. Lower the count, or register the error event
+       of an ignored result. Compare tmax with the slot's field, or with a
+       result of the cycle before that still waits for the same slot.
+   * - t+2
+     - Write the waiting tmax into the field. Reads in this cycle return
+       the waiting value.
 
 Configuration
 -------------

@@ -46,6 +46,10 @@ export MACRO_ROWS_HALO_Y   = 2
 export CORE_UTILIZATION_TARGET = 50
 export CORE_ASPECT = 1.5
 
+# ABC's buffers are removed, not repaired, at the floorplan: without placement the
+# repair has no wires to time and took nine minutes of a run.
+export REMOVE_ABC_BUFFERS = 1
+
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
