@@ -69,10 +69,22 @@ if {![info exists ::sram_clock_pins]} {
     lassign [[$driver getInst] getLocation] x y
     lappend leaves [list $net $port $x $y]
   }
+  # Give each SRAM its own clock buffer beside the leaf buffers
+  # The buffer hangs on the net that feeds the nearest ungated leaf buffer, so
+  # the macro is clocked with that leaf's registers. Hung on the leaf net
+  # itself, 40 um of wire and two clock pins gave 270 ps of slew and clocked
+  # the macro 100 ps late, which hold repair then paid for with buffers.
+  set sram_pins [dict create]
   foreach entry $::sram_clock_pins {
     lassign $entry name pin port
+    dict lappend sram_pins [list $name $port] $pin
+  }
+  set buffer_index 0
+  set sram_buffers {}
+  dict for {key pins} $sram_pins {
+    lassign $key name port
     set inst [$block findInst $name]
-    set iterm [$inst findITerm $pin]
+    set iterm [$inst findITerm [lindex $pins 0]]
     lassign [$iterm getAvgXY] found px py
     set best ""
     set best_distance 0
@@ -86,16 +98,42 @@ if {![info exists ::sram_clock_pins]} {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 30 "no leaf of the $port tree for $name/$pin"
+      utl::error FLW 30 "no leaf of the $port tree for $name"
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um away" $name $pin [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set feed ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set feed [get_nets -quiet -of_objects [get_pins [[$leaf_iterm getInst] getName]/A]]
+      }
+    }
+    if {![llength $feed]} {
+      utl::error FLW 31 "the leaf buffer of [$best getName] has no input net"
+    }
+    set load_pins {}
+    foreach pin $pins {
+      connect_pin $feed [get_pins $name/$pin]
+      lappend load_pins $name/$pin
+    }
+    set location [list [expr {$px / double([$block getDbUnitsPerMicron])}] [expr {$py / double([$block getDbUnitsPerMicron])}]]
+    lappend sram_buffers [list $load_pins $location]
+    puts [format "cts: %s (%s) fed by %s, %.1f um from the leaf" $name [join $pins ", "] [get_full_name $feed] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_buffers {
+    lassign $entry load_pins location
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $load_pins] -location $location \
+      -buffer_name sram_clock_buffer_$buffer_index -net_name sram_clock_net_$buffer_index
+    incr buffer_index
   }
 
   # Time the ports against the built tree
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
+
+  # Balance the port registers
+  source [file join [file dirname $::env(FLOW_SDC)] cts_balance.tcl]
 
   # Repair setup and hold, then legalize
   repair_timing_helper
