@@ -40,6 +40,18 @@ clean:
 # CI: function groups, then the flow through placement
 ci: model-test unit mutants
 
+# Layout picture of a saved database, drawn off screen and scaled to 720 pixels
+PICTURE_DB  ?= $(FLOW_WORK)/results/6_final.odb
+PICTURE_PNG ?= build/layout.png
+
+.PHONY: picture
+picture:
+	@mkdir -p build
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_PNG=$(abspath build/picture_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
+	convert build/picture_full.png -resize 720x $(PICTURE_PNG)
+	@echo "picture: $(PICTURE_DB) -> $(PICTURE_PNG)"
+
 # Sign-off: the tile from its sources to GDS, the command, then the project's own checks
 .PHONY: signoff
 signoff: handoff

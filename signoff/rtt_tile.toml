@@ -82,17 +82,24 @@ from = ["u_apb_slave.req_write", "u_apb_slave.req_index", "u_apb_slave.req_wdata
 reason = "held request fields and read snapshot, sampled only after the synchronized request or acknowledge"
 
 # Supply feed points
-# Bumps on a 43.2 by 60 um grid for each rail, placed on the M9 straps of the
-# current outline. They move with the outline until it is frozen.
+# The chip's bumps are assumed on every other M9 strap of each rail (43.2 um
+# apart) and every 40 um along it. Integration must confirm this grid.
+# Written by flow/power_sources.py from the floorplan of the frozen outline
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 12.24, 30.0], ["M9", 55.44, 30.0], ["M9", 98.64, 30.0], ["M9", 141.84, 30.0], ["M9", 185.04, 30.0], ["M9", 228.24, 30.0],
-  ["M9", 12.24, 90.0], ["M9", 55.44, 90.0], ["M9", 98.64, 90.0], ["M9", 141.84, 90.0], ["M9", 185.04, 90.0], ["M9", 228.24, 90.0],
-  ["M9", 12.24, 150.0], ["M9", 55.44, 150.0], ["M9", 98.64, 150.0], ["M9", 141.84, 150.0], ["M9", 185.04, 150.0], ["M9", 228.24, 150.0],
+  ["M9", 12.240, 22.151], ["M9", 12.240, 62.151], ["M9", 12.240, 102.151], ["M9", 12.240, 142.151],
+  ["M9", 55.440, 22.151], ["M9", 55.440, 62.151], ["M9", 55.440, 102.151], ["M9", 55.440, 142.151],
+  ["M9", 98.640, 22.151], ["M9", 98.640, 62.151], ["M9", 98.640, 102.151], ["M9", 98.640, 142.151],
+  ["M9", 141.840, 22.151], ["M9", 141.840, 62.151], ["M9", 141.840, 102.151], ["M9", 141.840, 142.151],
+  ["M9", 185.040, 22.151], ["M9", 185.040, 62.151], ["M9", 185.040, 102.151], ["M9", 185.040, 142.151],
+  ["M9", 228.240, 22.151], ["M9", 228.240, 62.151], ["M9", 228.240, 102.151], ["M9", 228.240, 142.151],
 ]
 sources.VSS = [
-  ["M9", 30.24, 30.0], ["M9", 73.44, 30.0], ["M9", 116.64, 30.0], ["M9", 159.84, 30.0], ["M9", 203.04, 30.0], ["M9", 246.24, 30.0],
-  ["M9", 30.24, 90.0], ["M9", 73.44, 90.0], ["M9", 116.64, 90.0], ["M9", 159.84, 90.0], ["M9", 203.04, 90.0], ["M9", 246.24, 90.0],
-  ["M9", 30.24, 150.0], ["M9", 73.44, 150.0], ["M9", 116.64, 150.0], ["M9", 159.84, 150.0], ["M9", 203.04, 150.0], ["M9", 246.24, 150.0],
+  ["M9", 30.240, 22.151], ["M9", 30.240, 62.151], ["M9", 30.240, 102.151], ["M9", 30.240, 142.151],
+  ["M9", 73.440, 22.151], ["M9", 73.440, 62.151], ["M9", 73.440, 102.151], ["M9", 73.440, 142.151],
+  ["M9", 116.640, 22.151], ["M9", 116.640, 62.151], ["M9", 116.640, 102.151], ["M9", 116.640, 142.151],
+  ["M9", 159.840, 22.151], ["M9", 159.840, 62.151], ["M9", 159.840, 102.151], ["M9", 159.840, 142.151],
+  ["M9", 203.040, 22.151], ["M9", 203.040, 62.151], ["M9", 203.040, 102.151], ["M9", 203.040, 142.151],
+  ["M9", 246.240, 22.151], ["M9", 246.240, 62.151], ["M9", 246.240, 102.151], ["M9", 246.240, 142.151],
 ]
