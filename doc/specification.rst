@@ -107,7 +107,11 @@ standard-cell instance of the placed design after repair, hold buffers
 included, with tap and filler cells left out. ``SLOT_BITS`` is
 ``$clog2(RAYS)``.
 
-RAYS = 24 (planned); the measured count is recorded in the run records.
+``RAYS`` is set to 16, the smallest allowed value. The first synthesis gave
+about 98,000 cells at 16 and 109,000 at 24, and run rtt_tile-2 placed 88,445
+standard cells at 16 after the timing rework of the box-test lanes. Every
+value above 16 moves the count further from 52,000, because the box-test
+lanes alone take about 49,000 cells whatever ``RAYS`` is.
 
 Life of a ray
 -------------
@@ -890,11 +894,27 @@ Utilization is taken as (cell area + macro area) / core area. At 50%:
 * width = sqrt(1.5 x core area) = 219 um
 * height = width / 1.5 = 146 um
 
-This is the current estimate. The outline is set at RTL freeze from the
-measured area, by the same formula with the synthesized cell area (scan
-flip-flops and the expected hold buffers included), and rounded up to the
-row height (0.27 um) and the site width (0.054 um). The macros then take
-about 26% of the core.
+The outline is frozen with the RTL. It comes from the same formula with the
+synthesized standard-cell area of run rtt_tile-2 (11,578.9 um2, before the
+scan swap), rounded to the row height (0.27 um) and the site width
+(0.054 um), which ``flow/outline.tcl`` computes at the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Core
+     - 245.43
+     - 163.62
+   * - Die (core with a 3.24 um and 2.16 um margin)
+     - 251.91
+     - 167.94
+
+The die is 42,306 um2 with an aspect of 1.5, long edge south. The macros
+take 21% of the core.
 
 Pins
 ~~~~
