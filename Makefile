@@ -29,7 +29,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants
 
 include flow/flow.mk
 include checks/checks.mk

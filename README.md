@@ -62,14 +62,14 @@ The project needs these installed tools and builds from its own checkout:
 
 The test command, which `.ci/run` calls, is:
 
-    make ci
+    make -j 2 ci
 
-It runs the model self-test, the unit benches, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global and detailed
-placement, `signoff run --early` on the placed database and
-`flow/check_floorplan.py`.
-It takes about an hour on four threads (placement alone about 40 minutes),
-well over the 20-minute aim, because the tile is twice its planned size.
+It runs the model self-test, the unit benches and `signoff run --only
+lock,design,bench,coverage,mutants` (four threads) beside the flow through
+global and detailed placement (eight threads), then `signoff run --early` on
+the placed database and `flow/check_floorplan.py`. Each half takes about 25
+to 30 minutes on this machine, so the whole command takes about half an
+hour, over the 20-minute aim.
 
 Other targets:
 
