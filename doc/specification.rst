@@ -709,7 +709,9 @@ Clocks
 The two clocks are asynchronous. Multi-bit values cross only as held data
 qualified by a synchronized flag, and the held data registers have no reset.
 Each crossing and each asynchronous input is bounded at one core period
-(937.5 ps) with its hold check removed.
+(937.5 ps) with its hold check removed. In ``shift`` the tester drives both
+clock pins from one source, so there the paths between the clocks are timed
+as synchronous paths at 10 ns.
 
 In ``shift`` mode both clock ports run at 100 MHz and ``scan_en`` and
 ``test_mode`` are 1. In ``func`` both are 0. Each mode's constraints hold

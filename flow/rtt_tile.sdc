@@ -122,11 +122,24 @@ if {$mode eq "shift"} {
 # Clock crossings
 # core_clk and apb_clk are asynchronous. Every crossing goes through a two-flop
 # synchronizer or is held data qualified by one, so its delay is bounded at one
-# core period and its hold check is dropped.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core period and its hold check is dropped. In shift the tester drives both
+# clock pins from one 100 MHz source, so paths between them are timed as
+# ordinary synchronous paths there, scan_en into the apb_clk chain included.
+if {$mode ne "shift"} {
+  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+}
+
+# Scan enable in the flow
+# The flow leaves scan_en free so that the shift paths get hold repair, but
+# scan_en switches only in shift, where the clocks are one. Its setup path into
+# the apb_clk registers is no functional crossing, and bounding it at one core
+# period sent repair after a buffer tree that cannot meet it.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
 
 # Reset inputs
 # Both resets assert asynchronously and release through a synchronizer in their
