@@ -33,11 +33,17 @@ Views
      - ``rtt_tile.v``
      - chip simulation and LVS, with the scan chains stitched
    * - Parasitics
-     - ``rtt_tile_<corner>.spef``
-     - flat timing of the chip across the block
+     - ``rtt_tile.spef``
+     - flat timing of the chip across the block (the kit has one set of
+       extraction rules, so one file serves both corners)
    * - Constraints
-     - ``rtt_tile_func.sdc``, ``rtt_tile_shift.sdc``
-     - the block's own constraints in each mode
+     - ``rtt_tile.sdc``
+     - the block's own constraints. Set the environment variable
+       ``SIGNOFF_MODE`` to ``func`` or ``shift`` before you read it.
+
+The timing models are written from the routed block with its propagated
+clock tree and extracted parasitics, one corner per session, and without the
+block's input driving cell, because your own driver is in front of each pin.
 
 The SRAM macros of the kit have no layout, so their cells are empty in the
 GDS, and their timing comes from typical-only views. Timing figures of
@@ -77,8 +83,10 @@ Power
 -----
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at a
-21.6 um pitch. Your chip grid must connect every strap of both nets, because
-the block's grid is analysed with each strap held at the supply.
+21.6 um pitch. The block's IR drop is analysed with the supply fed at points
+on every other strap of each rail, 40 um apart along it, which stand for the
+chip's bumps over the block. Your chip grid must feed the block at least that
+densely, or the block's drop must be analysed again with your feed points.
 
 The static IR drop limit of 3% per rail is the block's own share, from the
 straps down to its cells. The drop of the chip grid down to the straps adds

@@ -31,7 +31,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view
-write_timing_model -library_name rtt_tile_[string tolower $corner] $out/rtt_tile_[string tolower $corner].lib
+set view [dict get {SS slow FF fast} $corner]
+write_timing_model -library_name rtt_tile_$view $out/rtt_tile_$view.lib
 
 # Write the corner-free views once
 if {$corner eq "SS"} {
