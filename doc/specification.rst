@@ -1130,7 +1130,11 @@ and every run checks that no core output changes between rising edges.
        and for both signs of the direction, a base 17 or more binades above
        the step, with tmin or tmax on the plane moved by one BF16 step and
        one step beyond it. A base that cancels a plane's product but for
-       2^-8, with tmax on that entry and one step below it.
+       2^-8, with tmax on that entry and one step below it. On each axis, an
+       offset that is an FP32 tie rounding to even onto a BF16 value, a base
+       whose FP32 rounding carry stops one bit below the BF16 bits, and an exit
+       whose base lies three binades below the step, each with tmin or tmax on
+       the resulting plane and one BF16 step beyond it.
    * - ``test=stack_restart``
      - Stack overflow and drops, restarts with replay, a restart that needs
        a level beyond the sixteenth.

@@ -649,7 +649,63 @@ def edge_tests():
         ("entry y = 2^-8, tmax one step below", edge_ray((0.0, 0.99609375, 0.0), (1.0, 1.0, 1.0),
                                                          tmax=bf16_step(2.0 ** -8, -1)))]))
     tests += far_base_tests()
+    tests += rounding_tests()
     return tests
+
+
+def rounding_tests():
+    """Operands whose exact result lies on a BF16 value, one axis at a time, the other two wide.
+
+    A wrong sticky or carry in any step moves that value by one BF16 step, so each ray
+    puts tmin or tmax on it and one step beyond it.
+    """
+    tests = []
+    for axis in range(3):
+        name = "xyz"[axis]
+
+        # p - o = 10.062255859375 + 2.000244617462158 is a tie at FP32, rounded to even 12.0625
+        point = [0, 0, 0]
+        origin = [0.0, 0.0, 0.0]
+        point[axis] = 0x4120FF00
+        origin[axis] = 0xC0000402
+        node = rounding_node(axis, point, 0, 0)
+        rays = [("tmin on the exit 12.0625", edge_ray(tuple(origin), (1.0, 1.0, 1.0), tmin=12.0625)),
+                ("tmin one step above it", edge_ray(tuple(origin), (1.0, 1.0, 1.0), tmin=bf16_step(12.0625, 1)))]
+        tests.append((f"offset tie on axis {name}", node, rays))
+
+        # The product's bits 38 to 23 are ones but bit 28, and its round bit is set, so the
+        # FP32 increment stops below the BF16 bits: base 0x3FD3FFE0, entry 1.6484375.
+        point = [0, 0, 0]
+        invdir = [1.0, 1.0, 1.0]
+        point[axis] = 0x3F80AAA6
+        invdir[axis] = 0x3FD2E6B4
+        node = rounding_node(axis, point, 0, 0)
+        rays = [("tmax on the entry 1.6484375", edge_ray((0.0, 0.0, 0.0), tuple(invdir), tmax=1.6484375)),
+                ("tmax one step below it", edge_ray((0.0, 0.0, 0.0), tuple(invdir),
+                                                    tmax=bf16_step(1.6484375, -1)))]
+        tests.append((f"base carry run on axis {name}", node, rays))
+
+        # The exit 0.12890625 - 1 = -0.87109375 has a base 3 binades below the step, whose
+        # low bits stay in the sum and must not reach its jam bit.
+        origin = [0.0, 0.0, 0.0]
+        invdir = [1.0, 1.0, 1.0]
+        origin[axis] = 0.12890625
+        invdir[axis] = -1.0
+        node = rounding_node(axis, [0, 0, 0], 1, 2)
+        rays = [("tmin on the exit -0.87109375", edge_ray(tuple(origin), tuple(invdir), tmin=-0.87109375)),
+                ("tmin one step above it", edge_ray(tuple(origin), tuple(invdir), tmin=bf16_step(-0.87109375, 1)))]
+        tests.append((f"exit after a cancelling sum on axis {name}", node, rays))
+    return tests
+
+
+def rounding_node(axis, point, low, high):
+    scale = [WIDE, WIDE, WIDE]
+    scale[axis] = 127
+    child_low = [0, 0, 0]
+    child_high = [255, 255, 255]
+    child_low[axis] = low
+    child_high[axis] = high
+    return edge_node(tuple(point), tuple(scale), [(tuple(child_low), tuple(child_high))] * 6)
 
 
 def far_base_tests():
