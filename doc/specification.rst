@@ -1144,7 +1144,10 @@ and every run checks that no core output changes between rising edges.
        node, a miss and a fill in the same odd cycle. Pairs of nodes of one
        set whose indices differ only in bit 16 and above miss while both
        entries are open. A scene with four or more nodes in every set meets
-       victims, pins and set waits in each set.
+       victims, pins and set waits in each set. A scene of twelve alias pairs,
+       looked up one ray at a time on a warm path with a fixed L1 latency of
+       600 cycles, must hold ``RAYS`` node requests open at once in each of
+       two rounds, whose alias orders are one entry apart.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root

@@ -509,6 +509,43 @@ def case_cache_alias(out):
     write_case(out, "cache_alias", scene, rays, results)
 
 
+# Case: cache_table
+
+def case_cache_table(out):
+    rng = random.Random(1009)
+    alias = 0x10000
+
+    # Level-1 node k has four level-2 children in cells 8 wide and 10 apart, so that a ray
+    # through the gap between two cells visits only the root and node k. Children of an odd
+    # node repeat those of the even node before it with bit 16 set.
+    def plan(depth, box):
+        low, high = box
+        if depth == 0:
+            children = [("node", ([40 * k, 0, 0], [40 * k + 40, 16, 16]), 0) for k in range(6)]
+            return children, 1
+        if depth == 1:
+            k = int(low[0]) // 40
+            children = [("node", ([40 * k + 10 * j, 0, 0], [40 * k + 10 * j + 8, 16, 16]), 0) for j in range(4)]
+            return children + [("empty", None, 0)] * 2, 0x40 + 4 * (k // 2) + alias * (k % 2)
+        children = [("leaf", (low, [high[0], high[1], 8]), 1 + depth), ("leaf", ([low[0], low[1], 8], high), 9)]
+        return children + [("empty", None, 0)] * 4, None
+
+    scene = new_scene(([0, 0, 0], [240, 16, 16]), plan)
+    assert sorted(index for index in scene.nodes if 0x40 <= index < alias) == list(range(0x40, 0x4C))
+
+    # six warm-up rays, then each pair of aliases: the node without bit 16 first
+    rays = [make_ray(rng, (40 * k + 9.0, -50.0, 8.0), (40 * k + 9.0, 8.0, 8.0)) for k in range(6)]
+    for pair in range(12):
+        m, j = divmod(pair, 4)
+        for k in (2 * m, 2 * m + 1):
+            x = 40 * k + 10 * j + 4.0
+            rays.append(make_ray(rng, (x, -50.0, 3.0), (x, 8.0, 5.0)))
+    give_ids(rng, rays)
+    results = solve("cache_table", scene, rays, 1009, 0.0)
+    assert all(r.visits == 2 for r in results[:6]) and all(r.visits == 3 for r in results[6:])
+    write_case(out, "cache_table", scene, rays, results)
+
+
 # Case: cache_sets
 
 def case_cache_sets(out):
@@ -836,6 +873,7 @@ CASES = {
     "stack_restart": case_stack_restart,
     "cache_collide": case_cache_collide,
     "cache_alias": case_cache_alias,
+    "cache_table": case_cache_table,
     "cache_sets": case_cache_sets,
 }
 

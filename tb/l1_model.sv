@@ -51,6 +51,7 @@ module l1_model #(
   bit poke_in_reset = 1'b0;
   int requests = 0;
   int repeats = 0;
+  int most_open = 0;
   bit asked [logic [31:0]];
   int strays = 0;
   int errors = 0;
@@ -152,6 +153,15 @@ module l1_model #(
     strays++;
   endtask
 
+  // Count the requests still waiting for their last beat
+  function automatic int open_requests();
+    int count = 0;
+    foreach (open[i]) begin
+      count += int'(!open[i].stray);
+    end
+    return count;
+  endfunction
+
   function automatic bit idle();
     return open.size() == 0 && !holding;
   endfunction
@@ -200,6 +210,9 @@ module l1_model #(
     entry.stray = 1'b0;
     open.push_back(entry);
     requests++;
+    if (open_requests() > most_open) begin
+      most_open = open_requests();
+    end
     if (asked.exists(req_index)) begin
       repeats++;
     end

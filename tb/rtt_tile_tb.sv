@@ -860,6 +860,32 @@ module rtt_tile_tb;
     l1.beat_gap_min = 0;
     drain_check("cache_alias");
 
+    // Open every miss-table entry at once, in allocation order, with each node missed just before its alias
+    load_case("cache_table");
+    for (int round = 0; round < 2; round++) begin
+      int expected_open;
+
+      reg_write(REG_ROOT, case_root);
+      set_traffic(4, 4, 0, 4, 0, 0);
+      send_rays(0, 6);
+      wait_quiet($sformatf("cache_table, round %0d warm-up", round));
+
+      // Start the second round with one alias alone, so that the pairs move by one entry
+      set_traffic(600, 600, 0, 4, 0, 0);
+      l1.most_open = 0;
+      for (int position = 0; position < case_rays - 6; position++) begin
+        dispatch.send(6 + (position + round) % (case_rays - 6));
+        repeat (12) @(negedge core_clk);
+      end
+      wait_quiet($sformatf("cache_table, round %0d", round));
+      expected_open = case_rays - 6 < slots ? case_rays - 6 : slots;
+      if (l1.most_open != expected_open) begin
+        report($sformatf("cache_table round %0d: at most %0d node requests open at once, expected %0d", round,
+                         l1.most_open, expected_open));
+      end
+    end
+    drain_check("cache_table");
+
     // Four or more nodes in every set, so that victims, pins and set waits meet in each of them
     load_case("cache_sets");
     reg_write(REG_ROOT, case_root);
