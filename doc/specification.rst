@@ -1146,8 +1146,9 @@ and every run checks that no core output changes between rising edges.
        entries are open. A scene with four or more nodes in every set meets
        victims, pins and set waits in each set. A scene of twelve alias pairs,
        looked up one ray at a time on a warm path with a fixed L1 latency of
-       600 cycles, must hold ``RAYS`` node requests open at once in each of
-       two rounds, whose alias orders are one entry apart.
+       600 cycles, must hold ``RAYS`` node requests open at once (24 when
+       ``RAYS`` is larger) in each of two rounds, whose alias orders are one
+       entry apart.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root

@@ -189,4 +189,4 @@ counts are not available.
      - 92,654
      - ``ctrl-synth.rst``
 
-Function runs are recorded in ``bench-1.rst``.
+Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
