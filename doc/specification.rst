@@ -1132,7 +1132,11 @@ and every run checks that no core output changes between rising edges.
        and for both signs of the direction, a base 17 or more binades above
        the step, with tmin or tmax on the plane moved by one BF16 step and
        one step beyond it. A base that cancels a plane's product but for
-       2^-8, with tmax on that entry and one step below it.
+       2^-8, with tmax on that entry and one step below it. On each axis, an
+       offset that is an FP32 tie rounding to even onto a BF16 value, a base
+       whose FP32 rounding carry stops one bit below the BF16 bits, and an exit
+       whose base lies three binades below the step, each with tmin or tmax on
+       the resulting plane and one BF16 step beyond it.
    * - ``test=stack_restart``
      - Stack overflow and drops, restarts with replay, a restart that needs
        a level beyond the sixteenth.
@@ -1142,7 +1146,11 @@ and every run checks that no core output changes between rising edges.
        node, a miss and a fill in the same odd cycle. Pairs of nodes of one
        set whose indices differ only in bit 16 and above miss while both
        entries are open. A scene with four or more nodes in every set meets
-       victims, pins and set waits in each set.
+       victims, pins and set waits in each set. A scene of twelve alias pairs,
+       looked up one ray at a time on a warm path with a fixed L1 latency of
+       600 cycles, must hold ``RAYS`` node requests open at once (24 when
+       ``RAYS`` is larger) in each of two rounds, whose alias orders are one
+       entry apart.
    * - ``test=apb``
      - Every register, unmapped addresses, writes to read-only registers,
        root writes in mid-traffic with restarting rays, the same root
