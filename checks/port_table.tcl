@@ -78,7 +78,8 @@ foreach field {node tmax} {
 # Sort the write ports by the registers that start them
 # Intake's write enable is formed from the held ray, the cycle phase and the
 # scheduler's free flags, so those registers belong to the intake port. The
-# tmax compare beside each slot belongs to the leaf result port.
+# tmax compare beside each slot, and the waiting result that a tmax field
+# takes one cycle later, belong to the leaf result port.
 set write_ends {}
 foreach field {node tmax} {
   foreach inst [dict get $flops $field] {
@@ -98,7 +99,7 @@ foreach pin [get_fanin -to $write_ends -startpoints_only -flat] {
     dict lappend starts intake $pin
   } elseif {[string match u_traverse_ctrl.* $name]} {
     dict lappend starts writeback $pin
-  } elseif {[regexp {^(u_leaf_handoff\.|u_ray_state_file\.g_slot\[\d+\]\.tmax_field)} $name]} {
+  } elseif {[regexp {^(u_leaf_handoff\.|u_ray_state_file\.g_slot\[\d+\]\.tmax_field|u_ray_state_file\.waiting_)} $name]} {
     dict lappend starts result $pin
   } else {
     lappend stray $name
