@@ -137,7 +137,10 @@ testbench run, the Murphi models (``make model``) or a flow run.
        arrival at the registers. Clock gates are sized to their load or
        followed by tree buffers, port registers arrive within 30 ps of the
        mean, and the insertion target is about 300 ps at SS.
-     - Clock tree run (slew and port-register skew), sign-off clocks check
+     - Runs rtt_tile-1 and rtt_tile-2 (``runs/``). The tree reached about
+       460 to 540 ps of insertion, not 300, because of 190 clock-gate
+       subtrees. Port registers spread 409 to 533 ps after global routing,
+       so the 30 ps window is not met yet and stands open.
    * - B2
      - The macros have one typical view with a 50 ps hold on every input,
        so the registers beside them miss hold by 3 to 21 ps at FF and about
@@ -145,7 +148,12 @@ testbench run, the Murphi models (``make model``) or a flow run.
      - minor
      - Room for the buffers in the macro channels, the buffers counted when
        ``RAYS`` is chosen, and SRAM timing figures marked as estimates.
-     - Hold figures of the first routed run
+     - Runs rtt_tile-1 and rtt_tile-2. With the SRAM clock pins hung on
+       leaf nets the stack SRAMs were clocked 100 ps late and hold repair
+       needed 13,764 buffers. With a clock buffer at each SRAM, the worst
+       hold misses after global routing are no longer at the macros but at
+       scan inputs and the node fill registers (estimates, typical-only
+       macro views).
    * - B3
      - Without a write mask, clearing a victim and writing a filled tag took
        three tag SRAM accesses per miss, which capped fills at one node per

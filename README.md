@@ -9,30 +9,46 @@ and a 32-bit APB port on its own clock.
 
 ![Placed tile](runs/layout.png)
 
-The picture is the placed database of run place-3 (see `runs/`).
+The picture is the placed database of run rtt_tile-2 (see `runs/`), drawn by
+`make picture`. Macros: the ray SRAM in the south-west corner, the four node
+data SRAMs in the south-east, the tag SRAM above them and the four stack
+SRAMs along the north edge.
 
-**Status: not signed off.** The RTL passes its testbench against the reference
-model and the flow reaches global and detailed placement, but placed timing
-misses the clock by far, and no routed database exists yet. RTL freeze has
-not been declared. Open items stand in `signoff/pending`.
+**Status: not signed off.** No whole sign-off run exists yet. The RTL passes
+its testbench against the reference model with the mutant and coverage bars
+met, and placed timing is within 3% of the period. Run rtt_tile-2 has a clock
+tree and a global route with no overflow; its detailed routing was still
+running when this state landed, so there is no GDS, DRC, LVS, IR-drop or
+extracted timing result. Every open item stands in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
+rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
+251.91 x 167.94 um (aspect 1.5, long edge south, 50% starting utilization),
+as the specification derives under Floorplan. From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, run bench-1 (commit b2be6d6) |
-| Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, run bench-1 |
-| Results against the reference model | bit for bit | all 10 runs pass | run bench-1 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.6% of branches | run signoff-final (commit 72bff0a) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | run signoff-final (commit 72bff0a) |
-| Placed standard cells | about 52,000 (estimate) | 105,637 at `RAYS` = 16, the smallest size | run place-3 |
-| Core clock, setup at SS | 937.5 ps | WNS -343.5 ps, TNS -205.0 ns (not met) | run place-3, placed, ideal clocks |
-| Outline | aspect 1.5, long edge south, 50% starting utilization | core 246.24 x 164.16 um at 50% | run place-1 |
-| SLVT share | at most 25% of cells | 10.3% | run place-3, placed |
+| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, signoff bench on d0db54e |
+| Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, same run |
+| Results against the reference model | bit for bit | all 10 runs pass | run mutants-1 (commit 7e4b5b7, RTL of d0db54e) |
+| Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | run mutants-1 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run mutants-1 |
+| Placed standard cells | about 52,000 (estimate) | 88,445 at `RAYS` = 16, the smallest size; 109,806 after the tree, hold repair and global routing | run rtt_tile-2 |
+| Core clock, setup at SS | 937.5 ps | placed WNS -26.8 ps (ideal clocks); -56.4 ps after global routing (estimated parasitics); not met | run rtt_tile-2 |
+| Hold at SS and FF | 8 ps uncertainty | -77.2 ps at FF after global routing; not met | run rtt_tile-2 |
+| Port registers near the mean clock arrival | within 30 ps | 409 to 533 ps, mean 459 ps; not met | `checks/clock_latency.tcl`, run rtt_tile-2 |
+| Register file ports, worst slack at SS and FF | table | every port positive (11.3 ps least, intake setup at SS) | `make port-table`, run rtt_tile-2 after global routing |
+| Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um | run rtt_tile-2 |
+| SLVT share | at most 25% of cells | 10.0% | run rtt_tile-2 after global routing |
+| Routing layers | signals M2 to M7 | global route on M2 to M7, no overflow | run rtt_tile-2 |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Scan | chains of at most 1,000 flops | 16 chains, 79 to 829 flops | run place-1 |
-| Pins on their edges, south order | as the specification | met | `flow/check_floorplan.py` on place-3 |
-| Clock tree, routing, IR drop, DRC, LVS | sign-off | not run | |
+| Scan | chains of at most 1,000 flops | 16 chains, 79 to 841 flops, 12,689 in all | `flow/check_floorplan.py` on rtt_tile-2 |
+| Scan shift through every chain | every chain passes | passed, 16 chains, longest 842 shifts | `make check-scan` on rtt_tile-2's placed database |
+| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset` on rtt_tile-2's synthesized netlist |
+| DRC, LVS, antennas, power | sign-off | not run: no GDS yet | |
 
 ## Layout of the repository
 
@@ -55,8 +71,9 @@ The project needs these installed tools and builds from its own checkout:
   only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and
   Yosys with `read_slang`.
-- Verilator 5 for the benches, Python 3.11 for the model, and `rumur` (Debian)
-  for `make model`.
+- Verilator 5 for the benches and the scan shift check, Icarus Verilog for
+  the reset check, Python 3.11 for the model, `rumur` (Debian) for `make
+  model`, and ImageMagick's `convert` for `make picture`.
 
 ## Commands
 
@@ -80,7 +97,17 @@ Other targets:
 | `make model` | the two Murphi models of the node cache (outside CI) |
 | `make unit` | the unit benches |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when its inputs' content changes |
+| `make mutants` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when the content of its inputs changes |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff/` |
+| `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, register file port table (`doc/checks.rst`) |
+| `make signoff` | the tile from its sources to GDS, the hand-off views, the whole `signoff run`, then `make checks` |
+| `make picture` | a 720-pixel picture of a saved database |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new checkout.
+
+`signoff` judges everything that it measures, port-register skew included.
+The project's own scripts cover only what it does not measure: the scan
+chains, unknown control outputs after each reset, the outline and Vt mix,
+and the register file port table.
