@@ -855,8 +855,8 @@ The flow repairs hold at SS and FF to 15 ps above the 8 ps uncertainty. The
 margin is meant to cover the change from the flow's estimated parasitics to
 the extracted ones, which no run has measured yet. Note that the flow loads
 both corners in one session. Timed one corner at a time after global routing
-in run rtt_tile-2, FF hold missed by up to 77 ps on paths that the flow had
-repaired, so the last hold repair must be made at FF alone, on the routed
+in run rtt_tile-2, FF hold missed by 3.9 ps on paths that the flow had
+repaired, so the last hold repair is made at FF alone, on the routed
 database.
 
 Floorplan

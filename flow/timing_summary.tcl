@@ -16,6 +16,9 @@ foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeregfile_64x64
 read_db $database
 source $platform/setRC.tcl
 
+# Estimate clock wires on M5, as the clock tree stage does
+set_wire_rc -clock -layer M5
+
 # Time with the tree once it exists
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0 || [info exists ::env(SUMMARY_PROPAGATED)]}]
 read_sdc $::env(FLOW_SDC)

@@ -36,6 +36,11 @@ the ungated registers by adding seven delay buffers ahead of the register
 tree. The registers next to the ports were clocked from 441 to 543 ps
 (``checks/clock_latency.tcl``), far outside the 30 ps that the ports allow.
 
+The path reports and the insertion figures of this section were read with
+the platform's default clock wire estimate (51 ohm/um), which is heavier
+than the M5 estimate of the tree stage, so they overstate insertion and slew.
+The hold figures and buffer counts are the flow's own.
+
 Fixes, in commit 68167f3: each SRAM gets its own BUFx12 at its clock pin, fed
 from the net that feeds the nearest leaf buffer, and the port registers are
 brought toward their median after the tree (late clock gates and small late

@@ -76,7 +76,8 @@ Global routing
 No overflow, 770,329 um of wire, 19.4% of the M2 to M7 resources (M2 38.0%).
 The stage took 49 minutes, most of it setup repair on the same ``scan_en``
 path, and added 1,450 hold buffers. Timed afterwards one corner per session
-in the ``func`` mode with placement parasitics (``flow/timing_summary.tcl``):
+in the ``func`` mode with placement parasitics and the tree stage's M5 clock
+wire estimate (``flow/timing_summary.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +87,23 @@ in the ``func`` mode with placement parasitics (``flow/timing_summary.tcl``):
      - Setup TNS
      - Hold WNS
    * - SS
-     - -56.4 ps
-     - -3.21 ns
-     - +3.0 ps
+     - -9.4 ps
+     - -0.016 ns
+     - +16.5 ps
    * - FF
-     - +161.7 ps
+     - +181.8 ps
      - 0
-     - -77.2 ps
+     - -3.9 ps
 
-The SS setup worst is ``ray_done_id`` in the retire unit. The FF hold
-misses are scan inputs beside the lanes and the node fill registers
-(``write_data``), which the flow had repaired with both corners loaded in
-one session. One corner at a time, FF hold is not met, so hold must be
-repaired again at FF alone. The cells are 109,806 with SLVT at 10.0%.
+The SS setup misses are the top bits of the event counters in the core
+registers (four endpoints). FF hold misses by 3.9 ps, TNS -4.1 ps. A trial
+hold repair at FF alone on a copy of this database, with the 15 ps margin,
+inserted 697 buffers and left SS setup unchanged, so the last misses are
+small and fit an ECO on the routed database. A first reading of this
+database with the platform's default clock wire estimate (51 ohm/um, which
+the tree stage replaces with M5) had given -56.4 ps at SS and -77.2 ps at
+FF, which overstated the clock insertion. The cells are 109,806 with SLVT at
+10.0%.
 
 The port registers (``checks/clock_latency.tcl``) were clocked from 409 to
 533 ps (mean 459 ps): hold repair after the balance moved them again, so the

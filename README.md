@@ -37,8 +37,8 @@ needs a reason from a report, a review or a failing test.
 | Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | run mutants-1 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run mutants-1 |
 | Placed standard cells | about 52,000 (estimate) | 88,445 at `RAYS` = 16, the smallest size; 109,806 after the tree, hold repair and global routing | run rtt_tile-2 |
-| Core clock, setup at SS | 937.5 ps | placed WNS -26.8 ps (ideal clocks); -56.4 ps after global routing (estimated parasitics); not met | run rtt_tile-2 |
-| Hold at SS and FF | 8 ps uncertainty | -77.2 ps at FF after global routing; not met | run rtt_tile-2 |
+| Core clock, setup at SS | 937.5 ps | placed WNS -26.8 ps (ideal clocks); -9.4 ps after global routing (estimated parasitics); not met | run rtt_tile-2 |
+| Hold at SS and FF | 8 ps uncertainty | +16.5 ps at SS, -3.9 ps at FF after global routing; not met | run rtt_tile-2 |
 | Port registers near the mean clock arrival | within 30 ps | 409 to 533 ps, mean 459 ps; not met | `checks/clock_latency.tcl`, run rtt_tile-2 |
 | Register file ports, worst slack at SS and FF | table | every port positive (11.3 ps least, intake setup at SS) | `make port-table`, run rtt_tile-2 after global routing |
 | Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um | run rtt_tile-2 |
