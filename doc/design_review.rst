@@ -150,10 +150,10 @@ testbench run, the Murphi models (``make model``) or a flow run.
        ``RAYS`` is chosen, and SRAM timing figures marked as estimates.
      - Runs rtt_tile-1 and rtt_tile-2. With the SRAM clock pins hung on
        leaf nets the stack SRAMs were clocked 100 ps late and hold repair
-       needed 13,764 buffers. With a clock buffer at each SRAM, the worst
-       hold misses after global routing are no longer at the macros but at
-       scan inputs and the node fill registers (estimates, typical-only
-       macro views).
+       needed 13,764 buffers. With a clock buffer at each SRAM, the only
+       hold misses at FF after global routing are two scan inputs in the
+       lanes (-3.9 ps), none at the macros (estimates, typical-only macro
+       views, parasitics not yet extracted).
    * - B3
      - Without a write mask, clearing a victim and writing a filled tag took
        three tag SRAM accesses per miss, which capped fills at one node per
