@@ -8,7 +8,15 @@
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/eco.mk
+ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk
+
+# swap: flavour changes only, no new detailed route (see flow/eco.tcl);
+# route: new cells and an incremental detailed route
+ECO_MODE ?= swap
+# Port registers are balanced to this distance from the mean (ps)
+ECO_PORT_TARGET ?= 25
+# Setup slack that a hold swap must leave through the cell (ps)
+ECO_SETUP_KEEP ?= 10
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
   REPORTS_DIR=$(ECO_ABS)/reports OBJECTS_DIR=$(ECO_ABS)/objects
@@ -16,7 +24,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: final
-	@hash=$$( { cat $(FLOW_WORK)/stamps/final; sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/final; echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -29,7 +37,8 @@ eco: final
 	  retry=""; \
 	  for attempt in 1 2 3; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \
-	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_PINS="$$retry" && break; \
+	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_PINS="$$retry" \
+	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) && break; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/5_4_eco_$$attempt.log); \
 	    [ -n "$$pins" ] || { echo "eco: flow/eco.tcl failed, see $(ECO_WORK)/logs/5_4_eco_$$attempt.log"; exit 1; }; \
 	    echo "eco: attempt $$attempt stopped on pins without access points: $$pins"; \

@@ -1,5 +1,9 @@
 # Routed-database ECO
 #
+# ECO_MODE=swap (the default, see flow/eco.mk) changes only cell flavours,
+# by flow/vt_swap.tcl, and keeps every wire. ECO_MODE=route runs the steps
+# below.
+#
 # Reads the routed database of the flow (5_eco_in.odb, a copy of 5_route.odb)
 # with the extracted parasitics of the final stage, then:
 #   1. balances the port registers' clock arrivals on the routed tree,
@@ -56,6 +60,35 @@ if {$routed} {
   puts "eco: no ECO_SPEF, parasitics estimated from placement"
 }
 eco_report "before"
+
+# Without a new detailed route: threshold-voltage swaps only (ECO_MODE=swap)
+# On this tile an incremental detailed route takes as long as a full one
+# (each pass visits the whole die, about 35 minutes), so the default ECO
+# keeps every wire and cell place, and only changes flavours.
+if {$routed && (![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "swap")} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+  eco_step "balance the port registers by clock buffer flavours"
+  puts "eco balance: [vts_balance_ports $::env(ECO_PORT_TARGET) 0.0 6]"
+  eco_report "after balance"
+  eco_step "repair hold by data cell flavours, margin $::env(HOLD_SLACK_MARGIN) ps"
+  puts "eco hold: [vts_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(ECO_SETUP_KEEP) 12]"
+  eco_report "after repair"
+  set slvt 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE" || ![string match *_ASAP7_75t_* $master]} continue
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  puts [format "eco: %d swaps in all; SLVT %d of %d core cells (%.1f%%)" [array size ::vts_swapped] $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+  eco_step "done"
+  exit 0
+}
 
 # Note each cell's master and place before the edits
 set before [dict create]

@@ -57,6 +57,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
+# Constant and unread ports (the interface description, "Constant and unused bits")
+[[allow]]
+what = "constant_output"
+names = ["leaf_out_slot[4]", "leaf_out_slot[5]", "leaf_out_slot[6]", "leaf_out_slot[7]",
+         "node_req_tag[4]", "node_req_tag[5]", "node_req_tag[6]", "node_req_tag[7]"]
+reason = "slots and tags are below RAYS (16), so bits 7 to 4 of the eight-bit slot and tag fields are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32 bits wide and decoded by word: the byte address's two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["leaf_res_type"]
+reason = "an echo of the type byte that leaf_out sent; the tile keeps each leaf's type itself and does not read the echo"
+
 # Resets
 [[crossing]]
 scheme = "reset"

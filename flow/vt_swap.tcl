@@ -1,0 +1,311 @@
+# Threshold-voltage swaps on a routed database
+#
+# The kit's LVT, RVT and SLVT cells of one function and size share their
+# footprint and pins, so a swap between flavours keeps every wire. These
+# procedures repair hold and balance the port registers' clock arrivals by
+# such swaps alone, for an ECO that does not route again. flow/eco.tcl sources
+# this file after port_balance.tcl, with both corners and the extracted
+# parasitics loaded.
+
+# Flavours from slowest to fastest
+set ::vts_order {R L SL}
+
+proc vts_dont_use {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next slower or faster flavour of a cell, or "" where there is none.
+# The flow's dont-use list bars scan flops from synthesis and repair; a
+# register that is already in the design may still change flavour (register 1).
+proc vts_variant {master direction {register 0}} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [lsearch $::vts_order $flavour]
+  incr index [expr {$direction eq "slower" ? -1 : 1}]
+  if {$index < 0 || $index >= [llength $::vts_order]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[lindex $::vts_order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL" || (!$register && [vts_dont_use $name])} {
+    return ""
+  }
+  return $name
+}
+
+# Registers, latches and clock gates keep their flavour in the hold repair:
+# a swap there moves every path of the cell, and the clock gates sit on the tree
+proc vts_is_sequential {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+}
+
+proc vts_swap {inst master} {
+  replace_cell [get_cells $inst] $master
+  set ::vts_swapped($inst) $master
+}
+
+# Worst setup slack through a pin; a pin on no constrained path reads a huge
+# number, which passes any bound
+proc vts_setup_slack {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+# Worst slack in ps (the timer works in seconds)
+proc vts_worst {min_max} {
+  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+
+proc vts_hold_slack {} {
+  return [vts_worst min]
+}
+
+proc vts_hold_pin {pin} {
+  set slack [get_property [get_pins $pin] slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+# Data input pins of a register (clock pin aside)
+proc vts_register_inputs {inst} {
+  set names {}
+  foreach pin [get_pins -quiet $inst/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    lappend names [get_full_name $pin]
+  }
+  return $names
+}
+
+# A launching register to a slower flavour: kept only if setup through its
+# output and into its inputs keeps setup_keep, and no input's hold drops below
+# the smaller of its slack before and the margin
+proc vts_try_register {inst output setup_keep margin} {
+  set cell [get_cells $inst]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    return 0
+  }
+  set slower [vts_variant $master slower 1]
+  if {$slower eq ""} {
+    return 0
+  }
+  if {[vts_setup_slack $output] < $setup_keep + 5.0} {
+    return 0
+  }
+  set inputs [vts_register_inputs $inst]
+  set holds {}
+  foreach pin $inputs {
+    lappend holds [vts_hold_pin $pin]
+  }
+  vts_swap $inst $slower
+  set keep [expr {[vts_setup_slack $output] >= $setup_keep}]
+  foreach pin $inputs hold $holds {
+    if {[vts_setup_slack $pin] < $setup_keep || [vts_hold_pin $pin] < min($hold, $margin)} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    vts_swap $inst $master
+    unset ::vts_swapped($inst)
+    incr ::vts_reverted
+    return 0
+  }
+  return 1
+}
+
+# Hold repair by swaps: each round takes the hold paths below the margin and,
+# from the endpoint back, swaps the first combinational cell on each that has
+# a slower flavour and keeps at least setup_keep ps of setup slack through it
+# after the swap. Returns a summary line.
+proc vts_repair_hold {margin setup_keep rounds} {
+  set total 0
+  set registers 0
+  set ::vts_reverted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Read the paths out before any swap: a swap frees the path objects
+    set work {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend work [list [get_property $path slack] [lreverse $pins]]
+    }
+    if {![llength $work]} {
+      break
+    }
+    set swaps 0
+    array unset seen
+    foreach item $work {
+      lassign $item slack pins
+      # Reversed: the first point is the endpoint, the last the clock pin of
+      # the register that launches
+      set done 0
+      foreach pin [lrange $pins 1 end-1] {
+        if {[get_property [get_pins $pin] direction] ne "output"} continue
+        set cell [get_cells -of_objects [get_pins $pin]]
+        set inst [get_full_name $cell]
+        if {[info exists seen($inst)]} continue
+        set seen($inst) 1
+        set master [get_property $cell ref_name]
+        if {[vts_is_sequential $master]} continue
+        set slower [vts_variant $master slower]
+        if {$slower eq ""} continue
+        if {[vts_setup_slack $pin] < $setup_keep + 5.0} continue
+        vts_swap $inst $slower
+        if {[vts_setup_slack $pin] < $setup_keep} {
+          vts_swap $inst $master
+          unset ::vts_swapped($inst)
+          incr ::vts_reverted
+          continue
+        }
+        incr swaps
+        set done 1
+        break
+      }
+      # No combinational cell to slow: the launching register itself
+      if {!$done && [llength $pins] >= 2} {
+        set output [lindex $pins end-1]
+        set inst [get_full_name [get_cells -of_objects [get_pins $output]]]
+        if {![info exists seen($inst)]} {
+          set seen($inst) 1
+          if {[vts_try_register $inst $output $setup_keep $margin]} {
+            incr swaps
+            incr registers
+          }
+        }
+      }
+    }
+    incr total $swaps
+    puts [format "vt swap hold round %d: %d paths below %.1f ps, %d cells swapped slower, worst hold %.1f ps" \
+            $round [llength $work] $margin $swaps [vts_hold_slack]]
+    if {!$swaps} {
+      break
+    }
+  }
+  set left [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]]
+  set below [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]]
+  return [format "%d cells swapped to a slower flavour, %d of them launching registers (%d tries undone); %d endpoints still below the %.1f ps margin, %d below 0; worst hold %.1f ps" \
+            $total $registers $::vts_reverted $left $margin $below [vts_hold_slack]]
+}
+
+# The clock buffer that drives a clock pin's net
+proc vts_clock_driver {net} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc vts_parent {cell} {
+  set input [get_pins -quiet $cell/A]
+  if {![llength $input]} {
+    return ""
+  }
+  return [vts_clock_driver [get_full_name [get_nets -of_objects $input]]]
+}
+
+# Port register balance by swaps: a group on one clock net whose latest
+# register lies beyond the target from the mean gets a faster clock buffer,
+# first its own, then the one above it when every port register group under
+# that one is late too; an early group's buffer gets a slower flavour. Each
+# round is kept only if setup stays at least setup_floor. Returns a summary.
+proc vts_balance_ports {target setup_floor rounds} {
+  set pins [balance_port_pins]
+  if {![llength $pins]} {
+    utl::error FLW 42 "vt swap balance: no port registers found"
+  }
+  lassign [balance_spread $pins] least mean most
+  set before [format "%d port registers, arrival %.1f to %.1f ps, mean %.1f ps" [llength $pins] $least $most $mean]
+  set faster 0
+  set slower 0
+  set undone 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [balance_spread $pins] least mean most
+    if {$most - $mean <= $target && $mean - $least <= $target} break
+    set groups [balance_groups $pins]
+    # Group means by driver, and the drivers under each parent
+    set late_parent [dict create]
+    dict for {net members} $groups {
+      set driver [vts_clock_driver $net]
+      if {$driver eq ""} continue
+      set arrivals [lmap member $members {lindex $member 1}]
+      set parent [vts_parent $driver]
+      if {$parent ne ""} {
+        set late [expr {[tcl::mathfunc::min {*}$arrivals] > $mean + $target / 2.0}]
+        if {[dict exists $late_parent $parent]} {
+          set late [expr {$late && [dict get $late_parent $parent]}]
+        }
+        dict set late_parent $parent $late
+      }
+    }
+    set changes {}
+    dict for {net members} $groups {
+      set driver [vts_clock_driver $net]
+      if {$driver eq ""} continue
+      set arrivals [lmap member $members {lindex $member 1}]
+      if {[tcl::mathfunc::max {*}$arrivals] > $mean + $target} {
+        set cell $driver
+        set master [get_property [get_cells $cell] ref_name]
+        set next [vts_variant $master faster]
+        if {$next eq ""} {
+          set parent [vts_parent $driver]
+          if {$parent eq "" || ![dict get $late_parent $parent]} continue
+          set cell $parent
+          set master [get_property [get_cells $cell] ref_name]
+          set next [vts_variant $master faster]
+          if {$next eq ""} continue
+        }
+        if {[dict exists $changes $cell]} continue
+        dict set changes $cell [list $master $next]
+      } elseif {[tcl::mathfunc::min {*}$arrivals] < $mean - $target} {
+        set master [get_property [get_cells $driver] ref_name]
+        set next [vts_variant $master slower]
+        if {$next eq "" || [dict exists $changes $driver]} continue
+        dict set changes $driver [list $master $next]
+      }
+    }
+    if {![dict size $changes]} break
+    dict for {cell pair} $changes {
+      vts_swap $cell [lindex $pair 1]
+    }
+    set setup [vts_worst max]
+    if {$setup < $setup_floor} {
+      dict for {cell pair} $changes {
+        vts_swap $cell [lindex $pair 0]
+      }
+      incr undone [dict size $changes]
+      puts [format "vt swap balance round %d: %d swaps undone, setup would be %.1f ps" $round [dict size $changes] $setup]
+      break
+    }
+    dict for {cell pair} $changes {
+      if {[vts_variant [lindex $pair 0] faster] eq [lindex $pair 1]} {
+        incr faster
+      } else {
+        incr slower
+      }
+    }
+    lassign [balance_spread $pins] least mean most
+    puts [format "vt swap balance round %d: %d swaps, now %.1f to %.1f ps, mean %.1f ps, setup %.1f ps" \
+            $round [dict size $changes] $least $most $mean $setup]
+  }
+  lassign [balance_spread $pins] least mean most
+  return [format "%s; %d clock buffers swapped faster, %d slower, %d undone for setup; now %.1f to %.1f ps, mean %.1f ps" \
+            $before $faster $slower $undone $least $most $mean]
+}
