@@ -738,11 +738,22 @@ insertion delay does not enter them.
 The port registers are brought to the mean twice: after the tree is built,
 and again on the routed database with extracted parasitics, since hold
 repair, legalization and routing move them (run rtt_tile-2 measured 409 to
-533 ps after global routing against 475 to 533 ps after the tree). Each time,
-a group on one clock net that arrives more than 15 ps early gets a delay
-buffer ahead of its clock pins, which is taken out again if the group then
-lands more than 15 ps late; a late group behind such a buffer loses it, and
-one behind a smaller leaf buffer gets it sized up (``flow/port_balance.tcl``).
+533 ps after global routing against 475 to 533 ps after the tree).
+
+After the tree, a group on one clock net that arrives more than 15 ps early
+gets a delay buffer ahead of its clock pins, which is taken out again if the
+group then lands more than 15 ps late; a late group behind such a buffer
+loses it, and one behind a smaller leaf buffer gets it sized up
+(``flow/port_balance.tcl``).
+
+On the routed database no cell is added, so that no wire changes: a group
+whose latest register lies more than 25 ps after the mean gets a faster
+threshold-voltage flavour of its leaf clock buffer (RVT to LVT to SLVT), or
+of the buffer above it when every port register group below that one is
+late too, and a group more than 25 ps early gets a slower flavour of its
+leaf buffer. A round that takes setup below 0 is undone
+(``flow/vt_swap.tcl``, ``vts_balance_ports``). The 25 ps target leaves 5 ps
+of the 30 ps limit for the change from the ECO's timing to sign-off's.
 
 Resets
 ~~~~~~
@@ -868,12 +879,26 @@ repair in run rtt_tile-3.
 
 The flow repairs hold at SS and FF to 15 ps above the 8 ps uncertainty. The
 margin is meant to cover the change from the flow's estimated parasitics to
-the extracted ones, which no run has measured yet. Note that the flow loads
-both corners in one session. Timed one corner at a time after global routing
-in run rtt_tile-2, FF hold missed by 3.9 ps on paths that the flow had
-repaired, so a last hold repair is made on the routed database with the
-extracted parasitics of both corners (``flow/eco.tcl``), followed by
-incremental global and detailed routing.
+the extracted ones. Note that the flow loads both corners in one session.
+Timed one corner at a time after global routing in run rtt_tile-2, FF hold
+missed by 3.9 ps on paths that the flow had repaired, so a last hold repair
+is made on the routed database with the extracted parasitics of both
+corners (``flow/eco.tcl``).
+
+That last repair changes threshold-voltage flavours only, since the kit's
+LVT, RVT and SLVT cells of one function share their footprint and pins and
+a swap needs no new wire (``flow/vt_swap.tcl``, ``vts_repair_hold``). For
+each hold path below the margin it takes, from the endpoint back, the first
+combinational cell that has a slower flavour and keeps at least 10 ps of
+setup slack through it, else the launching register itself if no input of
+that register then loses hold below the margin. The alternative, hold
+buffers with an incremental detailed route (``ECO_MODE=route``), ripped up
+far more than the changed nets: on run rtt_tile-4 it had 2,670 violations
+left after a first pass of about 70 minutes for 767 buffers. The swaps
+cannot reach every path: where the cells between two registers are already
+RVT, or a scan link joins two flops directly, no slower flavour exists, so
+such endpoints stay between 0 and the 15 ps margin. The run records give
+their number.
 
 Floorplan
 ---------

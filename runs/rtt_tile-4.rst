@@ -147,3 +147,45 @@ included), and was in its second pass. The incremental route rips up far
 more than the 1,496 changed nets' surroundings suggest; an ECO of this size
 costs about as much as a third of a full detailed route here. Sign-off had
 not started when the session had to end.
+
+The route-mode ECO was stopped in its second pass, and the ECO was rewritten
+to change threshold-voltage flavours only (``ECO_MODE=swap``, commit
+b13f92b), which needs no new route.
+
+Later reads of rtt_tile-4
+-------------------------
+
+Before its machine was replaced, with every result of this run, the
+following were read from rtt_tile-4's databases. Their logs and
+``report.json`` went with the machine; the figures below are the ones that
+were copied out at the time.
+
+``flow/timing_summary.tcl`` on ``6_final.odb`` with ``6_final.spef``, one
+corner per session, func mode: SS setup +2.1 ps, SS hold +12.9 ps; FF hold
+-1.3 ps, one endpoint below 0
+(``u_traverse_ctrl.u_stack_ram_0.u_macro/wen_in``) and 726 below the 15 ps
+margin. Port registers at FF: 256.2 to 293.1 ps, mean 274.1 ps.
+
+The swap ECO (``flow/eco.tcl``, ``ECO_MODE=swap``) in a scratch folder on
+``5_route.odb`` with ``6_final.spef`` at both corners, about 3.5 minutes:
+
+- before: setup +2.1 ps, hold -1.3 ps;
+- port registers at SS from 432.9 to 498.5 ps (mean 458.4 ps) to 437.1 to
+  483.0 ps (mean 458.1 ps): eleven clock buffers made faster, two slower;
+- hold: 166 cells made slower, 73 of them launching registers, 106 tries
+  undone for setup or the register's own input hold; after it setup +1.7 ps
+  and hold +1.5 ps, with 576 endpoints still between 0 and the 15 ps margin;
+- SLVT 10,734 of 108,510 cells (9.9%).
+
+A ``signoff run`` of the whole configuration on the unchanged final
+database (``-D flow_work=build/rtt_tile``, eight jobs) was cut off with the
+machine. Groups that had ended: lock passed; design passed (132 s); bench
+passed, 14 of 14 (1,506 s); antenna, placement, crossings, equiv, lvs, grid
+and power passed every item but one, the pending row that stood for them
+while nothing under it failed, so those rows were due to be removed;
+structure failed on four constant bits each of ``leaf_out_slot`` and
+``node_req_tag`` and on the unread ``apb_paddr[1:0]`` and
+``leaf_res_type``, which the interface description documents and which
+``signoff/rtt_tile.toml`` now lists under ``[[allow]]``. Timing, clocks,
+slack, drc, ir, routing, gatesim, rtl, macros, parasitics, electrical,
+corners, record, coverage and mutants had no result when it was cut off.

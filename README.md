@@ -104,7 +104,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when the content of its inputs changes |
-| `make eco` | the routed-database ECO (`flow/eco.tcl`): port-register clock balance, hold repair at both corners with the 15 ps margin, setup repair, legalization of the new cells only, incremental global and detailed routing, then the final stage and GDS again, in `build/rtt_tile-eco/` |
+| `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff/`, from the flow's final database (`make handoff-eco`: from the ECO's) |
 | `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, register file port table (`doc/checks.rst`) |
 | `make signoff` | the tile from its sources through the ECO to GDS, the hand-off views, the whole `signoff run` on the ECO's results (`-D flow_work=build/rtt_tile-eco`), then `make checks` on them |
