@@ -41,13 +41,23 @@ proc port_register_clocks {patterns} {
   return [dict values $found]
 }
 
-# Report each clock at its own ports
+# Report each clock at its own ports, and hold each port register within the
+# specification's 30 ps of the mean arrival (CHECK_PORT_LIMIT ps). The scan
+# ports keep budgets in func, so the first and last flop of every chain count
+# with the clock that shifts it.
+set limit [expr {[info exists ::env(CHECK_PORT_LIMIT)] ? $::env(CHECK_PORT_LIMIT) : 30.0}]
 set faults 0
 foreach {clock patterns} {
-  core_clk {ray_in_* node_req_* node_fill_* leaf_out_* leaf_res_* ray_done_*}
-  apb_clk {apb_p*}
+  core_clk {ray_in_* node_req_* node_fill_* leaf_out_* leaf_res_* ray_done_* scan_in[*] scan_out[*]}
+  apb_clk {apb_p* scan_in[*] scan_out[*]}
 } {
-  set pins [port_register_clocks $patterns]
+  set pins {}
+  foreach pin [port_register_clocks $patterns] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq $clock} {
+      lappend pins $pin
+    }
+  }
   if {![llength $pins]} {
     puts "latency: no port registers found for $clock"
     incr faults
@@ -68,5 +78,25 @@ foreach {clock patterns} {
   set mean [expr {$mean / [llength $pins]}]
   puts [format "latency: %-8s %4d port registers at %s  early %.1f ps  mean %.1f ps  late %.1f ps  spread %.1f ps" \
     $clock [llength $pins] $corner $least $mean $most [expr {$most - $least}]]
+  set over 0
+  set worst ""
+  set worst_distance 0.0
+  foreach pin $pins low $early high $late {
+    set distance [expr {max($high - $mean, $mean - $low)}]
+    if {$distance > $limit} {
+      incr over
+    }
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst [get_full_name $pin]
+    }
+  }
+  if {$over} {
+    puts [format "latency: FAIL %s: %d port registers more than %.0f ps from the mean, worst %s at %.1f ps" \
+      $clock $over $limit $worst $worst_distance]
+    incr faults
+  } else {
+    puts [format "latency: %s: every port register within %.0f ps of the mean (worst %.1f ps)" $clock $limit $worst_distance]
+  }
 }
 exit [expr {$faults ? 1 : 0}]

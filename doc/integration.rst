@@ -156,6 +156,14 @@ with at most 1,000 flip-flops. Chain 0 is clocked by ``apb_clk`` and chains
 drive the reset nets directly, past the synchronizers, so your tester
 controls the resets. In functional operation both pins must be held at 0.
 
+In a capture cycle, pulse ``core_clk`` and ``apb_clk`` one at a time, never
+both in one cycle. The two clock trees differ in insertion delay by about
+300 ps, and the paths between the clocks are timed as asynchronous
+crossings in every mode, with no hold check, so a capture that pulses both
+clocks together can catch a crossing's new value instead of its old one.
+Mask the crossing endpoints in the pattern generator if your tester cannot
+pulse the clocks apart.
+
 RAYS
 ----
 

@@ -709,9 +709,15 @@ Clocks
 The two clocks are asynchronous. Multi-bit values cross only as held data
 qualified by a synchronized flag, and the held data registers have no reset.
 Each crossing and each asynchronous input is bounded at one core period
-(937.5 ps) with its hold check removed. In ``shift`` the tester drives both
-clock pins from one source, so there the paths between the clocks are timed
-as synchronous paths at 10 ns.
+(937.5 ps) with its hold check removed, in both modes. In ``shift`` the
+tester drives both clock pins from one source, but no chain crosses between
+the clocks, every path between them ends on a scan flip-flop's data input,
+which ``scan_en`` deselects during shift, and in capture the tester pulses
+one clock at a time, so the paths between the clocks are not timed as
+synchronous paths there either. Timed as synchronous paths in run rtt_tile-5,
+67 of the 68 endpoints from ``apb_clk`` to ``core_clk`` missed hold in
+``shift`` at SS, by up to 325 ps, about the difference between the two
+trees' insertion delays.
 
 In ``shift`` mode both clock ports run at 100 MHz and ``scan_en`` and
 ``test_mode`` are 1. In ``func`` both are 0. Each mode's constraints hold

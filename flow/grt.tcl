@@ -11,6 +11,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# Clock nets on M4 to M7
+# The tree is built for wires of about 20 ohm/um (flow/cts.tcl estimates them
+# on M5). Left to the router, run rtt_tile-5's leaf nets went mostly on M2
+# and M3, at 36 to 46 ohm/um, and 89 clock pins of the box-test lanes' gated
+# clocks saw up to 167 ps of slew at TT against the 60 ps limit. On M4 to M7
+# the wires are what the tree was built for.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # Legalize with a wider search if the default one fails
 # The stage's repairs legalize their buffers with detailed_placement, which
 # stopped the tree stage of run rtt_tile-3 with DPL-0036 on hold buffers that

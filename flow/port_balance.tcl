@@ -5,9 +5,13 @@
 # (flow/cts.tcl) and the routed-database ECO (flow/eco.tcl) source this file.
 
 # Clock pins of the registers next to the core_clk ports
+# The scan ports count too: in func they keep their budgets, so the first and
+# last flop of each core_clk chain lie on port paths (run rtt_tile-5's
+# sign-off found the last flop of chain 8 the latest port register). Chain 0
+# is apb_clk's, and its two flops are left out by their clock.
 proc balance_port_pins {} {
   set found {}
-  foreach port [get_ports {ray_in_* node_req_* node_fill_* leaf_out_* leaf_res_* ray_done_*}] {
+  foreach port [get_ports {ray_in_* node_req_* node_fill_* leaf_out_* leaf_res_* ray_done_* scan_in[*] scan_out[*]}] {
     if {[get_property $port direction] eq "input"} {
       foreach pin [get_fanout -from $port -endpoints_only -flat] {
         if {[get_property $pin is_port]} continue
@@ -26,7 +30,14 @@ proc balance_port_pins {} {
       }
     }
   }
-  return [dict keys $found]
+  set core {}
+  foreach name [dict keys $found] {
+    set clocks [get_property [get_pins $name] clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "core_clk"} {
+      lappend core $name
+    }
+  }
+  return $core
 }
 
 # Least, mean and largest late arrival of a list of clock pins

@@ -122,15 +122,16 @@ if {$mode eq "shift"} {
 # Clock crossings
 # core_clk and apb_clk are asynchronous. Every crossing goes through a two-flop
 # synchronizer or is held data qualified by one, so its delay is bounded at one
-# core period and its hold check is dropped. In shift the tester drives both
-# clock pins from one 100 MHz source, so paths between them are timed as
-# ordinary synchronous paths there, scan_en into the apb_clk chain included.
-if {$mode ne "shift"} {
-  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-}
+# core period and its hold check is dropped. The same holds in shift: no scan
+# chain crosses between the clocks (chain 0 is apb_clk's alone), every path
+# between them ends on a flip-flop's data input, which scan_en deselects while
+# the chains shift, and in capture the tester pulses one clock at a time (the
+# integration notes, Scan), so the two trees, whose insertion delays differ
+# by about 300 ps, are never compared for hold.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Scan enable in the flow
 # The flow leaves scan_en free so that the shift paths get hold repair, but

@@ -301,7 +301,34 @@ proc connect_chain {index order} {
       odb::dbNet_destroy $old
     }
   }
-  $port connect $previous
+  $port connect [port_buffer $index $previous $port]
+}
+
+# The flow buffers every output port before the chains exist, so each
+# scan_out gets a buffer of its own here: the last flop's output also drives
+# logic, and a port must not share a net with it. The buffer stands beside
+# the port; detailed placement legalizes it. It is dont_touch, since timing
+# repair would otherwise take it out again and merge the nets.
+set ::scan_port_buffer BUFx2_ASAP7_75t_R
+
+proc port_buffer {index net port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  if {$master eq "NULL"} {
+    utl::error FLW 28 "no cell $::scan_port_buffer for the scan output buffers"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set output [odb::dbNet_create $block "scan_out_$index"]
+  [find_iterm $buffer A] connect $net
+  [find_iterm $buffer Y] connect $output
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
 }
 
 # Swap while plain flops remain, stitch once the scan flops are placed

@@ -162,6 +162,7 @@ proc vts_repair_hold {margin setup_keep rounds} {
         set inst [get_full_name $cell]
         if {[info exists seen($inst)]} continue
         set seen($inst) 1
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
         set master [get_property $cell ref_name]
         if {[vts_is_sequential $master]} continue
         set slower [vts_variant $master slower]
