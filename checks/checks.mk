@@ -14,6 +14,10 @@ SCAN_DB       ?= $(CHECK_RESULTS)/6_final.odb
 LAYOUT_DB     ?= $(CHECK_RESULTS)/6_final.odb
 PORT_DB       ?= $(CHECK_RESULTS)/6_final.odb
 
+# The starting utilization comes from the synthesized database, which the
+# ECO's work folder does not hold: then the flow's is read
+LAYOUT_SYNTH  ?= $(if $(wildcard $(CHECK_RESULTS)/1_synth.odb),$(CHECK_RESULTS)/1_synth.odb,build/rtt_tile/results/1_synth.odb)
+
 # Parasitics come from the SPEF beside a database, else from placement
 LAYOUT_SPEF   ?= $(wildcard $(basename $(LAYOUT_DB)).spef)
 PORT_SPEF     ?= $(wildcard $(basename $(PORT_DB)).spef)
@@ -23,7 +27,13 @@ CHECK_ENV = CHECK_PROJECT=$(CURDIR)
 
 .PHONY: checks check-scan check-reset check-layout port-table
 
-checks: check-scan check-reset check-layout port-table
+# Every check runs, and the target fails if any of them failed
+checks:
+	@status=0; \
+	for check in check-scan check-reset check-layout port-table; do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Shift a pattern through every scan chain
 check-scan:
@@ -35,7 +45,7 @@ check-reset:
 
 # Outline, utilization and Vt mix, then the clock insertion delay at the port registers
 check-layout:
-	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DB)
+	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DB) $(LAYOUT_SYNTH)
 	$(CHECK_ENV) CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=SS \
 	  $(CHECK_OPENROAD) checks/clock_latency.tcl
 

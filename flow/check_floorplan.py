@@ -365,11 +365,13 @@ def check_chains(block):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_floorplan.py DATABASE.odb (placed or later)")
+    if len(sys.argv) not in (2, 3):
+        print("usage: check_floorplan.py DATABASE.odb (placed or later) [SYNTHESIZED.odb]")
         return 2
     path = sys.argv[1]
-    synth_path = os.path.join(os.path.dirname(path), "1_synth.odb")
+    # The synthesized database sets the starting utilization; by default it
+    # lies beside the checked one
+    synth_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(path), "1_synth.odb")
     print(f"checking {path} against the floorplan, scan and layout targets")
     if not os.path.isfile(path) or not os.path.isfile(synth_path):
         print(f"FLOORPLAN CHECK FAILED: {path} or {synth_path} is missing")
