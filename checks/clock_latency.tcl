@@ -78,11 +78,18 @@ foreach {clock patterns} {
   set mean [expr {$mean / [llength $pins]}]
   puts [format "latency: %-8s %4d port registers at %s  early %.1f ps  mean %.1f ps  late %.1f ps  spread %.1f ps" \
     $clock [llength $pins] $corner $least $mean $most [expr {$most - $least}]]
+  # Skew compares like with like: each late arrival with the mean of the late
+  # arrivals (the early ones carry the other side of the derate)
+  set mean_late 0.0
+  foreach high $late {
+    set mean_late [expr {$mean_late + $high}]
+  }
+  set mean_late [expr {$mean_late / [llength $late]}]
   set over 0
   set worst ""
   set worst_distance 0.0
-  foreach pin $pins low $early high $late {
-    set distance [expr {max($high - $mean, $mean - $low)}]
+  foreach pin $pins high $late {
+    set distance [expr {abs($high - $mean_late)}]
     if {$distance > $limit} {
       incr over
     }
@@ -92,11 +99,11 @@ foreach {clock patterns} {
     }
   }
   if {$over} {
-    puts [format "latency: FAIL %s: %d port registers more than %.0f ps from the mean, worst %s at %.1f ps" \
-      $clock $over $limit $worst $worst_distance]
+    puts [format "latency: FAIL %s: %d port registers more than %.0f ps from the mean late arrival %.1f ps, worst %s at %.1f ps" \
+      $clock $over $limit $mean_late $worst $worst_distance]
     incr faults
   } else {
-    puts [format "latency: %s: every port register within %.0f ps of the mean (worst %.1f ps)" $clock $limit $worst_distance]
+    puts [format "latency: %s: every port register within %.0f ps of the mean late arrival %.1f ps (worst %.1f ps)" $clock $limit $mean_late $worst_distance]
   }
 }
 exit [expr {$faults ? 1 : 0}]

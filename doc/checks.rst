@@ -172,9 +172,17 @@ Caura-RTT specification does.
 When the database has a clock tree, ``checks/clock_latency.tcl`` then prints,
 for each clock at the SS corner, the early, mean and late insertion delay at
 the registers next to the data ports (south and east ports for ``core_clk``,
-APB ports for ``apb_clk``). This is a report only. Port budgets and the skew
-of port registers are judged by the sign-off command. A database without a
-tree gets a line that says so.
+APB ports for ``apb_clk``, and the scan ports for the clock of each chain,
+since they keep budgets in ``func``). It fails when a port register's late
+arrival lies more than 30 ps (``CHECK_PORT_LIMIT``) from the mean late
+arrival of its clock, the specification's limit. The sign-off command judges
+port skew against its own, wider bar for ASAP7 (5% of the period, 46.9 ps),
+so this check holds the specification's tighter one. A database without a
+tree gets a line that says so and passes, since there is no skew to judge.
+
+Seen to fail: on run rtt_tile-5's ECO database it failed on 13 registers, worst 49.3 ps (the
+last flop of scan chain 8 against a mean of 457.8 ps), which the earlier
+version of the check, without the scan ports and the limit, had not shown.
 
 Register file port table
 ------------------------
