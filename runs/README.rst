@@ -5,8 +5,8 @@ Every run that decided something is listed here, failed ones too. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 28 ps setup
 uncertainty and ideal clocks before the clock tree. SRAM timing rests on the
 kit's typical-only macro views, so every figure that involves a macro pin is
-an estimate. The Overflow column is global routing's; no run has finished
-detailed routing yet, so no DRC count exists.
+an estimate. The Overflow column is global routing's. The DRC column is
+sign-off's count of judged violations.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,19 @@ detailed routing yet, so no DRC count exists.
      - 19,861 with the SRAMs, after synthesis
      - 108,510
      - ``rtt_tile-4.rst``
+
+   * - rtt_tile-5
+     - 16
+     - ``make signoff`` to its verdict: SIGNOFF FAIL (stale pending rows;
+       open: ir, slack in shift, clocks, electrical, rtl, record)
+     - +1.7 at SS, func (sign-off)
+     - 0
+     - +1.5 at FF, func; -324.6 at SS, shift (crossings)
+     - 0
+     - 0 judged (41,788 markers in stock-block rules)
+     - 14,337 placed cells
+     - 108,906
+     - ``rtt_tile-5.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 
