@@ -7,24 +7,26 @@ it reaches to the cluster's intersection unit. It is built as one flat ASAP7
 hard macro, `rtt_tile`, clocked at 1.067 GHz (937.5 ps), with ten SRAM macros
 and a 32-bit APB port on its own clock.
 
-![Placed tile](runs/layout.png)
+![Routed tile](runs/layout.png)
 
-The picture is the placed database of run rtt_tile-2 (see `runs/`), drawn by
-`make picture`. Macros: the ray SRAM in the south-west corner, the four node
-data SRAMs in the south-east, the tag SRAM above them and the four stack
-SRAMs along the north edge.
+The picture is the final database of run rtt_tile-5 after its ECO (see
+`runs/`), drawn by `make picture`: instances and macros, no wires. Macros: the ray SRAM in the south-west
+corner, the four node data SRAMs in the south-east, the tag SRAM above them
+and the four stack register files along the north edge.
 
-**Status: not signed off.** No whole sign-off run has reached its verdict
-yet. The RTL passes its testbench against the reference model with the mutant
-and coverage bars met. Run rtt_tile-4, the first `make signoff` from a clean
-checkout to get past the clock tree (commit 2fb4f6d, fast-forwarded to
-3d9aec8 before routing), has global routing with no overflow and timing
-within 2 ps of the period at SS; its detailed routing finished with no
-violations, and the final stage was running when this state landed, so there
-is no GDS, DRC, LVS, IR-drop or extracted timing result yet, and the ECO,
-sign-off and project checks after it have not run. Run
-rtt_tile-3, the first attempt, stopped in the tree stage. Every open item
-stands in `signoff/pending`.
+**Status: not signed off.** Run rtt_tile-5, a `make signoff` from a clean
+checkout of commit b13f92b, ran to GDS and to its verdict: SIGNOFF FAIL.
+Fourteen groups failed only on pending rows that had nothing left under
+them; the design's own misses were static IR drop (8.9% against 3%), hold in
+`shift` on the clock crossings (-324.6 ps), port-register skew (53.7 ps
+against sign-off's 46.9 ps), clock slew on 89 pins (up to 167 ps against
+60 ps), four scan outputs without a port buffer, and the register-by-register
+comparison with the RTL (not diagnosed). Setup (+1.7 ps at SS), func hold
+(+1.5 ps at FF), DRC, LVS, antennas, equivalence, the gate-level bench,
+coverage and mutants passed. Run rtt_tile-6 (commit 080cace: crossings
+timed as crossings in every mode, scan output buffers, the scan ports'
+registers in the port balance, clock nets on M4 to M7) was running when this
+state landed. Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
@@ -41,19 +43,23 @@ needs a reason from a report, a review or a failing test.
 | Results against the reference model | bit for bit | all 10 runs pass | run mutants-1 (commit 7e4b5b7, RTL of d0db54e) |
 | Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | run mutants-1 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run mutants-1 |
-| Placed standard cells | about 52,000 (estimate) | 88,445 at `RAYS` = 16, the smallest size (rtt_tile-2); 108,510 after the tree, hold repair and global routing (rtt_tile-4) | runs rtt_tile-2, rtt_tile-4 |
-| Core clock, setup at SS | 937.5 ps | -1.79 ps (TNS -5.2 ps) after global routing, estimated parasitics; not met, not yet extracted | run rtt_tile-4, commit 3d9aec8 |
-| Hold at SS and FF | 8 ps uncertainty | +16.84 ps at SS, +9.17 ps at FF after global routing, estimated parasitics; not yet extracted | run rtt_tile-4 |
-| Port registers near the mean clock arrival | within 30 ps | 422.3 to 526.9 ps at SS, mean 469.2 ps, after global routing (placement estimates); not met before the ECO's balance | `checks/clock_latency.tcl`, run rtt_tile-4 |
-| Register file ports, worst slack at SS and FF | table | every port positive (11.3 ps least, intake setup at SS) | `make port-table`, run rtt_tile-2 after global routing |
-| Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um | run rtt_tile-2 |
-| SLVT share | at most 25% of cells | 9.9% | run rtt_tile-4 after global routing |
-| Routing layers | signals M2 to M7 | global and detailed route on M2 to M7: no overflow, router finished with 0 violations (not yet checked by sign-off) | run rtt_tile-4 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Scan | chains of at most 1,000 flops | 16 chains, 79 to 842 flops | rtt_tile-4 floorplan log; `flow/check_floorplan.py` on rtt_tile-2 |
-| Scan shift through every chain | every chain passes | passed, 16 chains, longest 842 shifts | `make check-scan` on rtt_tile-2's placed database |
-| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset` on rtt_tile-2's synthesized netlist |
-| DRC, LVS, antennas, power | sign-off | not run: no GDS yet | |
+| Placed standard cells | about 52,000 (estimate) | 88,871 after synthesis at `RAYS` = 16, the smallest size; 108,906 placed after the tree, hold repair and routing | sign-off, run rtt_tile-5 |
+| Core clock, setup at SS | 937.5 ps | +1.7 ps (func, SS); +136.6 ps at TT, +193.1 ps at FF | sign-off, run rtt_tile-5 |
+| Hold at SS and FF | 8 ps uncertainty | func: +13.2 ps at SS, +1.5 ps at FF; shift: -324.6 ps at SS on 67 crossing endpoints (not met; the crossings are timed as crossings from rtt_tile-6 on) | sign-off, run rtt_tile-5 |
+| Hold margin after the ECO | 15 ps (specification) | 576 endpoints between 0 and 15 ps; not met | ECO log, run rtt_tile-5 |
+| Port registers near the mean clock arrival | within 30 ps | 13 registers over, worst 49.3 ps (the last flop of scan chain 8); sign-off: 53.7 ps against its 46.9 ps bar; not met | `checks/clock_latency.tcl` and sign-off, run rtt_tile-5 |
+| Clock slew at clock pins | at most 60 ps at TT | 166.8 ps, 89 of 12,693 pins over; not met | sign-off, run rtt_tile-5 |
+| Register file ports, worst slack at SS and FF | table | every port positive: least setup 8.6 ps (leaf read, SS), least hold 19.6 ps (intake write, FF) | `make port-table`, run rtt_tile-5 (`runs/rtt_tile-5.rst`) |
+| Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um, 49.9% starting utilization | `flow/check_floorplan.py`, run rtt_tile-5 |
+| SLVT share | at most 25% of cells | 9.9% | `flow/check_floorplan.py`, run rtt_tile-5 |
+| Routing layers | signals M2 to M7 | M2 to M7, 589,668 um; sign-off routing passed | sign-off, run rtt_tile-5 |
+| Static IR drop | at most 3% per rail | 8.9% on VSS, 6.4% on VDD, at the stack register files; not met | sign-off, run rtt_tile-5 |
+| Power | (reported) | 82.2 mW, of it 54.5 mW in the macros | sign-off, run rtt_tile-5 |
+| Scan | chains of at most 1,000 flops | 16 chains, 79 to 842 flops | `flow/check_floorplan.py`, run rtt_tile-5 |
+| Scan shift through every chain | every chain passes | passed, 16 chains, longest 842 shifts | `make check-scan`, run rtt_tile-5 |
+| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-5 |
+| DRC, LVS, antennas | sign-off | passed (DRC: 0 judged violations) | sign-off, run rtt_tile-5 |
+| Netlist against the RTL | sign-off `rtl` | 7,124 registers and 30 SRAM inputs not proved; not met | sign-off, run rtt_tile-5 |
 
 ## Layout of the repository
 
@@ -113,7 +119,8 @@ Other targets:
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new checkout.
 
-`signoff` judges everything that it measures, port-register skew included.
-The project's own scripts cover only what it does not measure: the scan
-chains, unknown control outputs after each reset, the outline and Vt mix,
-and the register file port table.
+`signoff` judges everything that it measures. The project's own scripts
+cover only what it does not measure: the scan chains, unknown control
+outputs after each reset, the outline and Vt mix, the port registers against
+the specification's 30 ps (sign-off's bar for ASAP7 is 5% of the period), and
+the register file port table.
