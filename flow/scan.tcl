@@ -307,8 +307,9 @@ proc connect_chain {index order} {
 # The flow buffers every output port before the chains exist, so each
 # scan_out gets a buffer of its own here: the last flop's output also drives
 # logic, and a port must not share a net with it. The buffer stands beside
-# the port; detailed placement legalizes it. It is dont_touch, since timing
-# repair would otherwise take it out again and merge the nets.
+# the port; detailed placement legalizes it. It is not dont_touch: repair
+# then stops when it cannot buffer the net in front of it (RSZ-3006, seen in
+# run rtt_tile-6's first start).
 set ::scan_port_buffer BUFx2_ASAP7_75t_R
 
 proc port_buffer {index net port} {
@@ -327,7 +328,6 @@ proc port_buffer {index net port} {
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   return $output
 }
 
