@@ -736,7 +736,10 @@ let the clock tree put buffers below it, because an ICGx1 that drives a
 pins.
 
 The tree is built for an insertion delay of about 300 ps at SS and a slew of
-at most 60 ps at every clock pin at TT. Registers on port paths are left
+at most 60 ps at every clock pin at TT. It is built for wires of about
+20 ohm/um (M5), so its nets are routed on M4 to M7 only; left to the router
+in run rtt_tile-5 they went mostly on M2 and M3, and 89 clock pins saw up to
+167 ps of slew. Registers on port paths are left
 ungated where possible and must arrive within 30 ps of the mean clock
 arrival at every corner. Port budgets count from that mean arrival, so the
 insertion delay does not enter them.
@@ -835,7 +838,8 @@ pins per chain. Chain 0 holds the ``apb_clk`` flip-flops and chains 1 to
 every flip-flop wins over its data path, so the synchronous resets do not act
 during shift. The reset synchronizers are left out of the chains, and with
 ``test_mode`` at 1 their bypass drives the reset nets straight from the
-reset pins.
+reset pins. Each ``scan_out`` pin is driven by a buffer of its own beside
+it, since the last flip-flop of a chain also drives logic.
 
 Timing budgets
 --------------
