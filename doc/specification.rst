@@ -737,9 +737,11 @@ pins.
 
 The tree is built for an insertion delay of about 300 ps at SS and a slew of
 at most 60 ps at every clock pin at TT. It is built for wires of about
-20 ohm/um (M5), so its nets are routed on M4 to M7 only; left to the router
-in run rtt_tile-5 they went mostly on M2 and M3, and 89 clock pins saw up to
-167 ps of slew. Registers on port paths are left
+20 ohm/um (M5). Left to the router in run rtt_tile-5, its leaf nets went
+mostly on M2 and M3 (36 to 46 ohm/um), and 89 clock pins saw up to 167 ps of
+slew; restricting the clock nets to M4 to M7 with the global router's
+``set_routing_layers -clock`` had no effect in run rtt_tile-6, so this stays
+open. Registers on port paths are left
 ungated where possible and must arrive within 30 ps of the mean clock
 arrival at every corner. Port budgets count from that mean arrival, so the
 insertion delay does not enter them.

@@ -11,13 +11,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
-# Clock nets on M4 to M7
+# Clock nets stay on the signal layers
 # The tree is built for wires of about 20 ohm/um (flow/cts.tcl estimates them
-# on M5). Left to the router, run rtt_tile-5's leaf nets went mostly on M2
-# and M3, at 36 to 46 ohm/um, and 89 clock pins of the box-test lanes' gated
-# clocks saw up to 167 ps of slew at TT against the 60 ps limit. On M4 to M7
-# the wires are what the tree was built for.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# on M5), but run rtt_tile-5's leaf nets went mostly on M2 and M3, at 36 to
+# 46 ohm/um, and 89 clock pins saw up to 167 ps of slew at TT against 60 ps.
+# 'set_routing_layers -clock M4-M7' here had no effect in run rtt_tile-6: the
+# global router's guides for the worst leaf net still held 16 M2 and 12 M3
+# boxes, and the layers' demand matched rtt_tile-5's within 0.1%. A way to
+# keep clock wires on M4 and above is still to be found.
 
 # Legalize with a wider search if the default one fails
 # The stage's repairs legalize their buffers with detailed_placement, which
