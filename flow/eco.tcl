@@ -72,6 +72,8 @@ if {$routed && (![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "swap")} {
   eco_report "after balance"
   eco_step "repair hold by data cell flavours, margin $::env(HOLD_SLACK_MARGIN) ps"
   puts "eco hold: [vts_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(ECO_SETUP_KEEP) 12]"
+  eco_step "take back hold swaps that cost setup"
+  puts "eco setup: [vts_restore_setup 0.0 50]"
   eco_report "after repair"
   set slvt 0
   set cells 0

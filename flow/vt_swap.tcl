@@ -121,6 +121,7 @@ proc vts_try_register {inst output setup_keep margin} {
     incr ::vts_reverted
     return 0
   }
+  set ::vts_hold_from($inst) $master
   return 1
 }
 
@@ -175,6 +176,7 @@ proc vts_repair_hold {margin setup_keep rounds} {
           incr ::vts_reverted
           continue
         }
+        set ::vts_hold_from($inst) $master
         incr swaps
         set done 1
         break
@@ -309,4 +311,46 @@ proc vts_balance_ports {target setup_floor rounds} {
   lassign [balance_spread $pins] least mean most
   return [format "%s; %d clock buffers swapped faster, %d slower, %d undone for setup; now %.1f to %.1f ps, mean %.1f ps" \
             $before $faster $slower $undone $least $most $mean]
+}
+
+# Setup after the hold swaps
+# A swap is kept only if setup through the swapped cell stays above its bound,
+# but a slower flavour also changes the load on the cell's driver, and so the
+# paths through that driver's other loads. In run rtt_tile-6 the hold swaps
+# took setup from +6.4 to -5.6 ps that way. This takes back hold swaps on or
+# beside the worst setup path (its cells and the other loads of its nets)
+# until setup is at least floor ps, or no hold swap is left there. Returns a
+# summary line.
+proc vts_restore_setup {floor rounds} {
+  set undone 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set setup [vts_worst max]
+    if {$setup >= $floor} break
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set near {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      lappend near [get_full_name [get_cells -of_objects $pin]]
+      if {[get_property $pin direction] eq "output"} {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+          lappend near [get_full_name [get_cells -of_objects $load]]
+        }
+      }
+    }
+    set found 0
+    foreach inst [lsort -unique $near] {
+      if {[info exists ::vts_hold_from($inst)]} {
+        vts_swap $inst $::vts_hold_from($inst)
+        unset ::vts_hold_from($inst)
+        unset ::vts_swapped($inst)
+        incr found
+      }
+    }
+    if {!$found} {
+      return [format "setup %.1f ps, no hold swap on or beside its worst path; %d swaps taken back" $setup $undone]
+    }
+    incr undone $found
+  }
+  return [format "setup %.1f ps, worst hold %.1f ps; %d hold swaps taken back" [vts_worst max] [vts_hold_slack] $undone]
 }
