@@ -92,3 +92,89 @@ SLVT 10,738 of 108,674 cells (9.9%); 479 s with the final stage and GDS.
 The second ``make signoff`` in the same checkout kept every stage up to
 ``route`` and ``final`` by their stamps, ran the ECO again, and then
 ``signoff run`` and ``make checks``.
+
+Verdicts
+--------
+
+``make signoff`` (checkout cdff9d4): **SIGNOFF FAIL**, "24 passed; failed:
+electrical; open: rtl, ir, clocks, record". The only unlisted miss: two pins
+at 250.1 ps against the SDC's 250 ps slew limit at SS (``_131838_/B`` and
+``_132069_/A``, func and shift). Excerpt: ``runs/rtt_tile-6/signoff-summary.txt``.
+The target then ran ``make checks`` and exited 1, since the port-register
+check failed.
+
+A second whole ``signoff run signoff/rtt_tile.toml -j 8 -D
+flow_work=build/rtt_tile-eco --out build/signoff-2`` on the same results, in a
+checkout of commit 97916ad (cdff9d4 with those two pins listed), ran beside
+the first from 20:45: **SIGNOFF OPEN**, "24 passed; open: rtl, ir, clocks,
+electrical, record". Excerpt: ``runs/rtt_tile-6/signoff-2-summary.txt``.
+
+Sign-off figures (first run; the second read the same): setup +6.4 ps at SS,
++133.6 ps at TT, +188.7 ps at FF; hold +18.0 ps at SS and +5.1 ps at FF in
+func and in shift (the crossings no longer compared for hold); port skew
+42.8 ps against 46.9 ps, passed; clock slew 122.9 ps at TT on 85 of 12,693
+pins (rtt_tile-5: 166.8 ps on 89); IR drop 8.88% on VSS and 6.41% on VDD, as
+before; power 82.2 mW, 54.5 mW of it in the macros; 109,070 placed cells,
+utilisation 57.2%; 588,663 um of wire; DRC 0 judged violations; LVS, crossings
+(with the scan outputs buffered), structure, equiv, gatesim, bench, power,
+coverage and mutants passed; antenna not applicable; rtl: 7,126 registers and
+30 SRAM inputs not proved, as in rtt_tile-5.
+
+The project's checks
+--------------------
+
+Scan shift passed (16 chains, longest 842 flops, 261 s). The reset check
+passed for both resets, the core alone and the APB alone. The layout check
+passed the outline (49.9% starting utilization), macros, pins, layers,
+chains and SLVT share (9.8%: 10,738 of 109,070 cells). The port-register
+check failed: 2 of 823 ``core_clk`` port registers more than 30 ps from the
+mean late arrival of 457.1 ps at SS, worst
+``u_node_cache.u_wake.g_slot[5].entry_bits[3]`` at 40.4 ps (the ECO's balance
+found no faster flavour left for its clock buffers). ``apb_clk``: 74
+registers within 2.0 ps. Register file port table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+     - Longest net (um)
+   * - issue read
+     - 107.7
+     - 90.2
+     - 496.2
+     - 33.6
+     - 85.2
+   * - cull read
+     - 45.7
+     - 130.5
+     - 469.1
+     - 59.5
+     - 106.7
+   * - leaf read
+     - 35.2
+     - 129.3
+     - 444.5
+     - 53.4
+     - 114.4
+   * - intake write
+     - 26.9
+     - 55.7
+     - 460.2
+     - 17.2
+     - 115.7
+   * - writeback write
+     - 180.7
+     - 85.2
+     - 541.4
+     - 31.6
+     - 82.0
+   * - result write
+     - 106.9
+     - 61.2
+     - 506.5
+     - 17.2
+     - 75.2
