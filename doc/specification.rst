@@ -910,7 +910,12 @@ left after a first pass of about 70 minutes for 767 buffers. The swaps
 cannot reach every path: where the cells between two registers are already
 RVT, or a scan link joins two flops directly, no slower flavour exists, so
 such endpoints stay between 0 and the 15 ps margin. The run records give
-their number.
+their number. A slower cell also loads its driver differently, which can
+move a path beside it: in run rtt_tile-6 the swaps took setup from +6.4 to
+-5.6 ps that way. After the hold repair the ECO therefore takes back hold
+swaps on or beside the worst setup path until setup is at least 0
+(``vts_restore_setup``); in rtt_tile-6 two swaps went back, leaving setup
++6.4 ps and hold +5.1 ps.
 
 Floorplan
 ---------
