@@ -7,7 +7,7 @@ it reaches to the cluster's intersection unit. It is built as one flat ASAP7
 hard macro, `rtt_tile`, clocked at 1.067 GHz (937.5 ps), with ten SRAM macros
 and a 32-bit APB port on its own clock.
 
-![Routed tile](runs/layout.png)
+![Final tile, instances and macros](runs/layout.png)
 
 The picture is the final database of run rtt_tile-5 after its ECO (see
 `runs/`), drawn by `make picture`: instances and macros, no wires. Macros: the ray SRAM in the south-west
