@@ -178,3 +178,13 @@ registers within 2.0 ps. Register file port table:
      - 506.5
      - 17.2
      - 75.2
+
+Recorded figures
+----------------
+
+``signoff run signoff/rtt_tile.toml --record -j 8 -D
+flow_work=build/rtt_tile-eco --out build/signoff-rec`` in the checkout of
+97916ad, on the same results, wrote ``runs/signoff.csv`` (16 figures, not
+compared) and ended SIGNOFF FAIL only because its pending row for ``record``
+now had nothing under it; that row is removed. The other groups read as in
+the second run (open: rtl, ir, clocks, electrical).

@@ -20,8 +20,9 @@ branch `rtt_tile-6`, merged into main) through GDS and the whole sign-off.
 Its verdict was SIGNOFF FAIL on one unlisted miss, two pins 0.1 ps over the
 250 ps slew limit; the other misses were listed and open: static IR drop
 (8.9% against 3%), clock slew on 85 pins (up to 122.9 ps against 60 ps), the
-register-by-register comparison with the RTL (not diagnosed) and the missing
-row in `runs/signoff.csv`. Setup (+6.4 ps at SS), hold in both modes (+5.1 ps
+register-by-register comparison with the RTL (not diagnosed) and the then
+missing `runs/signoff.csv`, which a later `--record` run of the same results
+wrote. Setup (+6.4 ps at SS), hold in both modes (+5.1 ps
 at FF), port skew (42.8 ps against sign-off's 46.9 ps), DRC, LVS,
 equivalence, crossings, the gate-level bench, power, coverage and mutants
 passed. A second whole `signoff run` of the same results, with the two pins
