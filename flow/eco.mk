@@ -17,6 +17,9 @@ ECO_MODE ?= swap
 ECO_PORT_TARGET ?= 25
 # Setup slack that a hold swap must leave through the cell (ps)
 ECO_SETUP_KEEP ?= 10
+# Slew that the swap mode repairs down to, below the SDC's 250 ps limit, since
+# sign-off extracts the parasitics again (ps)
+ECO_SLEW_TARGET ?= 240
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
   REPORTS_DIR=$(ECO_ABS)/reports OBJECTS_DIR=$(ECO_ABS)/objects
@@ -24,7 +27,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: final
-	@hash=$$( { cat $(FLOW_WORK)/stamps/final; echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/final; echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -38,7 +41,8 @@ eco: final
 	  for attempt in 1 2 3; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \
 	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_PINS="$$retry" \
-	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) && break; \
+	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
+	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) && break; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/5_4_eco_$$attempt.log); \
 	    [ -n "$$pins" ] || { echo "eco: flow/eco.tcl failed, see $(ECO_WORK)/logs/5_4_eco_$$attempt.log"; exit 1; }; \
 	    echo "eco: attempt $$attempt stopped on pins without access points: $$pins"; \

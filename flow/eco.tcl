@@ -8,7 +8,8 @@
 # with the extracted parasitics of the final stage, then:
 #   1. balances the port registers' clock arrivals on the routed tree,
 #   2. repairs hold at both corners with the flow's margin (setup only when
-#      trying the script unrouted, see below),
+#      trying the script unrouted, see below); the swap mode also takes back
+#      hold swaps that cost setup and swaps the drivers of slow edges faster,
 #   3. legalizes only the new and resized cells,
 #   4. routes the changed nets again (incremental global and detailed route),
 #   5. places the fill cells again and writes 5_route.odb and 5_route.sdc,
@@ -74,6 +75,8 @@ if {$routed && (![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "swap")} {
   puts "eco hold: [vts_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(ECO_SETUP_KEEP) 12]"
   eco_step "take back hold swaps that cost setup"
   puts "eco setup: [vts_restore_setup 0.0 50]"
+  eco_step "repair slew by driver flavours, target $::env(ECO_SLEW_TARGET) ps"
+  puts "eco slew: [vts_repair_slew $::env(FLOW_SDC) $::env(ECO_SLEW_TARGET) 4]"
   eco_report "after repair"
   set slvt 0
   set cells 0

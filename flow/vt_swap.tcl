@@ -164,6 +164,7 @@ proc vts_repair_hold {margin setup_keep rounds} {
         if {[info exists seen($inst)]} continue
         set seen($inst) 1
         if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+        if {[info exists ::vts_slew_keep($inst)]} continue
         set master [get_property $cell ref_name]
         if {[vts_is_sequential $master]} continue
         set slower [vts_variant $master slower]
@@ -353,4 +354,113 @@ proc vts_restore_setup {floor rounds} {
     incr undone $found
   }
   return [format "setup %.1f ps, worst hold %.1f ps; %d hold swaps taken back" [vts_worst max] [vts_hold_slack] $undone]
+}
+
+# Slew repair by swaps
+# A slower flavour drives a slower edge, and the sign-off's slew limit (the
+# SDC's set_max_transition) is judged on its own extraction, which reads a
+# little apart from the flow's. In run rtt_tile-6 two pins on one net of
+# fanout 27 (a BUFx5 in LVT) read 250.1 ps against 250, and eleven more on such
+# nets lay within 10 ps of the limit. This swaps the driver of each pin whose
+# slew exceeds target ps to its next faster flavour, as long as hold through
+# the driver's output stays at least the smaller of its slack before and 0,
+# and keeps the hold repair off the cells it swapped. The SDC's limit is put
+# back afterwards. Returns a summary line.
+proc vts_slew_pins {target} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::vts_slew_limit [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      puts "vt swap slew: unparsed line: $line"
+      exit 1
+    }
+  }
+  return $pins
+}
+
+proc vts_repair_slew {sdc target rounds} {
+  # The sign-off limit, as the SDC sets it for the whole design
+  set ::vts_slew_limit ""
+  set file [open $sdc]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+      set ::vts_slew_limit $value
+    }
+  }
+  close $file
+  if {$::vts_slew_limit eq ""} {
+    puts "vt swap slew: no set_max_transition on the design in $sdc"
+    exit 1
+  }
+  set swaps 0
+  set stuck {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [vts_slew_pins $target]
+    if {![llength $pins]} {
+      break
+    }
+    set round_swaps 0
+    array unset seen
+    set stuck {}
+    foreach item $pins {
+      lassign $item name slew
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend stuck "$name (a port)"
+        continue
+      }
+      set driver ""
+      foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set driver $candidate
+      }
+      if {$driver eq ""} {
+        lappend stuck "$name (driven by a port)"
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [get_full_name $cell]
+      if {[info exists seen($inst)]} continue
+      set seen($inst) 1
+      set master [get_property $cell ref_name]
+      set faster [vts_variant $master faster [vts_is_sequential $master]]
+      if {$faster eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        lappend stuck "$name ($inst, $master)"
+        continue
+      }
+      set driver_name [get_full_name $driver]
+      set hold_before [vts_hold_pin $driver_name]
+      vts_swap $inst $faster
+      set hold_after [vts_hold_pin $driver_name]
+      if {$hold_after < 0.0 && $hold_after < $hold_before} {
+        vts_swap $inst $master
+        unset ::vts_swapped($inst)
+        lappend stuck "$name ($inst, hold [format %.1f $hold_after] ps in $faster)"
+        continue
+      }
+      set ::vts_slew_keep($inst) $master
+      incr round_swaps
+    }
+    incr swaps $round_swaps
+    puts [format "vt swap slew round %d: %d pins above %.1f ps, %d drivers swapped faster" \
+            $round [llength $pins] $target $round_swaps]
+    if {!$round_swaps} {
+      break
+    }
+  }
+  set left [vts_slew_pins $target]
+  set over [vts_slew_pins $::vts_slew_limit]
+  foreach item $over {
+    puts "vt swap slew: still over the limit: [lindex $item 0] [lindex $item 1] ps"
+  }
+  foreach name $stuck {
+    puts "vt swap slew: no faster flavour for $name"
+  }
+  return [format "%d drivers swapped to a faster flavour; %d pins still above %.1f ps, %d above the SDC's %.1f ps" \
+            $swaps [llength $left] $target [llength $over] $::vts_slew_limit]
 }
