@@ -917,6 +917,18 @@ swaps on or beside the worst setup path until setup is at least 0
 (``vts_restore_setup``); in rtt_tile-6 two swaps went back, leaving setup
 +6.4 ps and hold +5.1 ps.
 
+Last, the ECO swaps the driver of every pin whose slew exceeds 240 ps to its
+next faster flavour (``vts_repair_slew``), unless hold through that driver
+would fall below 0. The limit is the SDC's 250 ps on every pin; the 10 ps
+between them covers the change from the flow's extraction to sign-off's, under
+which two pins of run rtt_tile-6 read 250.1 ps. Tried on run rtt_tile-6's
+routed database, one buffer (a BUFx5 with 27 loads, LVT to SLVT) took all 13
+pins above 240 ps under it. Within the ECO's session the timer's worst setup
+slack read -567.6 ps right after that swap, while ``report_checks`` in the
+same session, a new session on the written database and sign-off all read
++6.4 ps; the ECO's last figures in its log are therefore not to be trusted
+after this step, and its run records take setup from sign-off.
+
 Floorplan
 ---------
 
