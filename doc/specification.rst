@@ -737,11 +737,16 @@ pins.
 
 The tree is built for an insertion delay of about 300 ps at SS and a slew of
 at most 60 ps at every clock pin at TT. It is built for wires of about
-20 ohm/um (M5). Left to the router in run rtt_tile-5, its leaf nets went
-mostly on M2 and M3 (36 to 46 ohm/um), and 89 clock pins saw up to 167 ps of
-slew; restricting the clock nets to M4 to M7 with the global router's
-``set_routing_layers -clock`` had no effect in run rtt_tile-6, so this stays
-open. Registers on port paths are left
+20 ohm/um (M5). In runs rtt_tile-5 and rtt_tile-6, 89 and 85 clock pins
+saw up to 167 and 123 ps of slew after routing. The cause lies in the tree,
+not in the router's layers: the tree builder serves each gated clock of the
+box-test lanes by an H-tree whose last buffers drive their sinks directly,
+without sink clusters, over wires of up to 77 by 53 um, and on run
+rtt_tile-6's tree-stage database 95 clock pins already read over 60 ps at TT
+from placement estimates. ``repair_clock_nets`` with a 50 um wire limit took
+them all under 60 ps there. The flow does not run it yet: in a trial of the
+tree stage with a 40 um limit it also moved the port registers' late side
+to 70 ps from the mean, which the balance has to absorb first. Registers on port paths are left
 ungated where possible and must arrive within 30 ps of the mean clock
 arrival at every corner. Port budgets count from that mean arrival, so the
 insertion delay does not enter them.
