@@ -9,27 +9,31 @@ and a 32-bit APB port on its own clock.
 
 ![Final tile, instances and macros](runs/layout.png)
 
-The picture is the final database of run rtt_tile-5 after its ECO (see
+The picture is the final database of run rtt_tile-7 after its ECO (see
 `runs/`), drawn by `make picture`: instances and macros, no wires. Macros: the ray SRAM in the south-west
 corner, the four node data SRAMs in the south-east, the tag SRAM above them
 and the four stack register files along the north edge.
 
-**Status: not signed off.** Run rtt_tile-6 is a `make signoff` from a clean
-checkout (commit 2e063e7, its ECO and pending list from commit cdff9d4 on
-branch `rtt_tile-6`, merged into main) through GDS and the whole sign-off.
-Its verdict was SIGNOFF FAIL on one unlisted miss, two pins 0.1 ps over the
-250 ps slew limit; the other misses were listed and open: static IR drop
-(8.9% against 3%), clock slew on 85 pins (up to 122.9 ps against 60 ps), the
-register-by-register comparison with the RTL (not diagnosed) and the then
-missing `runs/signoff.csv`, which a later `--record` run of the same results
-wrote. Setup (+6.4 ps at SS), hold in both modes (+5.1 ps
-at FF), port skew (42.8 ps against sign-off's 46.9 ps), DRC, LVS,
-equivalence, crossings, the gate-level bench, power, coverage and mutants
-passed. A second whole `signoff run` of the same results, with the two pins
-listed (commit 97916ad), ended SIGNOFF OPEN. The project's checks passed but
-for the port-register check (40.4 ps against 30 ps). Every open item stands in
-`signoff/pending`; the specification's own targets that are not met (30 ps
-port-register skew, 15 ps hold margin) are in the table below.
+**Status: not signed off.** Run rtt_tile-7 is a `make signoff` from a clean
+checkout of commit 18425be, with an empty build folder, through GDS, the
+whole sign-off and the project's checks. Its verdict is **SIGNOFF OPEN**:
+every miss is on the pending list, and three stay open: static IR drop
+(8.9% against 3%), clock slew on 85 pins (up to 122.9 ps against 60 ps) and
+the register-by-register comparison with the RTL (not diagnosed). Setup
+(+6.4 ps at SS), hold in both modes (+5.1 ps at FF), port skew (42.8 ps
+against sign-off's 46.9 ps), data slew, DRC, LVS, equivalence, crossings,
+the gate-level bench, power, coverage, mutants and the record passed. The
+project's checks passed but for the port-register check (40.4 ps against the
+specification's 30 ps), which stands in `signoff/pending` as a row of the
+project's own; the specification's 15 ps hold margin is not met either (table
+below). What was found about the three open items is in `signoff/pending`
+and in the run records of rtt_tile-6 and rtt_tile-7: the IR miss comes from
+the macro views' clock-pin power, which sign-off counts on top of the
+specification's macro power (2.5% with that power alone); the clock slew
+comes from unclustered leaves of the tree, before routing. Two trial
+branches hold untried fixes: `macro-clock-gates` (each SRAM clock gated by
+its enable) and `clock-leaf-repair` (long clock wires buffered in the tree
+stage); neither has been run through layout.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
@@ -46,24 +50,24 @@ needs a reason from a report, a review or a failing test.
 | Results against the reference model | bit for bit | all 10 runs pass | run mutants-1 (commit 7e4b5b7, RTL of d0db54e) |
 | Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | run mutants-1 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run mutants-1 |
-| Placed standard cells | about 52,000 (estimate) | 88,871 after synthesis at `RAYS` = 16, the smallest size; 109,070 placed after the tree, hold repair and routing | sign-off, run rtt_tile-6 |
-| Core clock, setup at SS | 937.5 ps | +6.4 ps (func, SS); +133.6 ps at TT, +188.7 ps at FF | sign-off, run rtt_tile-6 |
-| Hold at SS and FF | 8 ps uncertainty | +18.0 ps at SS, +5.1 ps at FF, in func and in shift | sign-off, run rtt_tile-6 |
-| Hold margin after the ECO | 15 ps (specification) | 680 endpoints between 0 and 15 ps; not met | ECO log, run rtt_tile-6 |
-| Port registers near the mean clock arrival | within 30 ps | 2 registers over, worst 40.4 ps from the mean late arrival 457.1 ps at SS; not met (sign-off: 42.8 ps against its 46.9 ps bar, passed) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-6 |
-| Clock slew at clock pins | at most 60 ps at TT | 122.9 ps, 85 of 12,693 pins over; not met | sign-off, run rtt_tile-6 |
-| Slew on data pins | the SDC's 250 ps | two pins at 250.1 ps at SS; not met | sign-off, run rtt_tile-6 |
-| Register file ports, worst slack at SS and FF | table | every port positive: least setup 26.9 ps (intake write, SS), least hold 17.2 ps (intake and result write, FF) | `make port-table`, run rtt_tile-6 (`runs/rtt_tile-6.rst`) |
-| Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um, 49.9% starting utilization | `flow/check_floorplan.py`, run rtt_tile-6 |
-| SLVT share | at most 25% of cells | 9.8% (10,738 of 109,070) | `flow/check_floorplan.py`, run rtt_tile-6 |
-| Routing layers | signals M2 to M7 | M2 to M7, 588,663 um; sign-off routing passed | sign-off, run rtt_tile-6 |
-| Static IR drop | at most 3% per rail | 8.9% on VSS, 6.4% on VDD, at the stack register files; not met | sign-off, run rtt_tile-6 |
-| Power | (reported) | 82.2 mW, of it 54.5 mW in the macros | sign-off, run rtt_tile-6 |
-| Scan | chains of at most 1,000 flops | 16 chains, 79 to 842 flops | `flow/check_floorplan.py`, run rtt_tile-6 |
-| Scan shift through every chain | every chain passes | passed, 16 chains, longest 842 shifts | `make check-scan`, run rtt_tile-6 |
-| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-6 |
-| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-6 |
-| Netlist against the RTL | sign-off `rtl` | 7,126 registers and 30 SRAM inputs not proved; not met | sign-off, run rtt_tile-6 |
+| Placed standard cells | about 52,000 (estimate) | 88,871 after synthesis at `RAYS` = 16, the smallest size; 109,070 placed after the tree, hold repair and routing | sign-off, run rtt_tile-7 |
+| Core clock, setup at SS | 937.5 ps | +6.4 ps (func, SS); +133.6 ps at TT, +188.7 ps at FF | sign-off, run rtt_tile-7 |
+| Hold at SS and FF | 8 ps uncertainty | +18.0 ps at SS, +5.1 ps at FF, in func and in shift | sign-off, run rtt_tile-7 |
+| Hold margin after the ECO | 15 ps (specification) | 680 endpoints between 0 and 15 ps; not met | ECO log, run rtt_tile-7 |
+| Port registers near the mean clock arrival | within 30 ps | 2 registers over, worst 40.4 ps from the mean late arrival 457.1 ps at SS; not met (sign-off: 42.8 ps against its 46.9 ps bar, passed) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-7 |
+| Clock slew at clock pins | at most 60 ps at TT | 122.9 ps, 85 of 12,693 pins over; not met | sign-off, run rtt_tile-7 |
+| Slew on data pins | the SDC's 250 ps | passed; the ECO took the 13 pins above 240 ps under it (run rtt_tile-6: two at 250.1 ps) | sign-off, run rtt_tile-7 |
+| Register file ports, worst slack at SS and FF | table | every port positive: least setup 26.9 ps (intake write, SS), least hold 17.2 ps (intake and result write, FF) | `make port-table`, run rtt_tile-7 (`runs/rtt_tile-7.rst`) |
+| Outline | aspect 1.5, long edge south, 50% starting utilization | core 245.43 x 163.62 um, die 251.91 x 167.94 um, 49.9% starting utilization | `flow/check_floorplan.py`, run rtt_tile-7 |
+| SLVT share | at most 25% of cells | 9.8% (10,739 of 109,070) | `flow/check_floorplan.py`, run rtt_tile-7 |
+| Routing layers | signals M2 to M7 | M2 to M7, 588,663 um; sign-off routing passed | sign-off, run rtt_tile-7 |
+| Static IR drop | at most 3% per rail | 8.9% on VSS, 6.4% on VDD, at the stack register files; not met. With the macros at the specification's macro power alone, 2.5% and 2.6% (`runs/rtt_tile-6/ir-macro-power`) | sign-off, run rtt_tile-7 |
+| Power | (reported) | 82.2 mW, of it 54.5 mW in the macros | sign-off, run rtt_tile-7 |
+| Scan | chains of at most 1,000 flops | 16 chains, 79 to 842 flops | `flow/check_floorplan.py`, run rtt_tile-7 |
+| Scan shift through every chain | every chain passes | passed, 16 chains, longest 842 shifts | `make check-scan`, run rtt_tile-7 |
+| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-7 |
+| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-7 |
+| Netlist against the RTL | sign-off `rtl` | 7,126 registers and 30 SRAM inputs not proved; not met | sign-off, run rtt_tile-7 |
 
 ## Layout of the repository
 
@@ -114,7 +118,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when the content of its inputs changes |
-| `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire, taking back any swap that costs setup (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
+| `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire, taking back any swap that costs setup, then swapping the drivers of edges above 240 ps to a faster flavour (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff/`, from the flow's final database (`make handoff-eco`: from the ECO's) |
 | `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, register file port table (`doc/checks.rst`) |
 | `make signoff` | the tile from its sources through the ECO to GDS, the hand-off views, the whole `signoff run` on the ECO's results (`-D flow_work=build/rtt_tile-eco`), then `make checks` on them |
