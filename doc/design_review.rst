@@ -230,9 +230,12 @@ testbench run, the Murphi models (``make model``) or a flow run.
      - The plan gave about 175 ps of slew for an ICGx1 into a macro's 25 fF
        clock pin. The TT view gives 220 ps rising.
      - minor
-     - The rising figure is given. The decision to keep the ICGx1 with a
-       BUFx12 below it stands.
-     - None needed
+     - The rising figure is given. The BUFx12 below each gate stays. From
+       run rtt_tile-9 the tree stage also sizes each gate (ICGx1 to ICGx5)
+       to the wire between it and that BUFx12, which the gate drives from
+       beside its feed buffer (specification, Clock gating and the clock
+       tree).
+     - The tree stage's log of run rtt_tile-9 (one line for each gate)
    * - R3
      - The plan said that the macro models assert that no single-port macro
        sees two accesses in one cycle. The models hold no such assertion,

@@ -775,18 +775,37 @@ from placement estimates.
 
 Each SRAM clock pin is 25 fF in the macro's Liberty view, about as much as
 54 flip-flop clock pins. An ICGx1 alone would drive it with about 220 ps of
-rising slew at TT and an ICGx5 with about 50 to 60 ps, so the gate stays an ICGx1 and
-the tree stage puts a BUFx12 below it, beside the macro's clock pin. The
-gate and its buffer take about one buffer level more than a leaf buffer, so
-the stage moves the gate beside the buffer that feeds the macro's nearest
-ungated leaf and hangs it on that buffer's input net. The macro is then
-clocked together with that leaf's registers. Two other ways were tried on
-the tree stage and dropped: the ICGx1 alone, moved to the macro and hung one
-level lower, which started hold repair from misses of up to 148 ps at the
-stack files' write data, and the gate moved to the macro and hung on the
-same net, whose long clock wires loaded that net with 56 fF and made the
-registers below it up to 105 ps later than the mean (run rtt_tile-8's first
-tree).
+rising slew at TT and an ICGx5 with about 50 to 60 ps, so the tree stage
+puts a BUFx12 below the gate, beside the macro's clock pin. The gate and its
+buffer take about one buffer level more than a leaf buffer, so the stage
+moves the gate beside the buffer that feeds the macro's nearest ungated leaf
+and hangs it on that buffer's input net. The macro is then clocked together
+with that leaf's registers. Two other ways were tried on the tree stage and
+dropped: the ICGx1 alone, moved to the macro and hung one level lower, which
+started hold repair from misses of up to 148 ps at the stack files' write
+data, and the gate moved to the macro and hung on the same net, whose long
+clock wires loaded that net with 56 fF and made the registers below it up
+to 105 ps later than the mean (run rtt_tile-8's first tree).
+
+Two more steps follow from run rtt_tile-8's tree, where ten macro gates
+stood on ``clknet_3_7_0`` and drove wires of 26 to 84 um to their macros'
+buffers as ICGx1:
+
+- The gates that stand beside one feed buffer get one BUFx12 between that
+  buffer's input net and their clock pins. Each gate's clock pin is 2.06 fF
+  whatever its size; ten of them and their wires put 30.5 fF on
+  ``clknet_3_7_0``, and the port registers on that net's leaves arrived 44
+  to 48 ps after the mean on run rtt_tile-9's tree without the step.
+- Each gate is sized to its wire: the smallest of ICGx1 to ICGx5 whose
+  output edge stays within 60 ps at SS at the macro's buffer. As ICGx1 the
+  gates gave that buffer 35 to 165 ps of slew at SS and clocked the macros
+  9 to 125 ps after the port registers' mean on run rtt_tile-9's tree, and
+  the ECO's slew step swapped gates to faster flavours (run rtt_tile-8).
+
+On run rtt_tile-9's placed database, the tree with both steps took those
+leaves to within 23 ps of the mean, every macro gate's output edge to 60 ps
+or less at SS, and the macro clocks to 4 ps before to 84 ps after the port
+registers' mean, against 9 to 125 ps after it without them.
 
 The far-leaf buffers go only under gated clocks. In run rtt_tile-8's first
 tree one buffer under an ungated leaf took the port register
@@ -809,7 +828,15 @@ loses it, and one behind a smaller leaf buffer gets it sized up
 (``flow/port_balance.tcl``). A late group whose buffers are already the
 largest size and that sits below a clock gate gets the gate's clock pin
 moved one buffer up the tree, because the tree builder puts two H-tree
-levels under a gate of a dozen sinks.
+levels under a gate of a dozen sinks. An ungated group more than 30 ps late
+whose leaf buffer is already the largest gets that leaf buffer's input moved
+one buffer up the tree; it is put back if the group then lands more than
+15 ps early. The tree builder balances every sink of ``core_clk``, not the
+port registers alone: on run rtt_tile-9's tree five ``ray_in`` registers
+under ``clknet_leaf_96`` arrived 45.6 ps after the mean, behind
+``clkbuf_4_3``, which drove 30.8 fF. Raising their leaf buffer took them to
+13.6 ps after it on that database, and the whole set to 27.8 ps before and
+27.0 ps after the mean, against 25.9 and 45.7 ps.
 
 On the routed database no cell is added, so that no wire changes: a group
 whose latest register lies more than 25 ps after the mean gets a faster
@@ -975,7 +1002,13 @@ swaps on or beside the worst setup path until setup is at least 0
 
 Last, the ECO swaps the driver of every pin whose slew exceeds 240 ps to its
 next faster flavour (``vts_repair_slew``), unless hold through that driver
-would fall below 0. The limit is the SDC's 250 ps on every pin; the 10 ps
+would fall below 0, or the design's worst setup slack below the smaller of
+its value before the swap and 0. A faster clock gate clocks its registers
+or macro earlier: in run rtt_tile-8 this step swapped the write clock gate
+of ``stack_ram_3`` to LVT and setup into that macro's write data fell from
++5.3 to -13.3 ps, which sign-off read alike. The setup guard reads the
+worst slack after a full timing update, because the incremental update has
+read wrong figures after such swaps (below). The limit is the SDC's 250 ps on every pin; the 10 ps
 between them covers the change from the flow's extraction to sign-off's, under
 which two pins of run rtt_tile-6 read 250.1 ps. Tried on run rtt_tile-6's
 routed database, one buffer (a BUFx5 with 27 loads, LVT to SLVT) took all 13

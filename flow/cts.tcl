@@ -203,6 +203,7 @@ if {![info exists ::sram_clock_pins]} {
   }
   set buffer_index 0
   set sram_buffers {}
+  set gate_groups [dict create]
   dict for {key pins} $sram_pins {
     lassign $key name port
     set inst [$block findInst $name]
@@ -260,6 +261,7 @@ if {![info exists ::sram_clock_pins]} {
       }
       lassign [$feed_buffer getLocation] gate_x gate_y
       $inst setLocation $gate_x $gate_y
+      dict lappend gate_groups [$feed_buffer getName] $name
     }
     set load_pins {}
     foreach pin $pins {
@@ -282,6 +284,52 @@ if {![info exists ::sram_clock_pins]} {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
       -buffer_name sram_clock_buffer_$buffer_index -net_name sram_clock_net_$buffer_index
     incr buffer_index
+  }
+
+  # One buffer for the macro clock gates beside each feed buffer
+  # Hung one by one on the feed net, ten gates (2.06 fF of clock pin each) and
+  # their wires loaded clknet_3_7_0 with 30.5 fF in run rtt_tile-8, and the
+  # port registers on that net's leaves arrived 46 to 58 ps after the mean at
+  # the tree stage. A buffer beside the gates takes their load off the net.
+  set group_index 0
+  dict for {feed_buffer gates} $gate_groups {
+    if {[llength $gates] < 2} continue
+    set feed_inst [$block findInst $feed_buffer]
+    lassign [$feed_inst getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap gate $gates {get_pins $gate/CLK}] -location $location \
+      -buffer_name sram_gate_buffer_$group_index -net_name sram_gate_net_$group_index
+    puts "cts: [llength $gates] macro clock gates beside $feed_buffer behind buffer sram_gate_buffer_$group_index"
+    incr group_index
+  }
+
+  # Size each macro clock gate to the wire that it drives
+  # The gate stands beside the feed buffer and drives the wire to the buffer
+  # at its macro's clock pin, 26 to 84 um away. As the RTL's ICGx1 it gave
+  # that buffer's input 87 to 244 ps of slew at SS in run rtt_tile-8, which
+  # clocked the macros 50 to 165 ps after the port registers, and the ECO's
+  # slew step then swapped gates to faster flavours. The smallest size whose
+  # output edge stays within 60 ps is taken (ICGx5 at most); the gate's clock
+  # pin load is the same for every size.
+  estimate_parasitics -placement
+  dict for {feed_buffer gates} $gate_groups {
+    foreach gate $gates {
+      set master [get_property [get_cells $gate] ref_name]
+      regexp {_ASAP7_75t_(.*)$} $master -> flavour
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"]
+      foreach size {1 2 3 4 5} {
+        set cell ICGx${size}_ASAP7_75t_$flavour
+        if {$cell ne [get_property [get_cells $gate] ref_name]} {
+          replace_cell [get_cells $gate] $cell
+        }
+        set slew 0.0
+        foreach load $loads {
+          set slew [tcl::mathfunc::max $slew [get_property $load slew_max_rise]]
+        }
+        if {$slew <= 60.0} break
+      }
+      puts [format "cts: %s as %s, %.1f ps at its loads" $gate $cell $slew]
+    }
   }
 
   # Buffer the far leaves

@@ -71,6 +71,42 @@ proc balance_raise_gate {net} {
   return 1
 }
 
+# Hang a late group's leaf buffer one buffer higher in the tree
+# The tree builder balances every sink of core_clk, not the port registers
+# alone, and a leaf at the end of a loaded branch can sit 45 ps after the
+# port registers' mean with its buffer at the largest size (run rtt_tile-9's
+# tree: clknet_leaf_96, five ray_in registers under clkbuf_4_3, which drove
+# 30.8 fF). The leaf buffer's input moves from its feed buffer's output to that
+# buffer's input, for a group beyond twice the window only, so that few
+# upper nets take a new load; a group that then lands beyond the window on
+# the early side is put back. Returns 1 if the leaf stays raised.
+proc balance_raise_leaf {net members mean window} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} { return 0 }
+  set leaf [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $leaf ref_name]] || [get_full_name $leaf] in $::balance_raised_leaves} { return 0 }
+  set leaf_input [get_pins [get_full_name $leaf]/A]
+  set feed_net [get_nets -of_objects $leaf_input]
+  set feed_driver [get_pins -quiet -of_objects $feed_net -filter "direction==output"]
+  if {[llength $feed_driver] != 1} { return 0 }
+  set feed [get_cells -of_objects $feed_driver]
+  if {![string match BUF* [get_property $feed ref_name]]} { return 0 }
+  set upper_net [get_nets -of_objects [get_pins [get_full_name $feed]/A]]
+  lappend ::balance_raised_leaves [get_full_name $leaf]
+  disconnect_pin $feed_net $leaf_input
+  connect_pin $upper_net [get_pins [get_full_name $leaf]/A]
+  balance_refresh
+  set arrivals [lmap member $members {get_property [get_pins [lindex $member 0]] arrival_max_rise}]
+  if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $window} {
+    disconnect_pin $upper_net [get_pins [get_full_name $leaf]/A]
+    connect_pin $feed_net [get_pins [get_full_name $leaf]/A]
+    balance_refresh
+    return 0
+  }
+  lappend ::balance_changed_nets [get_full_name $feed_net] [get_full_name $upper_net]
+  return 1
+}
+
 # Least, mean and largest late arrival of a list of clock pins
 proc balance_spread {names} {
   set arrivals {}
@@ -145,6 +181,7 @@ proc balance_port_registers {window delay_cell prefix} {
   set undone 0
   set keep {}
   set ::balance_raised_gates {}
+  set ::balance_raised_leaves {}
   for {set round 0} {$round < 4} {incr round} {
     set changes 0
     lassign [balance_spread $pins] least mean most
@@ -166,6 +203,8 @@ proc balance_port_registers {window delay_cell prefix} {
         incr upsized
         incr changes
       } elseif {[balance_raise_gate $net]} {
+        incr changes
+      } elseif {[balance_group_mean $members] > $mean + 2 * $window && [balance_raise_leaf $net $members $mean $window]} {
         incr changes
       }
     }
@@ -216,6 +255,6 @@ proc balance_port_registers {window delay_cell prefix} {
   }
 
   lassign [balance_spread $pins] least mean most
-  return [format "%s; %d delay buffers removed, %d clock buffers sized up, %d clock gates raised, %d delay buffers added and %d of them taken out again; now %.1f to %.1f ps, mean %.1f ps" \
-    $before $removed $upsized [llength $::balance_raised_gates] $inserted $undone $least $most $mean]
+  return [format "%s; %d delay buffers removed, %d clock buffers sized up, %d clock gates and %d leaf buffers raised, %d delay buffers added and %d of them taken out again; now %.1f to %.1f ps, mean %.1f ps" \
+    $before $removed $upsized [llength $::balance_raised_gates] [llength $::balance_raised_leaves] $inserted $undone $least $most $mean]
 }

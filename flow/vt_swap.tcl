@@ -395,6 +395,16 @@ proc vts_slew_pins {target} {
   return $pins
 }
 
+# Worst setup slack after a full timing update
+# The incremental update after a swap has read wrong worst slacks in this
+# session (-567.6 ps in run rtt_tile-6's trial, -967.2 ps after a clock gate
+# was swapped and swapped back on run rtt_tile-8's database, where sign-off
+# read +6.4 and +5.3 ps).
+proc vts_full_setup {} {
+  sta::find_timing -full_update
+  return [vts_worst max]
+}
+
 proc vts_repair_slew {sdc target rounds} {
   # The sign-off limit, as the SDC sets it for the whole design
   set ::vts_slew_limit ""
@@ -446,12 +456,27 @@ proc vts_repair_slew {sdc target rounds} {
       }
       set driver_name [get_full_name $driver]
       set hold_before [vts_hold_pin $driver_name]
+      set setup_before [vts_full_setup]
       vts_swap $inst $faster
       set hold_after [vts_hold_pin $driver_name]
       if {$hold_after < 0.0 && $hold_after < $hold_before} {
         vts_swap $inst $master
         unset ::vts_swapped($inst)
         lappend stuck "$name ($inst, hold [format %.1f $hold_after] ps in $faster)"
+        continue
+      }
+      # Setup guard. In run rtt_tile-8 this step swapped the write clock gate
+      # of stack_ram_3 to LVT: the macro's clock came earlier and setup into
+      # its write data fell from +5.3 to -13.3 ps, read alike by this session
+      # and by sign-off. The design's worst setup slack is read before and
+      # after each swap, each time after a full timing update; a swap that
+      # takes it below the smaller of its value before and 0 is undone.
+      set setup_after [vts_full_setup]
+      puts [format "vt swap slew: %s %s -> %s, setup %.1f -> %.1f ps" $inst $master $faster $setup_before $setup_after]
+      if {$setup_after < 0.0 && $setup_after < $setup_before - 0.05} {
+        vts_swap $inst $master
+        unset ::vts_swapped($inst)
+        lappend stuck "$name ($inst, setup [format %.1f $setup_after] ps in $faster)"
         continue
       }
       set ::vts_slew_keep($inst) $master
