@@ -125,6 +125,58 @@ proc vts_try_register {inst output setup_keep margin} {
   return 1
 }
 
+# A capturing register to a slower flavour, for a hold miss (slack below 0)
+# on a path with no cell to slow, such as an input port through a repeater
+# of the slowest flavour to a scan input. The slower register needs more hold
+# time on some inputs and less on others, so the swap is kept only if the
+# endpoint's hold slack rises, setup through the register's output and into
+# each of its inputs keeps setup_keep, and no other input's hold falls below
+# the smaller of its slack before and 0. In run rtt_tile-9's ECO the first
+# flop of scan chain 14 (u_ray_state_file.g_slot[11].node_field[6]) missed
+# hold at SS by 8.7 ps from scan_in[14] through a BUFx16f in RVT; as RVT the
+# flop read -3.8 ps.
+proc vts_try_capture {inst endpoint setup_keep} {
+  set cell [get_cells $inst]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    return 0
+  }
+  set slower [vts_variant $master slower 1]
+  if {$slower eq ""} {
+    return 0
+  }
+  set outputs [lmap pin [get_pins -quiet $inst/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    get_full_name $pin
+  }]
+  set inputs [vts_register_inputs $inst]
+  set holds {}
+  foreach pin $inputs {
+    lappend holds [vts_hold_pin $pin]
+  }
+  set before [vts_hold_pin $endpoint]
+  vts_swap $inst $slower
+  set keep [expr {[vts_hold_pin $endpoint] > $before}]
+  foreach pin $outputs {
+    if {[vts_setup_slack $pin] < $setup_keep} {
+      set keep 0
+    }
+  }
+  foreach pin $inputs hold $holds {
+    if {[vts_setup_slack $pin] < $setup_keep || ($pin ne $endpoint && [vts_hold_pin $pin] < min($hold, 0.0))} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    vts_swap $inst $master
+    unset ::vts_swapped($inst)
+    incr ::vts_reverted
+    return 0
+  }
+  set ::vts_hold_from($inst) $master
+  return 1
+}
+
 # Hold repair by swaps: each round takes the hold paths below the margin and,
 # from the endpoint back, swaps the first combinational cell on each that has
 # a slower flavour and keeps at least setup_keep ps of setup slack through it
@@ -132,6 +184,7 @@ proc vts_try_register {inst output setup_keep margin} {
 proc vts_repair_hold {margin setup_keep rounds} {
   set total 0
   set registers 0
+  set captures 0
   set ::vts_reverted 0
   for {set round 0} {$round < $rounds} {incr round} {
     # Read the paths out before any swap: a swap frees the path objects
@@ -191,6 +244,19 @@ proc vts_repair_hold {margin setup_keep rounds} {
           if {[vts_try_register $inst $output $setup_keep $margin]} {
             incr swaps
             incr registers
+            set done 1
+          }
+        }
+      }
+      # Still nothing and a miss: the capturing register
+      if {!$done && $slack < 0.0 && [llength $pins]} {
+        set endpoint [lindex $pins 0]
+        set inst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+        if {![info exists captured($inst)]} {
+          set captured($inst) 1
+          if {[vts_try_capture $inst $endpoint $setup_keep]} {
+            incr swaps
+            incr captures
           }
         }
       }
@@ -204,8 +270,8 @@ proc vts_repair_hold {margin setup_keep rounds} {
   }
   set left [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]]
   set below [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]]
-  return [format "%d cells swapped to a slower flavour, %d of them launching registers (%d tries undone); %d endpoints still below the %.1f ps margin, %d below 0; worst hold %.1f ps" \
-            $total $registers $::vts_reverted $left $margin $below [vts_hold_slack]]
+  return [format "%d cells swapped to a slower flavour, %d of them launching and %d capturing registers (%d tries undone); %d endpoints still below the %.1f ps margin, %d below 0; worst hold %.1f ps" \
+            $total $registers $captures $::vts_reverted $left $margin $below [vts_hold_slack]]
 }
 
 # The clock buffer that drives a clock pin's net
@@ -331,12 +397,15 @@ proc vts_balance_ports {target setup_floor rounds} {
 # paths through that driver's other loads. In run rtt_tile-6 the hold swaps
 # took setup from +6.4 to -5.6 ps that way. This takes back hold swaps on or
 # beside the worst setup path (its cells and the other loads of its nets)
-# until setup is at least floor ps, or no hold swap is left there. Returns a
+# until setup is at least floor ps, or no hold swap is left there. Setup is
+# read after a full timing update: in run rtt_tile-9's ECO the incremental
+# reading gave -925.7 ps here, and two hold swaps were taken back on such
+# readings. Returns a
 # summary line.
 proc vts_restore_setup {floor rounds} {
   set undone 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set setup [vts_worst max]
+    set setup [vts_full_setup]
     if {$setup >= $floor} break
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
     set near {}
