@@ -121,6 +121,30 @@ sources.VSS = [
   ["M9", 246.240, 22.151], ["M9", 246.240, 62.151], ["M9", 246.240, 102.151], ["M9", 246.240, 142.151],
 ]
 
+# Hand-off views
+# make handoff-eco writes them from the ECO's database, and make views copies
+# them to views/. Each view's first lines name the run and commit, so a rebuilt
+# view matches only when HANDOFF_RUN names the run that the committed views came from.
+[[rebuilt]]
+committed = "views/rtt_tile.lef"
+built = "build/handoff/rtt_tile.lef"
+
+[[rebuilt]]
+committed = "views/rtt_tile_slow.lib"
+built = "build/handoff/rtt_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/rtt_tile_fast.lib"
+built = "build/handoff/rtt_tile_fast.lib"
+
+[[rebuilt]]
+committed = "views/rtt_tile_func.sdc"
+built = "build/handoff/rtt_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/rtt_tile_shift.sdc"
+built = "build/handoff/rtt_tile_shift.sdc"
+
 # Faults of the project's own checks
 # Each build damages a copy of the results under $flow_work, which must then lie
 # inside the project (make signoff passes build/rtt_tile-eco); the fault scripts
