@@ -294,6 +294,18 @@ sign-off's count of judged violations.
      - 14,503.5
      - 110,629
      - ``rtt_tile-8.rst``
+   * - rtt_tile-9
+     - 16
+     - routing, final stage, ECO and hand-off views; no verdict (the
+       machine stopped during its sign-off step and its build was lost)
+     - +3.8 at SS (ECO's own reading)
+     - not recorded
+     - -3.8 at SS (ECO's own reading), one endpoint
+     - 0
+     - router 0; sign-off not reached
+     - not recorded
+     - 108,798
+     - ``rtt_tile-9.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 
