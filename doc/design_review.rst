@@ -142,8 +142,11 @@ testbench run, the Murphi models (``make model``) or a flow run.
        mean, and the insertion target is about 300 ps at SS.
      - Runs rtt_tile-1 and rtt_tile-2 (``runs/``). The tree reached about
        460 to 540 ps of insertion, not 300, because of 190 clock-gate
-       subtrees. Port registers spread 409 to 533 ps after global routing,
-       so the 30 ps window is not met yet and stands open.
+       subtrees. Port registers spread 409 to 533 ps after global routing.
+       Closed in run rtt_tile-10: after the ECO every ``core_clk`` port
+       register arrives within 23.9 ps of the mean late arrival (464.7 ps)
+       at SS and within 20.4 ps at FF (``checks/clock_latency.tcl``), and
+       sign-off's port skew reads 30.6 ps against its 46.9 ps bar.
    * - B2
      - The macros have one typical view with a 50 ps hold on every input,
        so the registers beside them miss hold by 3 to 21 ps at FF and about
@@ -254,4 +257,4 @@ testbench run, the Murphi models (``make model``) or a flow run.
      - The power grid section states that sign-off counts the views'
        internal power at the workload's activity and adds the macro powers,
        and gives the gates' duty on the workload.
-     - Sign-off ``ir``, run rtt_tile-8
+     - Sign-off ``ir``, runs rtt_tile-8 and rtt_tile-10 (1.01% and 0.99%)

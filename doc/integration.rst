@@ -7,7 +7,8 @@ to the south, between the dispatch block and the L1 on that side, and with
 its east edge toward the intersection unit. The west edge carries the APB
 port, the clocks, the resets and scan. Its behaviour at the ports is given in
 the Caura-RTT interface document. Every figure below comes from run
-rtt_tile-7 (commit 18425be) and its ECO, unless a row says otherwise.
+rtt_tile-10 and its ECO, a ``make signoff`` of commit 16d1926 whose RTL and
+flow are those of commit e9db870, unless a row says otherwise.
 
 Views
 -----
@@ -99,37 +100,40 @@ make input hold look easier than it is.
    * - ``func``
      - ``core_clk``
      - SS
-     - ``ray_static[22]$_DFF_P_``
-     - 452.3
-     - 396.6
+     - ``u_node_cache.u_wake.g_slot[12].set_waiting_bit$_SDFFE_PP0P_``
+     - 470.9
+     - 415.1
    * - ``func``
      - ``core_clk``
      - FF
-     - ``u_ray_state_file.g_slot[5].tmax_field[1]$_DFF_P_``
-     - 268.8
-     - 236.4
+     - ``u_box_lanes.planes_q[101]$_DFF_P_``
+     - 281.2
+     - 245.1
    * - ``func``
      - ``apb_clk``
      - SS
-     - ``u_apb_slave.pready$_SDFF_PP0_``
-     - 81.2
-     - 69.1
+     - ``u_apb_slave.prdata[20]$_SDFFE_PP0P_``
+     - 80.1
+     - 68.0
    * - ``func``
      - ``apb_clk``
      - FF
-     - ``u_apb_slave.req_wdata[15]$_DFFE_PP_``
-     - 47.4
-     - 40.7
+     - ``u_apb_slave.req_index[2]$_DFFE_PP_``
+     - 46.8
+     - 40.2
 
 For example, ``ray_in_valid`` in ``func`` gets an input delay of
-375 + 452.3 = 827.3 ps (``-max``) and 396.6 ps (``-min``) at SS, and
-375 + 268.8 = 643.8 ps and 236.4 ps at FF. The ``shift`` file lists its own
-registers. The figures above are those of run rtt_tile-7's ECO database.
-Read with the same parasitics, the ``func`` file gives the same worst setup
-and hold slack at SS as the block's constraints (+6.4 ps and +18.0 ps) and
-the same slack, within 0.1 ps, on the five port paths that were compared
-(from ``ray_in_valid`` and to ``ray_in_ready`` for setup and hold, and to
-``apb_prdata[0]`` for setup).
+375 + 470.9 = 845.9 ps (``-max``) and 415.1 ps (``-min``) at SS, and
+375 + 281.2 = 656.2 ps and 245.1 ps at FF. The ``shift`` file lists its own
+registers. The figures above are those of run rtt_tile-10's ECO database,
+from the first lines of its hand-off constraints. The comparison of a
+hand-off file with the block's constraints was made on run rtt_tile-7's ECO
+database only: read with the same parasitics, its ``func`` file gave the
+same worst setup and hold slack at SS as the block's constraints (+6.4 ps
+and +18.0 ps) and the same slack, within 0.1 ps, on the five port paths
+that were compared (from ``ray_in_valid`` and to ``ray_in_ready`` for setup
+and hold, and to ``apb_prdata[0]`` for setup). It was not repeated on run
+rtt_tile-10.
 
 Port table
 ~~~~~~~~~~
@@ -184,8 +188,8 @@ margin of 3.24 um at the west and east and 2.16 um at the south and north
 outside the rows. Inside, every macro has a 2 um placement keep-out, which
 is the block's own concern.
 
-M8 and M9 carry only the block's supply straps, each 1.6 um wide at a
-21.6 um pitch:
+M8 and M9 carry only the block's supply straps. The figures below are
+those of the LEF of run rtt_tile-10:
 
 .. list-table::
    :header-rows: 1
@@ -200,17 +204,21 @@ M8 and M9 carry only the block's supply straps, each 1.6 um wide at a
        12 straps at x = 7.84 + 21.6 k um, each from y = 2.151 to 165.789 um
    * - M8
      - horizontal
-     - ``VDD`` 8 straps with lower edges at y = 10.36 + 21.6 k um, ``VSS``
-       8 straps at y = 6.76 + 21.6 k um, each across the core
+     - ``VDD`` 32 straps, 1.44 um wide, with lower edges at y = 7.68 + 5.0 k
+       um from x = 6.756 to 244.9 um; ``VSS`` 32 straps at y = 5.18 + 5.0 k
+       um from x = 5.668 to 247.04 um
 
-Your grid must land on the M9 straps. Chip wires on M8 or M9 over the block
-must keep the kit's spacing to these straps.
+The M9 straps are 1.6 um wide at a 21.6 um pitch for each rail. On M8 the
+straps of the two rails alternate every 2.5 um and leave gaps of about
+1.06 um, so M8 over the block is taken by the block's grid and carries no
+chip wire. Your grid must land on the M9 straps, and chip wires on M9 over
+the block must keep the kit's spacing to them.
 
 Power
 -----
 
-Sign-off measured 82.2 mW on the sustained traversal workload (``func`` mode,
-TT corner, 1.067 GHz, 5.7 us of the bench's workload run). The activity
+Sign-off measured 54.3 mW on the sustained traversal workload (``func`` mode,
+TT corner, 1.067 GHz, 5.7 us of the bench's workload run), run rtt_tile-10. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -220,17 +228,19 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - Part
      - Power (mW)
    * - Ten SRAM macros
-     - 54.5
+     - 26.7
    * - Clock network
-     - 7.3
+     - 7.2
    * - Leakage
      - 1.5
    * - Whole block
-     - 82.2
+     - 54.3
 
 The macro figure is an estimate, because the kit's SRAM views are
-typical only and their internal power (1.345 pJ on each edge of every clock
-pin, about 2.9 mW a clock pin at 1.067 GHz) is not a measured figure. Leakage at
+typical only and their internal power (1.345 pJ on each edge of a clock
+pin, about 2.9 mW for a clock pin that toggles every cycle at 1.067 GHz) is
+not a measured figure. Each macro's clock is gated by that macro's enables,
+so a macro's clock pin toggles only in cycles that access it. Leakage at
 SS is about seven times the TT figure.
 
 IR drop
@@ -245,12 +255,11 @@ analysed again with your feed points.
 Sign-off gives each SRAM macro the internal power of its Liberty view at the
 workload's activity and adds the specification's macro power for IR
 analysis on top (256x128 at 2.0 mW, 64x256 at 1.6 mW, 128x64 at 0.8 mW,
-64x64 two-port at 0.6 mW, 12.8 mW in all). With that power the drop is
-8.9% on ``VSS`` and 6.4% on ``VDD`` at the stack SRAM
-``u_traverse_ctrl.u_stack_ram_2``, over the specification's 3%. With the
-macros at the specification's macro power alone, the same grid and feed
-points give 2.5% and 2.6% (``runs/rtt_tile-6/ir-macro-power``). Both are
-estimates for the reason above.
+64x64 two-port at 0.6 mW, 12.8 mW in all). With that power and the feed
+points above, run rtt_tile-10 drops 1.01% (7.1 mV) on ``VDD``, worst at
+``clkbuf_leaf_116_core_clk_regs`` (59.6, 5.1 um), and 0.99% (6.9 mV) on
+``VSS``, against the specification's 3%. The figures are estimates for the
+reason above.
 
 The 3% limit is the block's own share, from the straps down to its cells.
 The drop of the chip grid down to the straps adds to it, so the chip level
@@ -275,7 +284,7 @@ Clocks
 
 The insertion delay is the clock arrival at the registers, midway between
 early and late, from the block's clock pin. The port registers are those
-next to a data port (823 on ``core_clk``, 74 on ``apb_clk``), and their
+next to a data port (822 on ``core_clk``, 73 on ``apb_clk``), and their
 window runs from the earliest early arrival to the latest late one.
 
 .. list-table::
@@ -289,32 +298,32 @@ window runs from the earliest early arrival to the latest late one.
      - Port registers, window (ps)
    * - ``core_clk``
      - SS
-     - 424.5
-     - 429.1
-     - 376.5 to 497.5
+     - 443.0
+     - 436.3
+     - 384.1 to 488.0
    * - ``core_clk``
      - FF
-     - 252.6
-     - 256.9
-     - 224.4 to 293.5
+     - 263.1
+     - 261.2
+     - 226.3 to 290.5
    * - ``apb_clk``
      - SS
-     - 75.1
-     - 75.1
-     - 67.5 to 82.9
+     - 74.1
+     - 74.1
+     - 66.5 to 82.7
    * - ``apb_clk``
      - FF
-     - 44.1
-     - 44.1
-     - 38.8 to 49.0
+     - 43.5
+     - 43.5
+     - 38.7 to 49.3
 
-The insertion delays are sign-off's figures. At TT they are 314.1 ps and
-55.1 ps.
+The insertion delays are sign-off's figures of run rtt_tile-10. At TT they
+are 327.3 ps and 54.4 ps.
 The port registers' figures come from ``checks/clock_latency.tcl`` on the
-ECO's database of run rtt_tile-7 at each corner. At SS two ``core_clk`` port
-registers lie more than the specification's 30 ps from the mean late arrival
-(457.1 ps), the worst at 40.4 ps; at FF every one lies within 20.1 ps of
-273.4 ps. This miss is open (see the release notes).
+ECO's database of run rtt_tile-10 at each corner. Every ``core_clk`` port
+register lies within the specification's 30 ps of the mean late arrival:
+within 23.9 ps of 464.7 ps at SS and within 20.4 ps of 278.0 ps at FF.
+Sign-off's port skew reads 30.6 ps at SS against its bar of 46.9 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -339,8 +348,20 @@ Port budgets
 The least outside delay is 0 for every port. Every budget counts from the
 mean clock arrival at the block's port registers, not from the clock pin.
 Your clock tree must therefore balance the neighbouring registers against
-that arrival, which is about 424 ps after the clock pin at SS and 253 ps at
-FF.
+that arrival, which is about 436 ps after the clock pin at SS and 261 ps at
+FF (run rtt_tile-10).
+
+Hold at the inputs is tight. Sign-off reads the block's worst hold at FF
+as +0.9 ps (a register path inside the box-test lanes) and every input port
+path positive. Timed with the block's own SPEF instead (the flow's
+extraction, which the hand-off SPEF files are), two input paths read below
+0 at FF: ``scan_in[14]`` at -1.6 ps and ``ray_in_data[204]`` at -1.0 ps,
+and 290 input paths in ``func`` keep less than the specification's 15 ps
+margin (``runs/rtt_tile-10/hold_margin_func.tsv``, run rtt_tile-10). The
+difference between the two extractions was not analysed. Time hold at the
+chip flat with the block's SPEF; a miss on ``ray_in``, ``node_fill``,
+``leaf_res`` or ``scan_in`` there is mended on the driving side, since the
+block's budgets allow an outside delay of 0.
 
 Resets
 ------
@@ -386,17 +407,18 @@ Rays in flight at a core reset are lost and get no ``ray_done``. The APB
 side may serve or refuse a core-register access that starts within three
 ``apb_clk`` cycles of the core entering or leaving reset. The interface
 document, section Resets, gives the cycle-exact behaviour. The four-state
-reset check (``make check-reset``) passed on run rtt_tile-7 with each reset
+reset check (``make check-reset``) passed on run rtt_tile-10 with each reset
 alone and both together: no control output was unknown after either reset.
 
 Scan
 ----
 
 The block has 16 scan chains of ``SDFHx1`` flip-flops, from ``scan_in[i]``
-to ``scan_out[i]``. Chain 0 holds the 79 ``apb_clk`` flip-flops and chains
-1 to 15 the ``core_clk`` flip-flops, 840 to 842 each. Because ``SDFHx1``
-has only an inverted output, a chain of odd length delivers its input
-inverted: chains 0, 2, 4, 5, 7, 9, 10, 14 and 15 invert, the others do not.
+to ``scan_out[i]``. Chain 0 holds the 78 ``apb_clk`` flip-flops and chains
+1 to 15 the ``core_clk`` flip-flops, 843 to 845 each (12,737 in all, run
+rtt_tile-10). Because ``SDFHx1`` has only an inverted output, a chain of
+odd length delivers its input inverted: chains 1, 8 and 12 invert, the
+others do not.
 The lengths and polarity come from the final database and are rechecked by
 ``make check-scan``.
 
@@ -417,13 +439,13 @@ The lengths and polarity come from the final database and are rechecked by
    * - Functional operation
      - ``scan_en`` and ``test_mode`` held at 0
 
-The two clock trees differ in insertion delay by about 350 ps at SS, and the
+The two clock trees differ in insertion delay by about 370 ps at SS, and the
 paths between the clocks are timed as asynchronous crossings in every mode,
 with no hold check. A capture that pulses both clocks together can therefore
 catch a crossing's new value instead of its old one. Mask the crossing
 endpoints in the pattern generator if your tester cannot pulse the clocks
 apart. The shift simulation through every chain (``make check-scan``)
-passed on run rtt_tile-7 with the longest chain at 842 shifts.
+passed on run rtt_tile-10 with the longest chain at 845 shifts.
 
 Typical-only SRAM views
 -----------------------
@@ -435,7 +457,7 @@ is an estimate:
 
 - setup and hold slack of paths that start or end at an SRAM, at SS and FF;
 - the arcs of the timing models that pass through an SRAM;
-- the macros' 54.5 mW, and with it the block's power and IR drop.
+- the macros' 26.7 mW, and with it the block's power and IR drop.
 
 RAYS and tie-offs
 -----------------

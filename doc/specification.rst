@@ -1165,7 +1165,8 @@ and the stack SRAMs (28 um) with their keep-outs add up to 145.6 um, which
 is all of the 146 um height. You must therefore place the tag SRAM and the
 stack SRAMs side by side, not one above the other.
 
-In the routed layout (``runs/layout.png``, run rtt_tile-7) the north-west
+In the routed layout of run rtt_tile-7, and again in that of run
+rtt_tile-10 (``runs/layout.png``), the north-west
 quarter of the core is nearly empty and the south half is packed to the
 placement density of 0.62. Placement follows the connections: the 598
 south pins and the 158 east pins lie on the south and east edges, the
@@ -1176,8 +1177,10 @@ for 50% starting utilization, so the cells do not need the north-west
 quarter, and the placer leaves the region that is farthest from every pin
 and macro free. The packing did not cause the long clock leaves of runs
 rtt_tile-5 to rtt_tile-7, which came from the tree builder's unclustered
-H-trees (see Clock gating and the clock tree), and routing of run
-rtt_tile-7 ended with no overflow and no DRC error, so the density is kept.
+H-trees (see Clock gating and the clock tree), and routing of runs
+rtt_tile-7, rtt_tile-8 and rtt_tile-10 ended with no overflow and no DRC
+error, so the
+density is kept.
 
 The floorplan script finds the macros by instance name (``u_ray_ram``,
 ``u_tag_ram``, ``u_node_ram_0`` to ``u_node_ram_3``, ``u_stack_ram_0`` to
