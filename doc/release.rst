@@ -2,16 +2,19 @@ Caura-RTT release 1.0
 =====================
 
 Release 1.0 hands over ``rtt_tile``, the flat ASAP7 hard macro of the ray
-traversal tile, at 1.067 GHz with ten SRAM macros and ``RAYS`` = 16. It is
-built by ``make signoff`` from a clean checkout of the commit below, with an
-empty build folder, through the ECO to GDS, the hand-off views, the whole
-sign-off run on the ECO's results and the project's own checks.
+traversal tile, at 1.067 GHz with ten SRAM macros and ``RAYS`` = 16.
 
-.. note::
-
-   This is a draft. Every field marked **[closing run]** is filled in from
-   the closing run's record and its sign-off report; no figure here is
-   taken from an earlier run.
+The layout comes from run rtt_tile-10: ``make signoff
+HANDOFF_RUN=rtt_tile-10`` of commit 16d1926 from an empty build folder,
+through the ECO to GDS, the hand-off views, the whole sign-off run on the
+ECO's results and the project's own checks (``runs/rtt_tile-10.rst``).
+Commit 1c4e742 then committed that run's views, its sign-off record
+(``runs/signoff.csv``) and an empty pending list, and changed nothing that
+the layout is built from. The release run is ``make signoff
+HANDOFF_RUN=rtt_tile-10`` in a clean checkout of 1c4e742 on run
+rtt_tile-10's build folder, which kept every stage by the content of its
+inputs and wrote the views again, and ``signoff run signoff/rtt_tile.toml
+--release`` on the same results (``runs/release-1.0.rst``).
 
 Release
 -------
@@ -23,17 +26,20 @@ Release
    * - Item
      - Value
    * - Commit
-     - **[closing run: commit of the checkout]**
-   * - Run
-     - **[closing run: rtt_tile-N]**, recorded in ``runs/``
+     - 1c4e742
+   * - Runs
+     - rtt_tile-10 (layout) and release-1.0 (its sign-off again at the
+       release commit), recorded in ``runs/``
    * - Sign-off verdict
-     - **[closing run: last line of the sign-off run]**
+     - ``make signoff``: ``SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels``; ``--release``: the same line
    * - Project checks
-     - **[closing run: scan, reset, floorplan, port registers, port table]**
+     - all passed in run rtt_tile-10 and in the release run: scan shift (16
+       chains, longest 845 flops), four-state reset (both resets, each
+       alone), outline and Vt mix, port registers (within 23.9 ps of the
+       mean at SS), register file port table
 
 The block is signed off only if the verdict is SIGNOFF PASS and every
-project check passed. With SIGNOFF OPEN the release goes out from the best
-routed database, and the open items below say what was missed.
+project check passed.
 
 Hand-off views
 --------------
@@ -86,9 +92,9 @@ You rebuild the views of a run whose build folder you have with::
     make ports HANDOFF_RUN=rtt_tile-N
     make port-table-record RUN=rtt_tile-N FLOW_WORK=build/rtt_tile-eco
 
-``make signoff HANDOFF_RUN=rtt_tile-N`` builds them on the way, so after the
-closing run only the last three lines are needed. The six OpenROAD sessions
-of ``handoff-views`` took about eight minutes on run rtt_tile-7's database. ``handoff-eco`` only
+``make signoff HANDOFF_RUN=rtt_tile-N`` builds them on the way, so after
+such a run only the last three lines are needed. The six OpenROAD sessions
+of ``handoff-views`` took about eight minutes on run rtt_tile-10's database. ``handoff-eco`` only
 rewrites the views when the ECO stage is up to date; ``make handoff-views
 FLOW_RESULTS_DIR=DIR`` writes them from any results folder.
 
@@ -115,44 +121,62 @@ Results
      - Closing run
    * - Setup at SS, ``func``
      - 0 ps
-     - **[closing run]**
+     - +3.8 ps
    * - Hold at SS and FF, ``func`` and ``shift``
      - 0 ps
-     - **[closing run]**
+     - +12.2 ps at SS, +0.9 ps at FF
+   * - Hold margin (specification)
+     - 15 ps
+     - not met: 892 endpoints in ``func`` and 17 in ``shift`` under it at
+       FF; with the flow's extraction two input paths read -1.6 and
+       -1.0 ps
    * - Port registers, distance from the mean arrival
      - 30 ps (specification)
-     - **[closing run]**
+     - 23.9 ps at SS, 20.4 ps at FF
    * - Clock slew at clock pins, TT
      - 60 ps
-     - **[closing run]**
+     - 36.9 ps
    * - Static IR drop, each rail
      - 3%
-     - **[closing run]** (estimate, typical-only SRAM views)
+     - 1.01% on VDD, 0.99% on VSS (estimate, typical-only SRAM views)
    * - Power on the sustained workload
      - reported
-     - **[closing run]** (estimate, typical-only SRAM views)
+     - 54.3 mW at TT (estimate, typical-only SRAM views)
    * - SLVT share
      - 25% of cells
-     - **[closing run]**
+     - 10.7%
+   * - Die area
+     - at most 42,306 um2
+     - 42,305.8 um2 (251.91 x 167.94 um)
    * - Scan chains
      - at most 1,000 flops
-     - **[closing run]**
+     - 16 chains, longest 845 flops
    * - DRC, LVS
      - sign-off
-     - **[closing run]**
+     - passed, 0 judged DRC violations
    * - Netlist against the RTL
      - sign-off ``rtl``
-     - **[closing run]**
+     - passed; one compare point rests on 20,000 random cycles
    * - Register file ports, least setup and hold slack
      - 0 ps, single cycle
-     - **[closing run]**
+     - 23.7 ps setup (intake write, SS), 15.3 ps hold (result write, FF)
+
+Every figure is sign-off's or a project check's on run rtt_tile-10's ECO
+database.
 
 Open items
 ----------
 
-Every row of ``signoff/pending`` at the closing run is listed here with its
-figure and cause. **[closing run: the rows of signoff/pending, and any
-project check that failed]**
+``signoff/pending`` is empty at the release commit. Not judged by sign-off
+and not met:
+
+- the specification's 15 ps hold margin after the ECO, on 892 endpoints in
+  ``func`` and 17 in ``shift`` at FF, listed with their causes in
+  ``runs/rtt_tile-10/hold_margin_func.tsv`` and ``hold_margin_shift.tsv``;
+- with the flow's extraction (the hand-off SPEF) two input paths read hold
+  below 0 at FF (``scan_in[14]`` -1.6 ps, ``ray_in_data[204]`` -1.0 ps),
+  where sign-off's own extraction reads every path positive; the cause of
+  the difference was not analysed.
 
 The hand-off constraints give port delays resolved at SS. At FF the port
 registers' clock arrives earlier, and the integration notes, section Views,

@@ -9,59 +9,73 @@ and a 32-bit APB port on its own clock.
 
 ![Final tile, instances and macros](runs/layout.png)
 
-The picture is the final database of run rtt_tile-8 after its ECO (see
-`runs/`), drawn by `make picture`: instances and macros, no wires. Macros: the ray SRAM in the south-west
-corner, the four node data SRAMs in the south-east, the tag SRAM above them
-and the four stack register files along the north edge.
+The picture is the final database of run rtt_tile-10 after its ECO (see
+`runs/`), drawn by `make picture`: instances and macros, no wires. Macros:
+the ray SRAM in the south-west corner, the four node data SRAMs in the
+south-east, the tag SRAM above them and the four stack register files along
+the north edge.
 
-**Status: not signed off.** Run rtt_tile-8 (`runs/rtt_tile-8.rst`) is a
-`make signoff` of commit 9c34d7b, with its sign-off step run with
-`--record`. Its verdict is **SIGNOFF FAIL** on three items, listed in
-`signoff/pending`: setup at SS misses by 13.3 ps at one endpoint, which the
-ECO's last swaps caused; the die is 42,446 um2 against the frozen 42,306
-um2, because the outline was sized again from the new synthesis (fixed in
-`flow/outline.tcl`, not yet laid out); and the fault of the port-register
-check cannot be judged while that check fails (12 registers, worst 35.7 ps
-against the specification's 30 ps). The items that stood open after run
-rtt_tile-7 now pass: static IR drop (1.0% on each rail), clock slew (worst
-40.8 ps), and the comparison with the RTL. Hold, port skew, DRC, LVS,
-equivalence, crossings, power, coverage, mutants and the gate-level bench
-pass. The specification's 15 ps hold margin is not met (525 endpoints in
-func, most of them scan links).
+**Status: signed off, release 1.0.** Release 1.0 is commit 1c4e742. Both of
+its sign-off runs end `SIGNOFF PASS rtt_tile: 31 passed; not applicable:
+frozen, antenna, levels`, and every project check passed.
+Its `make signoff HANDOFF_RUN=rtt_tile-10` ran in a clean checkout of that
+commit on the build folder of run rtt_tile-10, which keeps every stage
+whose inputs are unchanged, and `signoff run signoff/rtt_tile.toml
+--release` ran on the same results (`runs/release-1.0.rst`). Run
+rtt_tile-10 (`runs/rtt_tile-10.rst`) is the `make signoff` of commit
+16d1926 from an empty build folder that made the layout: every measured
+sign-off item passed there, and its verdict failed only on the pending rows
+of run rtt_tile-8, under which nothing failed any more, and on the
+committed views, which still named run rtt_tile-9. `signoff/pending` is
+empty.
+
+What is not met, though sign-off does not judge it: the specification's
+15 ps hold margin (892 endpoints under it at FF in func, 17 in shift,
+listed with their causes in `runs/rtt_tile-10/`), and, timed with the
+flow's own extraction rather than sign-off's, two input paths read hold
+below 0 at FF (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Sign-off
+reads hold at FF at +0.9 ps, positive with little room.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
 251.91 x 167.94 um (aspect 1.5, long edge south, 50% starting utilization),
 as the specification derives under Floorplan. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. One such change
+was made: every SRAM clock pin is gated by its macro's enables (commit
+cb90146, merged in 439d481), for the static IR drop that run rtt_tile-7
+reported and the requirements' clock gating.
 
 ## Targets and measured results
 
+Every measured figure below comes from run rtt_tile-10, the layout that
+release 1.0 (commit 1c4e742) hands over; the release run read the same
+database again with the same results.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, signoff bench on d0db54e |
+| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, sign-off bench, run rtt_tile-10 |
 | Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, same run |
-| Results against the reference model | bit for bit | all 10 runs pass | run mutants-1 (commit 7e4b5b7, RTL of d0db54e) |
-| Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | run mutants-1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run mutants-1 |
-| Placed standard cells | about 52,000 (estimate); 178,000 planned | 89,355 after synthesis at `RAYS` = 16, the smallest size; 110,629 placed after the tree, hold repair and routing | sign-off, run rtt_tile-8 |
-| Core clock, setup at SS | 937.5 ps | -13.3 ps at one endpoint (func, SS); not met. +151.7 ps at TT, +202.1 ps at FF | sign-off, run rtt_tile-8 |
-| Hold at SS and FF | 8 ps uncertainty | +6.1 ps at SS, +3.1 ps at FF, in func and in shift | sign-off, run rtt_tile-8 |
-| Hold margin after the ECO | 15 ps (specification) | 525 endpoints under 15 ps in func, 82 in shift, listed by cause; not met | `runs/rtt_tile-8/hold_margin.tcl`, run rtt_tile-8 |
-| Port registers near the mean clock arrival | within 30 ps | 12 registers over, worst 35.7 ps from the mean late arrival 464.2 ps at SS; not met (sign-off: 34.2 ps against its 46.9 ps bar, passed) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-8 |
-| Clock slew at clock pins | at most 60 ps at TT | 40.8 ps, 0 of 12,741 pins over | sign-off, run rtt_tile-8 |
-| Slew on data pins | the SDC's 250 ps | passed, worst 226.7 ps at SS | sign-off, run rtt_tile-8 |
-| Register file ports, worst slack at SS and FF | table | every port positive: least setup 16.2 ps (intake write, SS), least hold 14.3 ps (intake write, FF) | `make port-table`, run rtt_tile-8 (`runs/rtt_tile-8/`) |
-| Outline | aspect 1.5, long edge south, 50% starting utilization, die at most 42,306 um2 | core 245.86 x 163.89 um, die 42,446 um2, 50.0% starting utilization; die area not met (outline sized again from the new synthesis, fixed in `flow/outline.tcl` but not yet laid out) | sign-off goals and `flow/check_floorplan.py`, run rtt_tile-8 |
-| SLVT share | at most 25% of cells | 10.6% (11,697 of 110,629) | `flow/check_floorplan.py`, run rtt_tile-8 |
-| Routing layers | signals M2 to M7 | M2 to M7, 606,120 um; sign-off routing passed | sign-off, run rtt_tile-8 |
-| Static IR drop | at most 3% per rail | 1.00% on VSS, 0.98% on VDD | sign-off, run rtt_tile-8 |
-| Power | (reported) | 54.7 mW on the workload at TT | sign-off, run rtt_tile-8 |
-| Scan | chains of at most 1,000 flops | 16 chains, longest 845 flops | `make check-scan`, run rtt_tile-8 |
-| Scan shift through every chain | every chain passes | passed, 16 chains, longest 845 shifts | `make check-scan`, run rtt_tile-8 |
-| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-8 |
-| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-8 |
-| Netlist against the RTL | sign-off `rtl` | passed; one point rests on 64 random runs | sign-off, run rtt_tile-8 |
+| Results against the reference model | bit for bit | all ten bench runs pass | sign-off bench, run rtt_tile-10 |
+| Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | sign-off, run rtt_tile-10 |
+| Mutants caught (all / control) | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off, run rtt_tile-10 |
+| Placed standard cells | about 52,000 (estimate); 178,000 planned | 89,355 after synthesis at `RAYS` = 16, the smallest size; 109,188 placed after the tree, hold repair and routing | sign-off, run rtt_tile-10 |
+| Core clock, setup at SS | 937.5 ps | +3.8 ps (func, SS); +146.6 ps at TT, +201.7 ps at FF | sign-off, run rtt_tile-10 |
+| Hold at SS and FF | 8 ps uncertainty | +12.2 ps at SS, +0.9 ps at FF, in func and in shift | sign-off, run rtt_tile-10 |
+| Hold margin after the ECO | 15 ps (specification) | 892 endpoints under 15 ps in func, 17 in shift, listed by cause; two input paths below 0 with the flow's extraction; not met | `runs/rtt_tile-8/hold_margin.tcl`, run rtt_tile-10 |
+| Port registers near the mean clock arrival | within 30 ps | worst 23.9 ps from the mean late arrival 464.7 ps at SS, 20.4 ps at FF (sign-off port skew: 30.6 ps against its 46.9 ps bar) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-10 |
+| Clock slew at clock pins | at most 60 ps at TT | 36.9 ps, 0 of 12,741 pins over | sign-off, run rtt_tile-10 |
+| Slew on data pins | the SDC's 250 ps | passed, worst 221.4 ps at SS | sign-off, run rtt_tile-10 |
+| Register file ports, worst slack at SS and FF | table | every port positive: least setup 23.7 ps (intake write, SS), least hold 15.3 ps (result write, FF) | `make port-table`, run rtt_tile-10 (`runs/rtt_tile-10/`) |
+| Outline | aspect 1.5, long edge south, 50% starting utilization, die at most 42,306 um2 | core 245.43 x 163.62 um, die 251.91 x 167.94 um = 42,305.8 um2, 50.2% starting utilization | sign-off goals and `flow/check_floorplan.py`, run rtt_tile-10 |
+| SLVT share | at most 25% of cells | 10.7% (11,664 of 109,188) | `flow/check_floorplan.py`, run rtt_tile-10 |
+| Routing layers | signals M2 to M7 | M2 to M7, 595,545 um; sign-off routing passed | sign-off, run rtt_tile-10 |
+| Static IR drop | at most 3% per rail | 1.01% on VDD, 0.99% on VSS | sign-off, run rtt_tile-10 |
+| Power | (reported) | 54.3 mW on the workload at TT (SRAM macros 26.7 mW, an estimate on their typical-only views) | sign-off, run rtt_tile-10 |
+| Scan | chains of at most 1,000 flops | 16 chains, longest 845 flops | `make check-scan`, run rtt_tile-10 |
+| Scan shift through every chain | every chain passes | passed, 16 chains, longest 845 shifts | `make check-scan`, run rtt_tile-10 |
+| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-10 |
+| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-10 |
+| Netlist against the RTL | sign-off `rtl` | passed; one point rests on random runs | sign-off, run rtt_tile-10 |
 
 ## Layout of the repository
 
