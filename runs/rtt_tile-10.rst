@@ -48,15 +48,17 @@ rtt_tile-9::
     eco slew: 3 drivers swapped to a faster flavour; 0 pins still above 240.0 ps, 0 above the SDC's 250.0 ps
     eco: 540 swaps in all; SLVT 11664 of 108798 core cells (10.7%)
 
-The ECO reads both corners in one session. Its -3.8 ps of hold is at SS on
-``scan_in[14]``; sign-off, one corner at a time, reads +12.2 ps there
-(below). Run rtt_tile-8 showed the same kind of gap (ECO -3.8 ps, sign-off
-+6.1 ps at SS).
+The ECO reads both corners in one session and reported a worst hold of
+-3.8 ps; sign-off, one corner at a time, reads every hold path positive
+(+12.2 ps at SS, +0.9 ps at FF, below). Run rtt_tile-8 showed the same kind
+of gap (ECO -3.8 ps, sign-off +6.1 ps at SS and +3.1 ps at FF).
 
 The hand-off views were then written. Sign-off's ``rebuilt`` compared them
 with the committed views of run rtt_tile-9: the two Liberty files matched
 (their ``comment`` attribute, which names the run, is not compared), and the
-LEF and the two SDC files differed only in the line that names the run.
+LEF and the two SDC files differed only in the line that names the run
+(``diff`` of each committed file of commit 16d1926 against the file of this
+run, as committed in 1c4e742).
 
 Sign-off
 --------
