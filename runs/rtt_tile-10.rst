@@ -192,5 +192,9 @@ Weaknesses
   the block keeps no margin for that.
 - The hold margin of 15 ps is missed on 892 endpoints in ``func`` and 17 in
   ``shift`` (above).
-- The ECO's own hold reading (-3.8 ps at SS) disagrees with sign-off's
-  (+12.2 ps); the ECO's session loads both corners at once.
+- The ECO's own hold reading (-3.8 ps) disagrees with sign-off's (every
+  path positive); the ECO's session loads both corners at once, which the
+  sign-off command's help on closing names as a cause of such gaps. The
+  ECO was not changed to read one corner at a time.
+- With the flow's extraction, two input paths read hold below 0 at FF
+  (section Hold margin).
