@@ -161,7 +161,12 @@ mutant verdicts (26 of 30 and 18 of 20 caught). The command has not been
 timed on the CI machine since this change. A later `.ci/run` at commit
 439d481 (the SRAM clock gates and the new synthesis and grid), from an empty
 build folder and held to 4 cores with `taskset`, passed in about 15 minutes
-while a layout run used the other cores.
+while a layout run used the other cores. At commit 431ffa2 (release 1.0's records), `.ci/run`
+from an empty build folder with an empty `HOME`, held to 8 cores with
+`taskset` on an otherwise idle machine, ran in about 15 minutes (17:48 to
+18:03 UTC); its exit status was not captured, and its log shows every part
+passing (unit benches, the `--only` sign-off run with coverage and mutants,
+the placement gate, `--early` and the floorplan check) and no make error.
 
 Other targets:
 
