@@ -16,10 +16,15 @@ Views
 ``make handoff-eco`` builds the views from the ECO's final database, the one
 that sign-off judges, into ``build/handoff/``; ``make handoff`` builds them
 from the flow's final database before the ECO. Set ``HANDOFF_RUN`` to the
-name of the run, because every view names it in its first lines together
-with the commit. ``make views`` copies the five small views into ``views/``,
-where they are committed. The layout, the netlist and the parasitics are
-never committed, so you take them from the build folder of the release run.
+name of the run, because every view names it in its first lines. The same
+lines name the commit of the design sources, which is the last commit that
+changed ``rtl/``, ``flow/``, ``Makefile`` or ``design.json``, and not the
+commit at which the run was made. Run rtt_tile-10, for example, was made at
+commit 16d1926, and its views name commit e9db870. Commits that change only
+documents or views therefore leave the views as they are. ``make views``
+copies the five small views into ``views/``, where they are committed. The
+layout, the netlist and the parasitics are never committed, so you take them
+from the build folder of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +70,8 @@ clock tree and extracted parasitics, one corner per OpenROAD session, in the
 driver stands in front of each pin. The block's clock tree is counted in the
 arcs, which start at the block's clock pins, so your clock tree ends at those
 pins.
-Each library names its run and commit in its ``comment`` attribute.
+Each library names its run and the commit of its design sources in its
+``comment`` attribute.
 
 The netlist is the flat final netlist of the block, without supply pins.
 

@@ -46,9 +46,11 @@ Hand-off views
 
 The views are written by ``flow/handoff.tcl`` from the ECO's final database,
 one OpenROAD session for each corner and mode. Each names the run and the
-commit in its first lines (the Liberty files in their ``comment``
-attribute). How to read them is given in the Caura-RTT integration notes,
-section Views.
+commit of its design sources in its first lines (the Liberty files in their
+``comment`` attribute). That commit is the last one that changed ``rtl/``,
+``flow/``, ``Makefile`` or ``design.json``, so the views of run rtt_tile-10
+name commit e9db870 although the run was made at commit 16d1926. How to
+read them is given in the Caura-RTT integration notes, section Views.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +104,11 @@ Sign-off's ``rebuilt`` check compares each committed view with the one just
 built, word for word for the LEF and SDC, and within 1% or 0.5 ps for the
 Liberty figures (the ``comment`` attribute is not compared). The first line
 of every view names the run, so the views match only when they come from an
-identical database with the same ``HANDOFF_RUN``. A first run cannot pass the
-check with views that it builds itself, because they can be committed only
-after it. You commit them and run sign-off again on the same build folder
+identical database with the same ``HANDOFF_RUN``. The commit named there
+changes only with the design sources, so a commit of documents or views
+alone, such as the release commit, leaves the views comparable. A first run
+cannot pass the check with views that it builds itself, because they can be
+committed only after it. You commit them and run sign-off again on the same build folder
 (``make signoff HANDOFF_RUN=rtt_tile-N``, which keeps every stage whose
 inputs are unchanged): the views are then rebuilt from the same database
 and must equal the committed ones.

@@ -1297,9 +1297,12 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 Synthesis maps to RVT cells. Repair may swap cells to LVT without limit and
-to SLVT only while SLVT cells stay at most 25% of all cells (13,000 of
-52,000). The cap limits how far swaps can help the select path, the register
-file reads and the FP32 transform, so those must meet timing by structure.
+to SLVT only while SLVT cells stay at most 25% of all standard cells. Run
+rtt_tile-10 placed 109,188 standard cells (89,355 after synthesis), which
+puts the cap at 27,297 cells. That run had 11,664 SLVT cells (10.7%), as
+measured by ``flow/check_floorplan.py``. The cap limits how far swaps can
+help the select path, the register file reads and the FP32 transform, so
+those must meet timing by structure.
 
 Verification
 ------------

@@ -50,5 +50,5 @@ PORTS_DOC ?= doc/ports.rst
 
 ports:
 	PORTS_DB=$(abspath $(PORTS_DB)) PORTS_DOC=$(abspath $(PORTS_DOC)) FLOW_SDC=$(abspath flow/rtt_tile.sdc) \
-	  HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_COMMIT='$(HANDOFF_COMMIT)' \
+	  HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_COMMIT='$(HANDOFF_COMMIT)' HANDOFF_SOURCE='$(HANDOFF_SOURCE)' \
 	  openroad -exit -no_init flow/port_list.tcl

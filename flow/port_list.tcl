@@ -135,7 +135,12 @@ set rows [lsort -command {apply {{a b} {
   return [expr {[lindex $a 0] eq "west" ? -$order : $order}]
 }}} $rows]
 
-set run "run $::env(HANDOFF_RUN) (commit $::env(HANDOFF_COMMIT))"
+set sources "the last commit that changed ``rtl/``, ``flow/``, ``Makefile`` or ``design.json``"
+if {$::env(HANDOFF_SOURCE) eq $::env(HANDOFF_COMMIT)} {
+  set run "run $::env(HANDOFF_RUN), design sources at commit $::env(HANDOFF_SOURCE)\n($sources)"
+} else {
+  set run "run $::env(HANDOFF_RUN) (commit $::env(HANDOFF_COMMIT), as given by\nHANDOFF_COMMIT), with design sources at commit $::env(HANDOFF_SOURCE)\n($sources)"
+}
 set sink [open $::env(PORTS_DOC) w]
 puts $sink "Caura-RTT ports"
 puts $sink "==============="

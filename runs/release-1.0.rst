@@ -5,9 +5,9 @@ Release 1.0 is commit 1c4e742. It differs from commit 16d1926, which run
 rtt_tile-10 laid out (``rtt_tile-10.rst``), only in files that the layout is
 not built from: the views of that run, its sign-off record
 (``runs/signoff.csv``), the empty pending list, the port tables and the
-layout picture. Two runs were made on it, side by side, in the checkout
-``/work/rel10`` after ``git pull`` to 1c4e742 (``git status`` clean), on run
-rtt_tile-10's build folder.
+layout picture. Two runs were made on it, side by side, in the clone of
+run rtt_tile-10, moved from commit 16d1926 to 1c4e742 by ``git pull``
+(``git status`` clean), on that run's build folder.
 
 ``make signoff HANDOFF_RUN=rtt_tile-10``
 ----------------------------------------
@@ -30,10 +30,11 @@ ones written again), ``record`` 18 of 18 against ``runs/signoff.csv``,
 ``goals`` 3 of 3 and ``faults`` 5 of 5. Every figure of the report equals
 run rtt_tile-10's but the bench's RTL simulation time. The excerpt is
 ``release-1.0/make-signoff-summary.txt``. ``make checks`` then passed
-every check, with the same lines as in run rtt_tile-10::
+every check, with the same lines as in run rtt_tile-10 (paths are shown
+from the top of the checkout)::
 
-    SCAN CHECK PASSED: 16 chains, longest 845 flops, on /work/rel10/build/checks/scan/scan_netlist.v (319 s)
-    RESET CHECK PASSED: both core apb on /work/rel10/build/rtt_tile-eco/results/1_2_yosys.v in 32 s
+    SCAN CHECK PASSED: 16 chains, longest 845 flops, on build/checks/scan/scan_netlist.v (319 s)
+    RESET CHECK PASSED: both core apb on build/rtt_tile-eco/results/1_2_yosys.v in 32 s
     FLOORPLAN CHECK PASSED
     latency: core_clk: every port register within 30 ps of the mean late arrival 464.7 ps (worst 23.9 ps)
     latency: apb_clk: every port register within 30 ps of the mean late arrival 80.1 ps (worst 2.6 ps)

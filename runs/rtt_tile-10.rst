@@ -2,8 +2,8 @@ Run rtt_tile-10: make signoff from an empty build folder
 =========================================================
 
 This run is ``make signoff HANDOFF_RUN=rtt_tile-10`` in a new clone of the
-repository at commit 16d1926 (``/work/rel10``), with an empty build folder
-(a link to a folder under ``/var/cache``) and the flow's twelve threads. It
+repository at commit 16d1926, with an empty build folder (a link to a
+folder outside the checkout) and the flow's twelve threads. It
 lays out the design of run rtt_tile-9, whose build was lost before its
 sign-off step (``rtt_tile-9.rst``): commit 16d1926 differs from e9db870,
 the commit of that run's ECO, only in ``views/`` and the sign-off

@@ -50,8 +50,9 @@ The tree stage's hook (``flow/cts.tcl`` of d7f1230):
 Trial of the next flow on its placement
 ---------------------------------------
 
-Its ``3_place.odb`` was given to the tree stage and global routing in
-``/var/cache`` (three threads, outside make) with the flow of c0fc645: the
+Its ``3_place.odb`` was given to the tree stage and global routing in a
+scratch folder outside the checkout (three threads, without make) with the
+flow of c0fc645: the
 balance shared with the routed-database ECO (``flow/port_balance.tcl``: no
 pin moves, an overshooting delay buffer is taken out again, late groups on a
 smaller leaf buffer get it sized up), ``scan_en`` setup not timed in the

@@ -3,8 +3,8 @@ Run rtt_tile-4: make signoff from a clean checkout, through global routing
 
 ``make signoff`` started at 04:35 UTC in a clean checkout of commit 2fb4f6d
 (RTL of d0db54e, frozen), twelve threads, seed 42, with an empty build folder
-under ``/var/cache``. During synthesis the checkout was fast-forwarded to
-3d9aec8, which changed only ``flow/grt.tcl`` (a retry of the global route
+(a link to a folder outside the checkout). During synthesis the checkout was
+fast-forwarded to 3d9aec8, which changed only ``flow/grt.tcl`` (a retry of the global route
 stage's legalizations); the route stage, the first to read that file,
 started after it. Neither retry was needed in this run: no legalization
 failed. The target runs the stages, the routed-database ECO, the hand-off

@@ -3,7 +3,8 @@ Run rtt_tile-5: make signoff from a clean checkout, to its verdict
 
 ``make signoff`` from a clean checkout of commit b13f92b (RTL of d0db54e,
 frozen) on a new machine, twelve threads, seed 42, with an empty build folder
-under ``/var/cache``, started 14:21 UTC and reached its verdict at 17:16.
+(a link to a folder outside the checkout), started 14:21 UTC and reached its
+verdict at 17:16.
 The flow's stages repeated run rtt_tile-4 exactly (the same 440.3 to
 528.4 ps of port registers before the tree's balance, 15,770 hold buffers,
 the same seven detailed-route passes down to 0 violations, the same ECO

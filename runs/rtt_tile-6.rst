@@ -86,7 +86,7 @@ stopped at 20:25, to take that miss out rather than list it.
 2e063e7 with main's ``flow/vt_swap.tcl``, ``flow/eco.tcl`` and
 ``signoff/pending`` of commit 6120c0f; main merges it) takes back hold swaps on or
 beside the worst setup path until setup is at least 0. Tried first on a
-copy of this run's routed database (``/var/cache/caura-rtt/ecotry6``), then
+copy of this run's routed database in a folder outside the checkout, then
 in the run: two swaps taken back, setup +6.4 ps, hold +5.1 ps, 216 swaps,
 SLVT 10,738 of 108,674 cells (9.9%); 479 s with the final stage and GDS.
 The second ``make signoff`` in the same checkout kept every stage up to

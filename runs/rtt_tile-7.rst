@@ -1,7 +1,7 @@
 Run rtt_tile-7: make signoff with the ECO's slew step
 =====================================================
 
-``make signoff`` in a clean checkout of commit 18425be (``/work/rel7``),
+``make signoff`` in a clean checkout of commit 18425be,
 with an empty build folder, started 22:36 UTC on 2026-12-24; twelve
 threads, seed 42. Changes against run rtt_tile-6:
 
@@ -23,7 +23,7 @@ Before the run, a global route from run rtt_tile-6's tree-stage database
 with the new ``flow/grt.tcl`` printed the same repair table and 763,210 um,
 and it was stopped there. The ECO's final database is byte-identical to the
 one that the same ECO wrote on a copy of run rtt_tile-6's routed database
-(``/var/cache/caura-rtt/ecotry7``), on which a whole ``signoff run`` had
+in a folder outside the checkout, on which a whole ``signoff run`` had
 ended SIGNOFF OPEN before this run reached its sign-off.
 
 Stages

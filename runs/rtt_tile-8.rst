@@ -2,7 +2,7 @@ Run rtt_tile-8: the closure fixes through layout and sign-off
 ==============================================================
 
 This run built the design of commit 9c34d7b with ``make signoff
-HANDOFF_RUN=rtt_tile-8`` in a clean checkout (``/work/rel8``, build folder
+HANDOFF_RUN=rtt_tile-8`` in a clean checkout (build folder
 empty at its start, twelve threads, seed 42). It brings together, for the
 first time in one layout:
 

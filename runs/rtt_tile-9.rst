@@ -1,8 +1,8 @@
 Run rtt_tile-9: the frozen outline, the macro clock gates' buffers and sizes, and the ECO's setup guard
 =======================================================================================================
 
-This run built the design in a clean clone of the repository
-(``/work/rel9``, build folder empty at its start, twelve threads, seed 42).
+This run built the design in a clean clone of the repository (build
+folder empty at its start, twelve threads, seed 42).
 It brings into one layout:
 
 - the frozen outline (core 245.43 x 163.62 um, die 251.91 x 167.94 um) that

@@ -7,9 +7,9 @@ rtt_tile-6 and rtt_tile-7 it left more than 7,000 registers unproved. Every
 run below is ``signoff run signoff/rtt_tile.toml --only rtl -j 4`` (or
 ``-j 2``) on a scratch work folder whose ``results/6_final.odb`` is the
 synthesized database, with ``results/1_2_yosys.v`` beside it. The folders
-are ``/var/cache/caura-rtt/rtlA`` (run A) and ``rtl-equiv/keep1``,
-``rtl-equiv/mem``, ``rtl-equiv/mem_nofsm``, ``rtl-equiv/nokeep_run`` and
-``rtl-equiv/commit_run`` under the same cache.
+are ``rtlA`` (run A) and ``rtl-equiv/keep1``, ``rtl-equiv/mem``,
+``rtl-equiv/mem_nofsm``, ``rtl-equiv/nokeep_run`` and
+``rtl-equiv/commit_run``, all in one folder outside the checkout.
 
 Cause
 -----

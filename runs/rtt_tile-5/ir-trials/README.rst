@@ -9,7 +9,8 @@ grid script (``PDN_VARIANT``), then writes the database (``OUT_DB``).
 wrote (``power/instances.tsv``, plus the configured macro power), the layer
 resistances that sign-off printed in its IR log, feed points at the
 configured ``[power]`` sources, and runs ``analyze_power_grid`` on one net.
-Paths point at the build folders of this session's runs. The feed-point
+Paths start from the top of the checkout in which run rtt_tile-5 was made
+at commit b13f92b, whose ``build/`` holds that run's results. The feed-point
 variant "every strap" replaced the line that sets ``xs`` by one that puts a
 point on every M9 strap of the net (21.6 um apart).
 

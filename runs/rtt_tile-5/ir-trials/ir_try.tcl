@@ -1,7 +1,7 @@
 # Scratch experiment, not part of the project: static drop of one net of
 # rtt_tile-5's final database with a changed power grid (PDN_VARIANT).
 set net_name $::env(IR_NET)
-read_db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "/var/cache/caura-rtt/release/build/rtt_tile-eco/results/6_final.odb"}]
+read_db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "build/rtt_tile-eco/results/6_final.odb"}]
 if {[info exists ::env(IR_LIBS)]} { foreach vt {LVT RVT SLVT} {
   foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_*.lib*]] { read_liberty $lib } }
 }
@@ -22,7 +22,7 @@ foreach other [$block getNets] {
   if {[$other getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
 }
 set extra {fakeram_256x128 0.002 fakeram7_64x256 0.0016 fakeram7_128x64 0.0008 fakeregfile_64x64 0.0006}
-set f [open /var/cache/caura-rtt/release/build/signoff/rtt_tile/power/instances.tsv]
+set f [open build/signoff/rtt_tile/power/instances.tsv]
 gets $f
 set watts [dict create]
 while {[gets $f line] >= 0} {
