@@ -71,3 +71,23 @@ port-table-record: port-table
 	@test -n "$(RUN)" && test "$(RUN)" != unnamed || { echo "port-table-record: name the run with RUN=rtt_tile-N"; exit 1; }
 	@mkdir -p runs/$(RUN)
 	cp $(CHECKS_WORK)/port_table_ss.rst $(CHECKS_WORK)/port_table_ff.rst runs/$(RUN)/
+
+# Hold slack against the specification's 15 ps margin, each mode and corner
+# in a session of its own; the lists go to build/checks/hold_MODE_CORNER.tsv
+HOLD_DB   ?= $(CHECK_RESULTS)/6_final.odb
+HOLD_SPEF ?= $(wildcard $(basename $(HOLD_DB)).spef)
+
+.PHONY: check-hold
+check-hold:
+	@mkdir -p $(CHECKS_WORK)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(CHECK_ENV) CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(HOLD_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      HOLD_OUT=$(CHECKS_WORK)/hold_$${mode}_$$corner.tsv $(CHECK_OPENROAD) checks/hold_margin.tcl \
+	      > $(CHECKS_WORK)/hold_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^hold: (PASS|FAIL)' $(CHECKS_WORK)/hold_$${mode}_$$corner.log \
+	      || { echo "hold: $$mode $$corner gave no verdict, see $(CHECKS_WORK)/hold_$${mode}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

@@ -263,6 +263,44 @@ Seen to fail: with the file's flops and clock-gate enables given two cycles
 database, the intake and writeback ports read 964.4 and 1,118.2 ps of setup
 slack at SS and failed.
 
+Hold margin
+-----------
+
+The specification keeps 15 ps of hold slack on every endpoint at SS and FF,
+in both modes, because flat timing at the chip reads hold a few picoseconds
+worse than the block alone. Sign-off judges hold against 0 only, so
+``make check-hold`` lists every endpoint under the margin. It runs
+``checks/hold_margin.tcl`` once for each mode and corner, each in a session of
+its own, on ``HOLD_DB`` (``6_final.odb``) with the SPEF beside it, and writes
+``build/checks/hold_MODE_CORNER.tsv`` with each endpoint's slack, start point,
+the number of cells between and a cause (input port, scan link flop to flop,
+scan link through cells, register data path, macro input, clock-gate
+enable). It prints one ``hold: PASS`` or ``hold: FAIL`` line for each session
+and fails if any session fails. ``HOLD_WORST=N`` lists the worst N endpoints
+whatever their slack, which is what the run records compare.
+
+Each session times the design as sign-off does, and
+``checks/sta_setup.tcl``, which the other OpenROAD checks share, does the
+same:
+
+- one corner's Liberty files only, since two corners in one session mix
+  their delays;
+- the parasitics before the constraints, because the SDC's port budgets take
+  the register nearest the mean clock arrival as their reference, and that
+  register must be chosen on the extracted wires;
+- on-chip-variation analysis, so that the clock path common to launch and
+  capture loses its derate pessimism;
+- a run-time copy of the kit's register libraries in
+  ``build/checks/liberty/`` in which the clock gate's falling arc has no
+  condition. The kit gives the ``CLK`` to ``GCLK`` arc of ``ICGx*`` the
+  condition ``ENA + !ENA * SE``, and OpenSTA disables the arc when shift mode
+  holds ``SE`` at 1, so without the copy every register behind a clock gate
+  would go untimed in ``shift``.
+
+This check is not part of ``make checks``. Release 1.0 misses the margin
+(run rtt_tile-10), and the release notes list what each release leaves
+under it.
+
 Faults
 ------
 
