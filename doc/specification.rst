@@ -974,11 +974,28 @@ repair in run rtt_tile-3.
 
 The flow repairs hold at SS and FF to 15 ps above the 8 ps uncertainty. The
 margin is meant to cover the change from the flow's estimated parasitics to
-the extracted ones. Note that the flow loads both corners in one session.
-Timed one corner at a time after global routing in run rtt_tile-2, FF hold
-missed by 3.9 ps on paths that the flow had repaired, so a last hold repair
-is made on the routed database with the extracted parasitics of both
+the extracted ones, and the 4 to 6 ps by which flat timing at the chip reads
+hold worse than the block alone. Note that the flow loads both corners in one
+session. Timed one corner at a time after global routing in run rtt_tile-2,
+FF hold missed by 3.9 ps on paths that the flow had repaired, so a last hold
+repair is made on the routed database with the extracted parasitics of both
 corners (``flow/eco.tcl``).
+
+Three more steps keep the margin through routing. In the flow's own mode the
+inputs have a least outside delay of -10 ps instead of 0, because sign-off
+picks the reference register of the port budgets again on the extracted
+wires: in run rtt_tile-10 the 290 input paths that ended under the margin
+had lost a median of 11 ps after global routing. The global-route stage ends
+with its own hold pass (``flow/grt_hold.tcl``). It reads the SDC again on the
+global-route estimates, so that the budgets count from the register nearest
+the mean on those wires, and repairs hold to the margin again, for up to
+three rounds, because each repair's legalization and incremental route take
+some of it back. On run rtt_tile-10's global-route database the first round
+took the worst hold at FF from -9.5 to 15.0 ps, legalization left 11.6 ps,
+and the next two rounds ended at 15.0 ps (run rtt_tile-11). A wider margin
+there was tried and dropped: at 20 ps the pass found 5,086 endpoints under
+it. The routed ECO reads each corner's parasitics before the SDC for the same
+reason as the sign-off modes.
 
 That last repair changes threshold-voltage flavours only, since the kit's
 LVT, RVT and SLVT cells of one function share their footprint and pins and

@@ -74,6 +74,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold.tcl
 
 # run control
 export NUM_CORES = 12

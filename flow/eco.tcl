@@ -43,12 +43,9 @@ proc eco_report {label} {
 # The flow's cell choices: a fresh session has no dont-use list
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The tree is built: time the ports against it (flow mode, scan enable free)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-
+# Read each corner's parasitics before the constraints
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which must be chosen on the extracted wires as sign-off chooses it.
 set block [ord::get_db_block]
 set routed [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
 if {$routed} {
@@ -56,7 +53,14 @@ if {$routed} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
   puts "eco: parasitics from $::env(ECO_SPEF) at both corners"
-} else {
+}
+
+# The tree is built: time the ports against it (flow mode, scan enable free)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+if {!$routed} {
   estimate_parasitics -placement
   puts "eco: no ECO_SPEF, parasitics estimated from placement"
 }

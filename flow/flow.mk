@@ -52,7 +52,7 @@ $(eval $(call flow_stage,synth,$(FLOW_COMMON) flow/synth_keep.tcl $(RTL_SOURCES)
 $(eval $(call flow_stage,floorplan,$(FLOW_COMMON) flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,2_floorplan.odb,do-floorplan,synth))
 $(eval $(call flow_stage,place,$(FLOW_COMMON) flow/scan.tcl flow/place_check.tcl,3_place.odb,do-place,floorplan))
 $(eval $(call flow_stage,cts,$(FLOW_COMMON) flow/cts.tcl flow/port_balance.tcl,4_cts.odb,do-cts,place))
-$(eval $(call flow_stage,route,$(FLOW_COMMON) flow/grt.tcl,5_route.odb,do-route,cts))
+$(eval $(call flow_stage,route,$(FLOW_COMMON) flow/grt.tcl flow/grt_hold.tcl,5_route.odb,do-route,cts))
 $(eval $(call flow_stage,final,$(FLOW_COMMON) flow/final.tcl,6_final.gds,do-finish do-gds,route))
 
 # Global placement alone

@@ -70,6 +70,13 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
+# Give input hold 10 ps more in the flow
+# Sign-off picks the reference register again on the extracted wires, and in
+# run rtt_tile-10 the input paths into the tile read 11 ps less hold slack at
+# FF after routing than global routing had estimated (median of the 290 input
+# ports that ended under the 15 ps margin). The sign-off modes keep 0.
+set input_hold_early [expr {$mode eq "flow" ? 10.0 : 0.0}]
+
 proc budget {outside delay ports} {
   set inputs {}
   set outputs {}
@@ -82,7 +89,7 @@ proc budget {outside delay ports} {
   }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $delay $inputs
-    set_input_delay {*}$outside -min 0.0 $inputs
+    set_input_delay {*}$outside -min [expr {-$::input_hold_early}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $delay $outputs

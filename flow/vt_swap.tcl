@@ -125,17 +125,17 @@ proc vts_try_register {inst output setup_keep margin} {
   return 1
 }
 
-# A capturing register to a slower flavour, for a hold miss (slack below 0)
+# A capturing register to a slower flavour, for an endpoint under the margin
 # on a path with no cell to slow, such as an input port through a repeater
 # of the slowest flavour to a scan input. The slower register needs more hold
 # time on some inputs and less on others, so the swap is kept only if the
 # endpoint's hold slack rises, setup through the register's output and into
 # each of its inputs keeps setup_keep, and no other input's hold falls below
-# the smaller of its slack before and 0. In run rtt_tile-9's ECO the first
+# the smaller of its slack before and the margin. In run rtt_tile-9's ECO the first
 # flop of scan chain 14 (u_ray_state_file.g_slot[11].node_field[6]) missed
 # hold at SS by 8.7 ps from scan_in[14] through a BUFx16f in RVT; as RVT the
 # flop read -3.8 ps.
-proc vts_try_capture {inst endpoint setup_keep} {
+proc vts_try_capture {inst endpoint setup_keep margin} {
   set cell [get_cells $inst]
   set master [get_property $cell ref_name]
   if {![regexp {^(DFF|SDF)} $master]} {
@@ -163,7 +163,7 @@ proc vts_try_capture {inst endpoint setup_keep} {
     }
   }
   foreach pin $inputs hold $holds {
-    if {[vts_setup_slack $pin] < $setup_keep || ($pin ne $endpoint && [vts_hold_pin $pin] < min($hold, 0.0))} {
+    if {[vts_setup_slack $pin] < $setup_keep || ($pin ne $endpoint && [vts_hold_pin $pin] < min($hold, $margin))} {
       set keep 0
     }
   }
@@ -248,13 +248,13 @@ proc vts_repair_hold {margin setup_keep rounds} {
           }
         }
       }
-      # Still nothing and a miss: the capturing register
-      if {!$done && $slack < 0.0 && [llength $pins]} {
+      # Still nothing: the capturing register
+      if {!$done && [llength $pins]} {
         set endpoint [lindex $pins 0]
         set inst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
         if {![info exists captured($inst)]} {
           set captured($inst) 1
-          if {[vts_try_capture $inst $endpoint $setup_keep]} {
+          if {[vts_try_capture $inst $endpoint $setup_keep $margin]} {
             incr swaps
             incr captures
           }
