@@ -56,10 +56,18 @@ picture:
 	@echo "picture: $(PICTURE_DB) -> $(PICTURE_PNG)"
 
 # Sign-off: the tile from its sources through the routed-database ECO to GDS,
-# the command on the ECO's results, then the project's own checks on them
+# then the command and the project's own checks side by side on the ECO's results
+# The checks write to a folder of their own, since sign-off's fault runs use
+# build/checks at the same time.
+SIGNOFF_RUN_JOBS ?= 12
 .PHONY: signoff
 signoff: handoff-eco
-	@status=0; \
-	signoff run $(CONFIG) -j 8 -D flow_work=$(ECO_WORK) || status=1; \
-	$(MAKE) --no-print-directory checks FLOW_WORK=$(ECO_WORK) || status=1; \
+	@mkdir -p build; \
+	{ $(MAKE) --no-print-directory checks FLOW_WORK=$(ECO_WORK) CHECKS_WORK=build/checks-signoff \
+	    > build/checks-signoff.log 2>&1; echo $$? > build/checks-signoff.status; } & \
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) -D flow_work=$(ECO_WORK) || status=1; \
+	wait; \
+	cat build/checks-signoff.log; \
+	test "$$(cat build/checks-signoff.status)" = 0 || { echo "checks: FAILED"; status=1; }; \
 	exit $$status

@@ -4,7 +4,6 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unnamed
 HANDOFF_SOURCE := $(shell git log -1 --format=%h -- rtl flow Makefile design.json 2>/dev/null)$(if $(shell git status --porcelain -- rtl flow Makefile design.json 2>/dev/null),-modified)
 HANDOFF_COMMIT ?= $(HANDOFF_SOURCE)
-HANDOFF_SESSIONS := slow fast func_fast shift_fast func shift
 VIEWS_DIR ?= views
 VIEW_FILES := rtt_tile.lef rtt_tile_slow.lib rtt_tile_fast.lib rtt_tile_func.sdc rtt_tile_shift.sdc
 
@@ -18,18 +17,28 @@ handoff-eco: eco
 
 # Write each view in a session of its own: SS for the slow Liberty view, the
 # abstract and the netlist, FF for the fast view, and SS for each mode's SDC,
-# which takes the FF reference registers from a session at FF before it.
+# which takes the FF reference registers from a session at FF before it. The
+# sessions of each group run side by side.
 # HANDOFF_RUN names the run in every view's first lines.
+HANDOFF_GROUPS := "slow fast func_fast shift_fast" "func shift"
+
 handoff-views:
 	@test -n "$(FLOW_RESULTS_DIR)" || { echo "handoff: set FLOW_RESULTS_DIR"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	@for session in $(HANDOFF_SESSIONS); do \
-	  echo "handoff: $$session session"; \
-	  FLOW_RESULTS=$(abspath $(FLOW_RESULTS_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_SDC=$(abspath flow/rtt_tile.sdc) \
-	    HANDOFF_SESSION=$$session HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_COMMIT='$(HANDOFF_COMMIT)' HANDOFF_SOURCE='$(HANDOFF_SOURCE)' \
-	    openroad -exit -no_init flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$session.log 2>&1 \
-	    || { echo "handoff: $$session session failed, see $(HANDOFF_DIR)/handoff_$$session.log"; exit 1; }; \
+	@for group in $(HANDOFF_GROUPS); do \
+	  for session in $$group; do \
+	    echo "handoff: $$session session"; \
+	    FLOW_RESULTS=$(abspath $(FLOW_RESULTS_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_SDC=$(abspath flow/rtt_tile.sdc) \
+	      HANDOFF_SESSION=$$session HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_COMMIT='$(HANDOFF_COMMIT)' HANDOFF_SOURCE='$(HANDOFF_SOURCE)' \
+	      openroad -exit -no_init flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$session.log 2>&1 \
+	      || touch $(HANDOFF_DIR)/failed_$$session & \
+	  done; \
+	  wait; \
+	  for session in $$group; do \
+	    test ! -f $(HANDOFF_DIR)/failed_$$session \
+	      || { echo "handoff: $$session session failed, see $(HANDOFF_DIR)/handoff_$$session.log"; exit 1; }; \
+	  done; \
 	done
 	cp $(FLOW_RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/rtt_tile.gds
 	cp $(FLOW_RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/rtt_tile_slow.spef

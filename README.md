@@ -15,24 +15,49 @@ the ray SRAM in the south-west corner, the four node data SRAMs in the
 south-east, the tag SRAM above them and the four stack register files along
 the north edge.
 
-**Status: signed off, release 1.0.** Release 1.0 is commit 1c4e742. Both of
-its sign-off runs end `SIGNOFF PASS rtt_tile: 31 passed; not applicable:
-frozen, antenna, levels`, and every project check passed.
-Its `make signoff HANDOFF_RUN=rtt_tile-10` ran in a clean checkout of that
-commit on the build folder of run rtt_tile-10, which keeps every stage
-whose inputs are unchanged, and `signoff run signoff/rtt_tile.toml
---release` ran on the same results (`runs/release-1.0.rst`). Run
-rtt_tile-10 (`runs/rtt_tile-10.rst`) is the `make signoff` of commit
-16d1926 from an empty build folder that made the layout: every measured
-sign-off item passed there, and its verdict failed only on the pending rows
-of run rtt_tile-8, under which nothing failed any more, and on the
-committed views, which still named run rtt_tile-9. `signoff/pending` is
-empty.
+## Releases
 
-What is not met, though sign-off does not judge it: the specification's
-15 ps hold margin (892 endpoints under it at FF in func, 17 in shift,
-listed with their causes in `runs/rtt_tile-10/`), and, timed with the
-flow's own extraction rather than sign-off's, two input paths read hold
+| Release | Commit | Layout | Signed off | Open at the release |
+|---|---|---|---|---|
+| 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (892 endpoints under it at FF in func, 17 in shift); two input paths below 0 at FF with the hand-off SPEF |
+| 1.1 | not released | | | work in progress on the main branch, below |
+
+**Status: release 1.0 is signed off; release 1.1 is in progress and not
+signed off.** The main branch no longer builds release 1.0's layout, because
+its flow has changed. To build release 1.0, check out commit 1c4e742 and run
+`make signoff HANDOFF_RUN=rtt_tile-10` from an empty build folder; its
+README, release notes (`doc/release.rst`) and records describe that release.
+Run rtt_tile-10 (`runs/rtt_tile-10.rst`) made its layout, and
+`runs/release-1.0.rst` records its two sign-off runs, both ending SIGNOFF
+PASS. `signoff/pending` is empty.
+
+Release 1.1 keeps release 1.0's RTL, outline, floorplan, pins and grid, and
+changes how hold is repaired and read. The changes on the main branch so far,
+which no `make signoff` has yet laid out:
+
+- The project's timing sessions (`checks/sta_setup.tcl`, the ECO) read the
+  parasitics before the constraints, as sign-off does, so the port budgets
+  count from the register that sign-off picks. Release 1.0's hold-margin
+  script and ECO read the constraints first.
+- `make check-hold` lists every endpoint under the specification's 15 ps
+  hold margin, one session for each mode and corner, with a run-time copy of
+  the kit's clock-gate view that keeps the registers behind clock gates timed
+  in shift (`doc/checks.rst`).
+- The flow times inputs with 10 ps more hold in its own mode, and the
+  global-route stage ends with a hold pass after its legalization
+  (`flow/grt_hold.tcl`); the ECO's swaps may slow a capturing register for
+  any endpoint under the margin.
+- `make signoff` runs the project's checks beside the sign-off command, and
+  the hand-off sessions run in two groups side by side.
+
+Run rtt_tile-11 (`runs/rtt_tile-11.rst`) rebuilt release 1.0's layout from
+commit 59882b2 to compare the hold readings and find where the margin is
+lost. What each release leaves open is in `doc/release.rst`.
+
+What release 1.0 does not meet, though sign-off does not judge it: the
+specification's 15 ps hold margin (892 endpoints under it at FF in func, 17
+in shift, listed with their causes in `runs/rtt_tile-10/`), and, timed with
+the flow's own extraction rather than sign-off's, two input paths read hold
 below 0 at FF (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Sign-off
 reads hold at FF at +0.9 ps, positive with little room.
 
@@ -180,13 +205,14 @@ Other targets:
 | `make mutants` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when the content of its inputs changes |
 | `make global-place` | global placement alone (ORFS steps 3_1 to 3_3, scan stitching included), the stage at which CI stops; it writes the same `3_3_place_gp.odb` as `make place` |
-| `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire, taking back any swap that costs setup, then swapping the drivers of edges above 240 ps to a faster flavour (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
+| `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners, read before the constraints: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire, taking back any swap that costs setup, then swapping the drivers of edges above 240 ps to a faster flavour (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF under both corner names and one SDC for each mode in `build/handoff/`, from the flow's final database (`make handoff-eco`: from the ECO's); set `HANDOFF_RUN` to the run's name, which every view carries (`doc/integration.rst`) |
 | `make views` | copies the LEF, the two Liberty files and the two SDCs from `build/handoff/` to `views/`, which is committed |
 | `make ports` | `doc/ports.rst`, every port with its edge, layer, position, clock and budget, from the ECO's final database |
 | `make port-table-record RUN=rtt_tile-N` | the register file port table at SS and FF, copied to `runs/rtt_tile-N/` |
 | `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, register file port table (`doc/checks.rst`) |
-| `make signoff` | the tile from its sources through the ECO to GDS, the hand-off views, the whole `signoff run` on the ECO's results (`-D flow_work=build/rtt_tile-eco`), then `make checks` on them; give `HANDOFF_RUN=rtt_tile-N` so that the views name the run (`doc/release.rst`) |
+| `make check-hold` | every endpoint under the specification's 15 ps hold margin, in func and shift at SS and FF, one session each, into `build/checks/hold_MODE_CORNER.tsv`; fails on any; not part of `make checks` while a release misses the margin (`doc/checks.rst`) |
+| `make signoff` | the tile from its sources through the ECO to GDS, the hand-off views, then the whole `signoff run` on the ECO's results (`-D flow_work=build/rtt_tile-eco`, `SIGNOFF_RUN_JOBS` jobs, 12 unless set) and `make checks` on them side by side, the checks into `build/checks-signoff/`; give `HANDOFF_RUN=rtt_tile-N` so that the views name the run (`doc/release.rst`) |
 | `make picture` | a 720-pixel picture of a saved database |
 
 Make `build/` a link to a folder outside the checkout if you want results to
