@@ -11,7 +11,8 @@ ECO_ABS  := $(abspath $(ECO_WORK))
 ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
-# route: new cells and an incremental detailed route
+# route: new cells and an incremental detailed route; swap_route: the swaps,
+# then buffers and an incremental detailed route for what they left
 ECO_MODE ?= swap
 # Port registers are balanced to this distance from the mean (ps)
 ECO_PORT_TARGET ?= 25

@@ -2,7 +2,8 @@
 #
 # ECO_MODE=swap (the default, see flow/eco.mk) changes only cell flavours,
 # by flow/vt_swap.tcl, and keeps every wire. ECO_MODE=route runs the steps
-# below.
+# below, and ECO_MODE=swap_route runs them after the swaps, without the
+# balance, for the endpoints that the swaps left under the margin.
 #
 # Reads the routed database of the flow (5_eco_in.odb, a copy of 5_route.odb)
 # with the extracted parasitics of the final stage, then:
@@ -70,7 +71,11 @@ eco_report "before"
 # On this tile an incremental detailed route takes as long as a full one
 # (each pass visits the whole die, about 35 minutes), so the default ECO
 # keeps every wire and cell place, and only changes flavours.
-if {$routed && (![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "swap")} {
+set mode swap
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+if {$routed && $mode in {swap swap_route}} {
   source [file join [file dirname [info script]] vt_swap.tcl]
   eco_step "balance the port registers by clock buffer flavours"
   puts "eco balance: [vts_balance_ports $::env(ECO_PORT_TARGET) 0.0 6]"
@@ -93,10 +98,14 @@ if {$routed && (![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "swap")} {
     }
   }
   puts [format "eco: %d swaps in all; SLVT %d of %d core cells (%.1f%%)" [array size ::vts_swapped] $slvt $cells [expr {100.0 * $slvt / $cells}]]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
-  eco_step "done"
-  exit 0
+  # Buffer what the swaps left under the margin (ECO_MODE=swap_route)
+  if {$mode eq "swap"} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+    eco_step "done"
+    exit 0
+  }
+  set ::env(ECO_BALANCE) 0
 }
 
 # Note each cell's master and place before the edits
