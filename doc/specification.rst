@@ -990,11 +990,11 @@ with its own hold pass (``flow/grt_hold.tcl``). It reads the SDC again on the
 global-route estimates, so that the budgets count from the register nearest
 the mean on those wires, and repairs hold to the margin again, for up to
 three rounds, because each repair's legalization and incremental route take
-some of it back. On run rtt_tile-10's global-route database the first round
-took the worst hold at FF from -9.5 to 15.0 ps, legalization left 11.6 ps,
-and the next two rounds ended at 15.0 ps (run rtt_tile-11). A wider margin
-there was tried and dropped: at 20 ps the pass found 5,086 endpoints under
-it. The routed ECO reads each corner's parasitics before the SDC for the same
+some of it back. In run rtt_tile-11's trial of the stage, its own repair
+ended at 15.0 ps at FF, legalization left 18 endpoints under the margin
+(worst 7.9 ps), and one round of 18 buffers read 14.6 ps after its own
+legalization, in 244 s. A wider margin there was tried and dropped: at 20 ps
+the pass found 5,086 endpoints under it. The routed ECO reads each corner's parasitics before the SDC for the same
 reason as the sign-off modes.
 
 That last repair changes threshold-voltage flavours only, since the kit's

@@ -13,16 +13,16 @@ report_worst_slack -min -digits 1
 
 # Repair hold again after legalization
 # Each repair's legalization and incremental route take some of the margin
-# back. On run rtt_tile-10's global-route database, with the flow's 10 ps of
-# input hold, the first round took FF hold from -9.5 to 15.0 ps with about
-# 1,050 buffers and read 11.6 ps after legalization; two more rounds ended at
-# 15.0 ps. A margin of 20 ps found 5,086 endpoints under it, more than the
-# stage can repair in its time.
+# back. In run rtt_tile-11's trial of this stage the stage's own repair ended
+# at 15.0 ps, legalization left 18 endpoints under the margin (worst 7.9 ps at
+# FF), and one round of 18 buffers read 14.6 ps after its own legalization.
+# A margin of 20 ps found 5,086 endpoints under it, more than the stage can
+# repair in its time.
 set margin $::env(HOLD_SLACK_MARGIN)
 for {set round 1} {$round <= 3} {incr round} {
   set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "grt hold: round %d, worst hold %.1f ps" $round $worst]
-  if {$worst >= $margin - 1.0} {
+  if {$worst >= $margin} {
     break
   }
   global_route -start_incremental
