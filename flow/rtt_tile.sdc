@@ -61,6 +61,20 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# Give SRAM inputs hold 10 ps more in the flow
+# In run rtt_tile-11 the SRAM inputs lost the most hold slack at FF between
+# global routing and sign-off, a median of 7 ps and 13 ps or more for a tenth
+# of them. The sign-off modes keep the clock's 8 ps.
+if {$mode eq "flow"} {
+  set macro_clocks {}
+  foreach cell [get_cells -filter "ref_name =~ fake*"] {
+    foreach name {clk wclk rclk} {
+      lappend macro_clocks {*}[get_pins -quiet [get_full_name $cell]/$name]
+    }
+  }
+  set_clock_uncertainty -hold 18.0 $macro_clocks
+}
+
 # Electrical limits
 set_max_transition 250.0 [current_design]
 set_max_fanout 32 [current_design]
@@ -71,10 +85,8 @@ set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
 # Give input hold 10 ps more in the flow
-# Sign-off picks the reference register again on the extracted wires, and in
-# run rtt_tile-10 the input paths into the tile read 11 ps less hold slack at
-# FF after routing than global routing had estimated (median of the 290 input
-# ports that ended under the 15 ps margin). The sign-off modes keep 0.
+# In run rtt_tile-11 a tenth of the input paths read 11 ps or more less hold
+# slack at FF after routing than at global routing. The sign-off modes keep 0.
 set input_hold_early [expr {$mode eq "flow" ? 10.0 : 0.0}]
 
 proc budget {outside delay ports} {
