@@ -36,6 +36,10 @@ routing's first pass ended with the same 26,685 violations.
    * - Global routing with its repair
      - 16 min 38 s (repair 659 s)
      - about 30 min (repair 1,173 s)
+   * - Detailed routing
+     - 1 h 42 min 36 s, peak 38.2 GB
+     - 4 h 18 min 0 s, peak 38.1 GB, the same violation counts in each
+       pass (26,685, 3,669, 2,501, 75, 7, 7, 0)
 
 Where the margin goes between global routing and sign-off
 ---------------------------------------------------------
@@ -129,3 +133,130 @@ The buffer count of the first round is unclear from the log: the iteration
 table counted more than 850 buffers before its column started again, and
 the closing ``RSZ-0032`` line reports 245. The second and third rounds
 inserted 24 and 1.
+
+Why the hold readings differed
+------------------------------
+
+``rtt_tile-11/readings.sh`` read the final database of this run (release
+1.0's layout before its ECO) in five ways at FF, ``func`` mode, each listing
+its worst 3,000 or so endpoints: sign-off itself (``signoff run --only
+parasitics,slack``), ``checks/hold_margin.tcl`` with sign-off's SPEF and with
+the flow's, release 1.0's hold-margin script, and the ECO's session of
+release 1.0 (both corners, the SDC before the SPEF) and of the main branch
+(the SPEF first). The worst 100 endpoints side by side are in
+``rtt_tile-11/hold_worst100.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Worst hold at FF (ps)
+     - Endpoints under 15 ps
+     - Below 0
+   * - Sign-off (``hold_slack_func_FF``)
+     - +0.855
+     - not reported
+     - 0
+   * - One corner, sign-off's SPEF
+     - +0.86
+     - 834
+     - 0
+   * - One corner, the flow's SPEF
+     - +0.86
+     - 834
+     - 0
+   * - Release 1.0's hold script
+     - -4.90
+     - 1,097
+     - 18
+   * - Release 1.0's ECO session, fast corner
+     - -3.53
+     - 1,106
+     - 7
+   * - The main branch's ECO session, fast corner
+     - +0.86
+     - 834
+     - 0
+
+Sign-off's own report gave the same worst paths as the one-corner reading:
+``u_box_lanes.types_mode[23]/D`` and ``types_mode[6]/D`` at 0.9 ps,
+``child_base_mode[10]/SI`` at 1.5 ps (1.6 ps in the one-corner reading) and
+``types_mode[12]/D`` at 1.8 ps.
+
+The causes, from the lists:
+
+- **Extraction.** The flow's SPEF and sign-off's read the same on every one
+  of the 3,192 endpoints (largest difference 0.0 ps). Both run OpenRCX with
+  the platform's rules, and the database already holds the via resistances
+  that sign-off sets. The hand-off SPEF therefore needs no change.
+- **Order of reading.** The SDC's port budgets count from the register
+  nearest the mean clock arrival, which ``at_mean_arrival`` picks when the
+  SDC is read. Release 1.0's hold script and ECO read the SDC before the
+  SPEF, so the register was picked on unannotated wires
+  (``u_traverse_ctrl.c16_bank_child_q[0]`` in the ECO's session, against
+  ``u_traverse_ctrl.g_slot[1].trail_q[45]`` with the SPEF first). The input
+  paths then read a median of 10.0 ps (ECO session) and 11.4 ps (hold
+  script) less slack and the output paths 0.8 ps more; no other endpoint
+  moved by more than 0.05 ps. The two input paths below 0 of run rtt_tile-10
+  (``scan_in[14]``, ``ray_in_data[204]``) came from this, not from the SPEF.
+- **Both corners in one session.** With the SPEF read first, the ECO's
+  two-corner session agreed with the one-corner reading within 0.03 ps on
+  every endpoint, although it picked another reference register
+  (``g_slot[1].trail_q[26]``). The tile has no generated clock, which is
+  where the sign-off command's notes place the mixing of corners.
+- **Shift mode.** Release 1.0's hold script listed 41 endpoints under 15 ps
+  in ``shift`` and 1,097 in ``func``. With SE held at 1 the kit's clock-gate
+  fall arc has a condition that OpenSTA cannot meet, so every register behind
+  a clock gate went untimed in its shift session; sign-off reads its own
+  copy of the view without it. With the same change (``checks/sta_setup.tcl``)
+  the shift reading equals func's: 834 endpoints, worst +0.86 ps, as
+  sign-off's +0.855 ps in both modes.
+
+By cause, the 834 endpoints under 15 ps at FF are 329 scan links through
+cells, 198 SRAM inputs, 149 scan links from flop to flop, 104 register data
+paths and 54 input ports. Release 1.0's script counted SRAM inputs as
+register paths, since the macro test it used matched none.
+
+A second look at the loss since global routing
+----------------------------------------------
+
+With the one-corner reading, the worst 3,192 endpoints set against the
+global-route session (above) lost, by median and by the worst tenth: SRAM
+inputs 6.8 and 12.6 ps, input ports 4.5 and 11.1 ps, register data paths 2.5
+and 11.3 ps, scan links through cells 1.9 and 6.1 ps, flop-to-flop scan
+links 0.7 and 1.9 ps. The flow's own mode now gives the inputs and the SRAM
+inputs 10 ps more hold (commits 9847e7c and ca8622f), the two classes that
+lose most. What that costs in buffers and setup through detailed routing has
+not been measured. A 20 ps margin for every endpoint was too costly (above).
+
+The main branch's ECO on this layout
+------------------------------------
+
+``rtt_tile-11/eco_try.sh`` ran the main branch's swap ECO (``flow/eco.tcl``
+and ``flow/vt_swap.tcl`` of commit 78a3b9c) on this run's routed database and
+read the result with ``make check-hold``::
+
+    vt swap hold round 0: 1093 paths below 15.0 ps, 599 cells swapped slower, worst hold -0.6 ps
+    eco hold: 817 cells swapped to a slower flavour, 78 of them launching and 260 capturing registers (757 tries undone); 717 endpoints still below the 15.0 ps margin, 1 below 0; worst hold -0.2 ps
+    eco setup: setup 3.8 ps, worst hold -0.2 ps; 2 hold swaps taken back
+
+The ECO's figures are in the flow's mode, where inputs carry the new 10 ps.
+``make check-hold`` on its database, with the final stage's SPEF (the swaps
+keep every wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Release 1.0's layout, before the ECO
+     - After the main branch's ECO
+   * - func, FF
+     - 834 under 15 ps, worst +0.86 ps
+     - 589 under 15 ps (326 scan links through cells, 107 flop to flop,
+       75 SRAM inputs, 68 register paths, 13 input ports), worst +0.90 ps
+   * - func, SS
+     - worst +5.7 ps (sign-off)
+     - 1 under 15 ps (an input port)
+   * - shift, FF
+     - 834 under 15 ps
+     - 589 under 15 ps
