@@ -359,15 +359,18 @@ FF (run rtt_tile-10).
 
 Hold at the inputs is tight. Sign-off reads the block's worst hold at FF
 as +0.9 ps (a register path inside the box-test lanes) and every input port
-path positive. Timed with the block's own SPEF instead (the flow's
-extraction, which the hand-off SPEF files are), two input paths read below
-0 at FF: ``scan_in[14]`` at -1.6 ps and ``ray_in_data[204]`` at -1.0 ps,
-and 290 input paths in ``func`` keep less than the specification's 15 ps
-margin (``runs/rtt_tile-10/hold_margin_func.tsv``, run rtt_tile-10). The
-difference between the two extractions was not analysed. Time hold at the
-chip flat with the block's SPEF; a miss on ``ray_in``, ``node_fill``,
-``leaf_res`` or ``scan_in`` there is mended on the driving side, since the
-block's budgets allow an outside delay of 0.
+path positive. The hand-off SPEF files are the flow's extraction, which reads
+the same as sign-off's own on every endpoint (run rtt_tile-11). Read the SPEF
+before the SDC when you time the block alone: the SDC's port budgets count
+from the register nearest the mean clock arrival, which the SDC picks when it
+is read, and read before the parasitics it picks a register about 10 ps
+early at FF, so every input path reads about 10 ps less hold. Release 1.0's
+records listed two input paths below 0 at FF (``scan_in[14]`` and
+``ray_in_data[204]``) for that reason alone. Timed in the right order, 54
+input paths keep less than the specification's 15 ps margin at FF. Time
+hold at the chip flat with the block's SPEF; a miss on ``ray_in``,
+``node_fill``, ``leaf_res`` or ``scan_in`` there is mended on the driving
+side, since the block's budgets allow an outside delay of 0.
 
 Resets
 ------

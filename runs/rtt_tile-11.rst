@@ -260,3 +260,17 @@ keep every wire):
    * - shift, FF
      - 834 under 15 ps
      - 589 under 15 ps
+   * - shift, SS
+     - not read
+     - 1 under 15 ps (an input port)
+
+The first shift SS session of this check failed to read the SDC (``wrong #
+args`` at line 126), because the file was being rewritten in the checkout
+at that moment. It was run again alone and gave the row above.
+
+The swaps reach about a third of the endpoints under the margin. The worst
+endpoint, ``u_box_lanes.types_mode[23]/D`` at +0.90 ps with five cells
+between its registers, did not move; why the swaps left it was not read
+path by path. SS hold,
+which release 1.0 left at +5.7 ps before its ECO, has one endpoint under the
+margin after it.

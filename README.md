@@ -19,7 +19,7 @@ the north edge.
 
 | Release | Commit | Layout | Signed off | Open at the release |
 |---|---|---|---|---|
-| 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (892 endpoints under it at FF in func, 17 in shift); two input paths below 0 at FF with the hand-off SPEF |
+| 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (834 endpoints under it at FF in func and in shift before the ECO, as sign-off reads hold; run rtt_tile-11) |
 | 1.1 | not released | | | work in progress on the main branch, below |
 
 **Status: release 1.0 is signed off; release 1.1 is in progress and not
@@ -55,11 +55,16 @@ commit 59882b2 to compare the hold readings and find where the margin is
 lost. What each release leaves open is in `doc/release.rst`.
 
 What release 1.0 does not meet, though sign-off does not judge it: the
-specification's 15 ps hold margin (892 endpoints under it at FF in func, 17
-in shift, listed with their causes in `runs/rtt_tile-10/`), and, timed with
-the flow's own extraction rather than sign-off's, two input paths read hold
-below 0 at FF (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Sign-off
-reads hold at FF at +0.9 ps, positive with little room.
+specification's 15 ps hold margin. Its records counted 892 endpoints under
+it at FF in func and 17 in shift, and two input paths below 0 with the
+flow's extraction (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Run
+rtt_tile-11 found those counts wrong. The hold script read the constraints
+before the parasitics, which cost every input path about 10 ps, and in
+shift it left every register behind a clock gate untimed. Read as sign-off
+reads hold, release 1.0's layout has 834 endpoints under 15 ps at FF in
+each mode before its ECO and none below 0, and the hand-off SPEF reads the
+same as sign-off's extraction. Sign-off reads hold at FF at +0.9 ps,
+positive with little room.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
