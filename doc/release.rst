@@ -180,7 +180,16 @@ and not met:
 - with the flow's extraction (the hand-off SPEF) two input paths read hold
   below 0 at FF (``scan_in[14]`` -1.6 ps, ``ray_in_data[204]`` -1.0 ps),
   where sign-off's own extraction reads every path positive; the cause of
-  the difference was not analysed.
+  the difference was not analysed at the release.
+
+Run rtt_tile-11, made after the release, rebuilt this layout and found both
+items misread. The hand-off SPEF reads the same as sign-off's extraction on
+every endpoint. The script that made the lists read the constraints before
+the parasitics, so the port budgets counted from a register picked on
+unannotated wires and every input path read about 10 ps less hold, and in
+``shift`` it left every register behind a clock gate untimed. Read as
+sign-off reads hold, no path is below 0, and the margin is missed on 834
+endpoints at FF in each mode before the ECO (``runs/rtt_tile-11.rst``).
 
 The hand-off constraints give port delays resolved at SS. At FF the port
 registers' clock arrives earlier, and the integration notes, section Views,
