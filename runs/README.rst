@@ -320,6 +320,19 @@ sign-off's count of judged violations.
      - 14,400.4
      - 109,188
      - ``rtt_tile-10.rst``
+   * - rtt_tile-11
+     - 16
+     - ``make eco`` of commit 59882b2 from an empty build folder, release
+       1.0's layout rebuilt; sign-off's parasitics and slack only, for the
+       hold readings
+     - +3.8 at SS, func (sign-off, before the ECO)
+     - 0
+     - +0.9 at FF, func and shift (sign-off, before the ECO)
+     - 0
+     - not run
+     - as rtt_tile-10
+     - as rtt_tile-10
+     - ``rtt_tile-11.rst``
    * - release-1.0
      - 16
      - ``make signoff HANDOFF_RUN=rtt_tile-10`` in a clean checkout of

@@ -274,3 +274,20 @@ between its registers, did not move; why the swaps left it was not read
 path by path. SS hold,
 which release 1.0 left at +5.7 ps before its ECO, has one endpoint under the
 margin after it.
+
+Not run, and what is open
+-------------------------
+
+- The flow of the main branch has not been laid out through detailed
+  routing. Its tree and global-route stages ran once, from this run's placed
+  database (above); the SRAM-input margin (commit ca8622f) came after that
+  trial and has not run in any stage.
+- ``ECO_MODE=swap_route``, which buffers what the swaps leave and routes the
+  changed nets again, has not run.
+- The 589 endpoints under 15 ps after the new ECO are a reading of release
+  1.0's layout, not of release 1.1's.
+- Sign-off ran only its ``parasitics`` and ``slack`` groups in this run.
+- Detailed routing took 4 h 18 min on this machine, against 1 h 43 min in
+  run rtt_tile-10, with the same thread count and result. With the other
+  stages, ``make signoff`` from an empty build folder is longer than six
+  hours on a machine of this speed.
