@@ -43,12 +43,21 @@ which no `make signoff` has yet laid out:
   hold margin, one session for each mode and corner, with a run-time copy of
   the kit's clock-gate view that keeps the registers behind clock gates timed
   in shift (`doc/checks.rst`).
-- The flow times inputs with 10 ps more hold in its own mode, and the
-  global-route stage ends with a hold pass after its legalization
-  (`flow/grt_hold.tcl`); the ECO's swaps may slow a capturing register for
-  any endpoint under the margin.
+- The flow times the inputs and the SRAM inputs with 10 ps more hold in its
+  own mode, the two kinds of endpoint that lost most hold between global
+  routing and sign-off, and the global-route stage ends with a hold pass
+  after its legalization (`flow/grt_hold.tcl`). The ECO's swaps may slow a
+  capturing register for any endpoint under the margin, and
+  `ECO_MODE=swap_route` buffers what the swaps leave (not yet run).
 - `make signoff` runs the project's checks beside the sign-off command, and
-  the hand-off sessions run in two groups side by side.
+  the hand-off sessions run in two groups side by side (4 min 40 s on run
+  rtt_tile-11's final database).
+
+`make signoff` from an empty build folder is not yet inside six hours on
+every machine of this project's kind: on the 2.0 GHz machine of run
+rtt_tile-11, detailed routing alone took 4 h 18 min with twelve threads,
+against 1 h 43 min for the same layout in run rtt_tile-10
+(`runs/rtt_tile-11.rst` gives each stage).
 
 Run rtt_tile-11 (`runs/rtt_tile-11.rst`) rebuilt release 1.0's layout from
 commit 59882b2 to compare the hold readings and find where the margin is
