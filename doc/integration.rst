@@ -366,8 +366,9 @@ from the register nearest the mean clock arrival, which the SDC picks when it
 is read, and read before the parasitics it picks a register about 10 ps
 early at FF, so every input path reads about 10 ps less hold. Release 1.0's
 records listed two input paths below 0 at FF (``scan_in[14]`` and
-``ray_in_data[204]``) for that reason alone. Timed in the right order, 54
-input paths keep less than the specification's 15 ps margin at FF. Time
+``ray_in_data[204]``) for that reason alone; they read +9.3 and +9.8 ps in
+the right order. Timed so, 34 input paths keep less than the specification's
+15 ps margin at FF. Time
 hold at the chip flat with the block's SPEF; a miss on ``ray_in``,
 ``node_fill``, ``leaf_res`` or ``scan_in`` there is mended on the driving
 side, since the block's budgets allow an outside delay of 0.

@@ -188,8 +188,8 @@ every endpoint. The script that made the lists read the constraints before
 the parasitics, so the port budgets counted from a register picked on
 unannotated wires and every input path read about 10 ps less hold, and in
 ``shift`` it left every register behind a clock gate untimed. Read as
-sign-off reads hold, no path is below 0, and the margin is missed on 834
-endpoints at FF in each mode before the ECO (``runs/rtt_tile-11.rst``).
+sign-off reads hold, no path is below 0, and the margin is missed on 635
+endpoints at FF in each mode (``runs/rtt_tile-11.rst``).
 
 The hand-off constraints give port delays resolved at SS. At FF the port
 registers' clock arrives earlier, and the integration notes, section Views,

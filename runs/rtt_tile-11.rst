@@ -291,3 +291,50 @@ Not run, and what is open
   run rtt_tile-10, with the same thread count and result. With the other
   stages, ``make signoff`` from an empty build folder is longer than six
   hours on a machine of this speed.
+
+The released layout
+-------------------
+
+The same readings on this run's ECO database, which is release 1.0's
+hand-off layout (the ECO's log gave the lines of run rtt_tile-10 again: 527
+swaps, 831 endpoints under the margin in its own reading, worst -3.8 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Worst hold at FF (ps)
+     - Endpoints under 15 ps
+     - Below 0
+   * - Sign-off (``hold_slack_func_FF`` and ``_shift_FF``)
+     - +0.855
+     - not reported
+     - 0
+   * - One corner, sign-off's SPEF or the flow's, func or shift
+     - +0.86
+     - 635
+     - 0
+   * - Release 1.0's hold script, func
+     - -1.6
+     - 892 listed, as in run rtt_tile-10
+     - 2
+   * - Release 1.0's hold script, shift
+     - +13.1
+     - 17 listed, as in run rtt_tile-10
+     - 0
+   * - Release 1.0's ECO session, fast corner
+     - -0.2
+     - 826
+     - 1
+   * - The main branch's ECO session, fast corner
+     - +0.86
+     - 633
+     - 0
+
+The two SPEFs again read the same to 0.0 ps. The main branch's two-corner
+ECO session came within 0.56 ps of the one-corner reading on every endpoint,
+with the same worst. The two input paths of run rtt_tile-10 below 0 read
++9.3 ps (``scan_in[14]`` to ``u_ray_state_file.g_slot[11].node_field[6]/SI``)
+and +9.8 ps (``ray_in_data[204]`` to ``u_ray_intake.ray_q[204]/D``) in the
+right order. The 635 endpoints are 328 scan links through cells, 108 flop
+to flop, 90 register data paths, 75 SRAM inputs and 34 input ports.

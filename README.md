@@ -19,7 +19,7 @@ the north edge.
 
 | Release | Commit | Layout | Signed off | Open at the release |
 |---|---|---|---|---|
-| 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (834 endpoints under it at FF in func and in shift before the ECO, as sign-off reads hold; run rtt_tile-11) |
+| 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
 | 1.1 | not released | | | work in progress on the main branch, below |
 
 **Status: release 1.0 is signed off; release 1.1 is in progress and not
@@ -70,9 +70,9 @@ flow's extraction (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Run
 rtt_tile-11 found those counts wrong. The hold script read the constraints
 before the parasitics, which cost every input path about 10 ps, and in
 shift it left every register behind a clock gate untimed. Read as sign-off
-reads hold, release 1.0's layout has 834 endpoints under 15 ps at FF in
-each mode before its ECO and none below 0, and the hand-off SPEF reads the
-same as sign-off's extraction. Sign-off reads hold at FF at +0.9 ps,
+reads hold, release 1.0's layout has 635 endpoints under 15 ps at FF in
+each mode and none below 0 (834 before its ECO), and the hand-off SPEF reads
+the same as sign-off's extraction. Sign-off reads hold at FF at +0.9 ps,
 positive with little room.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
