@@ -982,10 +982,12 @@ repair is made on the routed database with the extracted parasitics of both
 corners (``flow/eco.tcl``).
 
 Three more steps keep the margin through routing. In the flow's own mode the
-inputs have a least outside delay of -10 ps instead of 0, because sign-off
-picks the reference register of the port budgets again on the extracted
-wires: in run rtt_tile-10 the 290 input paths that ended under the margin
-had lost a median of 11 ps after global routing. The global-route stage ends
+inputs have a least outside delay of -10 ps instead of 0, and the SRAM clock
+pins 18 ps of hold uncertainty instead of 8, because those two kinds of
+endpoint lost most hold between global routing and sign-off in run
+rtt_tile-11: a tenth of the input paths lost 11 ps or more and a tenth of the
+SRAM inputs 13 ps or more, against 2 to 11 ps for register paths and scan
+links. The sign-off modes keep 0 and 8 ps. The global-route stage ends
 with its own hold pass (``flow/grt_hold.tcl``). It reads the SDC again on the
 global-route estimates, so that the budgets count from the register nearest
 the mean on those wires, and repairs hold to the margin again, for up to
