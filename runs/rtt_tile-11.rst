@@ -338,3 +338,9 @@ with the same worst. The two input paths of run rtt_tile-10 below 0 read
 and +9.8 ps (``ray_in_data[204]`` to ``u_ray_intake.ray_q[204]/D``) in the
 right order. The 635 endpoints are 328 scan links through cells, 108 flop
 to flop, 90 register data paths, 75 SRAM inputs and 34 input ports.
+
+``.ci/run`` in a new clone of commit f32d618, with an empty build folder and
+an empty ``HOME`` on this machine (15 cores, nothing else running), ended
+with exit status 0 after 1,395 s. The global-placement gate, ``--early``
+(``sdc``, ``constrained``, ``exceptions``, ``placement``) and the floorplan
+check passed with the flow mode's new input and SRAM-input hold.
