@@ -33,6 +33,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(abspath build/signoff-mutants)
 
 include flow/flow.mk
+include flow/base.mk
 include flow/eco.mk
 include flow/handoff.mk
 include checks/checks.mk

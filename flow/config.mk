@@ -74,7 +74,12 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+# The global-route hold pass runs only with the extra hold of the flow mode
+# (flow/rtt_tile.sdc); release 1.0's flow had neither
+export RTT_EXTRA_HOLD ?= 0
+ifeq ($(RTT_EXTRA_HOLD),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold.tcl
+endif
 
 # run control
 export NUM_CORES = 12

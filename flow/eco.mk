@@ -1,6 +1,7 @@
 # Routed-database ECO stage
 #
-# Starts from the flow's routed database and final extraction, runs
+# Starts from the routed database and final extraction of the base
+# (flow/base.mk: release 1.0's routed layout, or the flow's own), runs
 # flow/eco.tcl in a work folder of its own, then the flow's final stage and
 # GDS there. Like the flow's stages it runs again when the content of its
 # inputs changes: its stamp holds the sha256 of the final stage's stamp and of
@@ -8,12 +9,16 @@
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk
+ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
 # then buffers and an incremental detailed route for what they left
-ECO_MODE ?= swap
+ECO_MODE ?= swap_route
+# Hold margin that the buffer step of swap_route aims at (ps), above the
+# specification's 15 ps, since the new buffers' wires are estimated until the
+# final stage extracts them
+ECO_BUFFER_MARGIN ?= 18
 # Port registers are balanced to this distance from the mean (ps)
 ECO_PORT_TARGET ?= 25
 # Setup slack that a hold swap must leave through the cell (ps)
@@ -27,8 +32,8 @@ ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS
 ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
-eco: final
-	@hash=$$( { cat $(FLOW_WORK)/stamps/final; echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+eco: $(ECO_BASE_STAGE)
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -43,7 +48,7 @@ eco: final
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \
 	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_PINS="$$retry" \
 	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
-	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) && break; \
+	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) && break; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/5_4_eco_$$attempt.log); \
 	    [ -n "$$pins" ] || { echo "eco: flow/eco.tcl failed, see $(ECO_WORK)/logs/5_4_eco_$$attempt.log"; exit 1; }; \
 	    echo "eco: attempt $$attempt stopped on pins without access points: $$pins"; \

@@ -142,8 +142,21 @@ if {!$routed} {
   estimate_parasitics -placement
 }
 
-eco_step "repair hold at both corners, margin $::env(HOLD_SLACK_MARGIN) ps"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The buffer repair may aim above the specification's margin
+# (ECO_BUFFER_MARGIN), since the new buffers' wires are estimated until
+# they are routed and extracted
+set buffer_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_BUFFER_MARGIN)] && $::env(ECO_BUFFER_MARGIN) ne ""} {
+  set buffer_margin $::env(ECO_BUFFER_MARGIN)
+}
+# The new nets carry no parasitics until they are routed, so a buffer may
+# cost more setup than the repair sees: keep ECO_SETUP_KEEP of setup slack
+set setup_keep 0.0
+if {[info exists ::env(ECO_SETUP_KEEP)] && $::env(ECO_SETUP_KEEP) ne ""} {
+  set setup_keep $::env(ECO_SETUP_KEEP)
+}
+eco_step "repair hold at both corners, margin $buffer_margin ps, setup kept at $setup_keep ps"
+repair_timing -hold -hold_margin $buffer_margin -setup_margin $setup_keep -verbose
 # Setup is left to the flow's repairs: on a routed database repair_timing
 # -setup stops with RSZ-0074, as it cannot build a buffer tree from the
 # database's global routes.

@@ -52,10 +52,12 @@ if {$session in {slow fast}} {
   # Read the functional constraints without the input driver
   # write_timing_model counts a driving cell into every arc, which would make
   # the views about 25 ps faster than the layout.
+  # The parasitics go first, as sign-off reads them, so that anything that
+  # the constraints compute from arrivals sees the extracted wires
   set ::env(SIGNOFF_MODE) func
   set ::env(HANDOFF_VIEW) 1
-  read_sdc $::env(FLOW_SDC)
   read_spef $results/6_final.spef
+  read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
 

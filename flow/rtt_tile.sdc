@@ -61,11 +61,19 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Give SRAM inputs hold 10 ps more in the flow
-# In run rtt_tile-11 the SRAM inputs lost the most hold slack at FF between
-# global routing and sign-off, a median of 7 ps and 13 ps or more for a tenth
-# of them. The sign-off modes keep the clock's 8 ps.
-if {$mode eq "flow"} {
+# Extra hold for the flow's repairs (RTT_EXTRA_HOLD=1, flow mode only)
+# In run rtt_tile-11 the SRAM inputs and the inputs lost the most hold slack
+# at FF between global routing and sign-off. With RTT_EXTRA_HOLD=1 the flow
+# mode gives both 10 ps more hold, and the global-route stage a hold pass of
+# its own (flow/config.mk); run rtt_tile-11 tried that up to global routing
+# only. By default it is unset, as release 1.0's flow was, so that the
+# stages lay out release 1.0's routed layout (flow/base.mk), and the ECO
+# (flow/eco.mk) aims every endpoint at one margin. The sign-off modes never
+# have it.
+set extra_hold [expr {$mode eq "flow" && [info exists ::env(RTT_EXTRA_HOLD)] && $::env(RTT_EXTRA_HOLD) eq "1"}]
+
+# Give SRAM inputs hold 10 ps more (the clock's 8 ps and 10)
+if {$extra_hold} {
   set macro_clocks {}
   foreach cell [get_cells -filter "ref_name =~ fake*"] {
     foreach name {clk wclk rclk} {
@@ -84,10 +92,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
-# Give input hold 10 ps more in the flow
+# Give input hold 10 ps more with the extra hold (above)
 # In run rtt_tile-11 a tenth of the input paths read 11 ps or more less hold
 # slack at FF after routing than at global routing. The sign-off modes keep 0.
-set input_hold_early [expr {$mode eq "flow" ? 10.0 : 0.0}]
+set input_hold_early [expr {$extra_hold ? 10.0 : 0.0}]
 
 proc budget {outside delay ports} {
   set inputs {}
@@ -101,7 +109,7 @@ proc budget {outside delay ports} {
   }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $delay $inputs
-    set_input_delay {*}$outside -min [expr {-$::input_hold_early}] $inputs
+    set_input_delay {*}$outside -min [expr {0.0 - $::input_hold_early}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $delay $outputs

@@ -1,0 +1,62 @@
+# The routed layout that the ECO starts from
+#
+# Release 1.1 is release 1.0's routed layout with a routed-database ECO. The
+# flow's detailed route of that layout takes two to four hours with twelve
+# threads, depending on the machine, so the routed database of release 1.0's
+# flow is kept under base/release-1.0/ as a generated file, and the ECO starts
+# from it. Its generator is this checkout's flow with BASE=flow; the file was
+# written by run rtt_tile-11 (commit 59882b2, whose flow is release 1.0's,
+# commit 1c4e742, and laid out the layout of run rtt_tile-10 again).
+#
+#   BASE=release-1.0 (the default): synthesize the RTL, check that the netlist
+#     is the one that the routed database was made from, unpack the database
+#     into the flow's results and run the flow's final stage on it (for the
+#     extracted parasitics that the ECO reads);
+#   BASE=flow: run every stage of the flow from the RTL instead. With
+#     RTT_EXTRA_HOLD unset, this checkout's stages are those of commit 1c4e742,
+#     and base/release-1.0/SHA256SUMS names the routed database and netlist
+#     that they made in run rtt_tile-11 (make base-check compares).
+#
+# Like the flow's stages, base-final runs again only when the content of its
+# inputs changes.
+
+BASE ?= release-1.0
+BASE_DIR := base/$(BASE)
+BASE_INPUTS := $(BASE_DIR)/5_route.odb.xz $(BASE_DIR)/5_route.sdc.xz $(BASE_DIR)/SHA256SUMS \
+  $(FLOW_COMMON) flow/final.tcl flow/base.mk
+
+ifeq ($(BASE),flow)
+ECO_BASE_STAGE := final
+else
+ECO_BASE_STAGE := base-final
+endif
+
+.PHONY: base-final base-check
+base-final: synth
+	@test -f $(BASE_DIR)/SHA256SUMS || { echo "base: no $(BASE_DIR)/SHA256SUMS; BASE names a folder under base/ or is flow"; exit 1; }
+	@hash=$$( { cat $(FLOW_WORK)/stamps/synth; sha256sum $(BASE_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_WORK)/results/6_final.spef ] && [ "$$(cat $(FLOW_WORK)/stamps/base-final 2>/dev/null)" = "$$hash" ]; then \
+	  echo "base-final: inputs unchanged, keeping $(FLOW_WORK)/results/6_final.spef"; \
+	else \
+	  echo "base-final: running"; \
+	  start=$$(date +%s); \
+	  rm -f $(FLOW_WORK)/stamps/base-final; \
+	  netlist=$$(sha256sum < $(FLOW_WORK)/results/1_2_yosys.v | cut -c1-64); \
+	  grep -q "^$$netlist  1_2_yosys.v$$" $(BASE_DIR)/SHA256SUMS \
+	    || { echo "base: FAILED, the synthesized netlist ($$netlist) is not the one that $(BASE_DIR) was routed from"; exit 1; }; \
+	  echo "base: synthesized netlist $$netlist, as $(BASE_DIR)/SHA256SUMS lists"; \
+	  xz -dc $(BASE_DIR)/5_route.odb.xz > $(FLOW_WORK)/results/5_route.odb || exit 1; \
+	  xz -dc $(BASE_DIR)/5_route.sdc.xz > $(FLOW_WORK)/results/5_route.sdc || exit 1; \
+	  ( cd $(FLOW_WORK)/results && grep -E ' (5_route.odb|5_route.sdc)$$' $(abspath $(BASE_DIR))/SHA256SUMS | sha256sum -c - ) \
+	    || { echo "base: FAILED, the unpacked database differs from $(BASE_DIR)/SHA256SUMS"; exit 1; }; \
+	  $(ORFS) do-finish || exit 1; \
+	  echo "$$hash" > $(FLOW_WORK)/stamps/base-final; \
+	  echo "base-final: done in $$(( $$(date +%s) - start )) s"; \
+	fi
+
+# Compare the flow's own routed database and netlist with the kept base, after
+# make route BASE=flow
+base-check:
+	@( cd $(FLOW_WORK)/results && grep -E ' (5_route.odb|1_2_yosys.v)$$' $(abspath base/release-1.0)/SHA256SUMS | sha256sum -c - ) \
+	  && echo "base-check: PASS, the flow's routed database is base/release-1.0's" \
+	  || { echo "base-check: FAIL, the flow's results differ from base/release-1.0"; exit 1; }
