@@ -31,6 +31,8 @@ else
 ECO_BASE_STAGE := base-final
 endif
 
+# The netlist's (* src *) attributes name the checkout's folder, so the
+# netlists are compared without attributes
 .PHONY: base-final base-check
 base-final: synth
 	@test -f $(BASE_DIR)/SHA256SUMS || { echo "base: no $(BASE_DIR)/SHA256SUMS; BASE names a folder under base/ or is flow"; exit 1; }
@@ -41,10 +43,10 @@ base-final: synth
 	  echo "base-final: running"; \
 	  start=$$(date +%s); \
 	  rm -f $(FLOW_WORK)/stamps/base-final; \
-	  netlist=$$(sha256sum < $(FLOW_WORK)/results/1_2_yosys.v | cut -c1-64); \
-	  grep -q "^$$netlist  1_2_yosys.v$$" $(BASE_DIR)/SHA256SUMS \
+	  netlist=$$(perl -pe 's/\(\* .*? \*\)//g' $(FLOW_WORK)/results/1_2_yosys.v | sha256sum | cut -c1-64); \
+	  grep -q "^$$netlist  1_2_yosys.v:no-attributes$$" $(BASE_DIR)/SHA256SUMS \
 	    || { echo "base: FAILED, the synthesized netlist ($$netlist) is not the one that $(BASE_DIR) was routed from"; exit 1; }; \
-	  echo "base: synthesized netlist $$netlist, as $(BASE_DIR)/SHA256SUMS lists"; \
+	  echo "base: synthesized netlist $$netlist without attributes, as $(BASE_DIR)/SHA256SUMS lists"; \
 	  xz -dc $(BASE_DIR)/5_route.odb.xz > $(FLOW_WORK)/results/5_route.odb || exit 1; \
 	  xz -dc $(BASE_DIR)/5_route.sdc.xz > $(FLOW_WORK)/results/5_route.sdc || exit 1; \
 	  ( cd $(FLOW_WORK)/results && grep -E ' (5_route.odb|5_route.sdc)$$' $(abspath $(BASE_DIR))/SHA256SUMS | sha256sum -c - ) \
@@ -57,6 +59,8 @@ base-final: synth
 # Compare the flow's own routed database and netlist with the kept base, after
 # make route BASE=flow
 base-check:
-	@( cd $(FLOW_WORK)/results && grep -E ' (5_route.odb|1_2_yosys.v)$$' $(abspath base/release-1.0)/SHA256SUMS | sha256sum -c - ) \
+	@netlist=$$(perl -pe 's/\(\* .*? \*\)//g' $(FLOW_WORK)/results/1_2_yosys.v | sha256sum | cut -c1-64); \
+	grep -q "^$$netlist  1_2_yosys.v:no-attributes$$" base/release-1.0/SHA256SUMS \
+	  && ( cd $(FLOW_WORK)/results && grep -E ' 5_route.odb$$' $(abspath base/release-1.0)/SHA256SUMS | sha256sum -c - ) \
 	  && echo "base-check: PASS, the flow's routed database is base/release-1.0's" \
 	  || { echo "base-check: FAIL, the flow's results differ from base/release-1.0"; exit 1; }
