@@ -165,6 +165,10 @@ if {!$routed} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
 eco_report "after repair"
+if {$routed} {
+  # A checkpoint for reading the repair, before any cell moves
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
+}
 
 # Legalize only new and resized cells: lock the rest around detailed placement
 eco_step "legalize new and resized cells"
@@ -181,7 +185,66 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
-detailed_placement
+
+# One detailed placement; returns the cells that it could not place
+# (DPL-0035), or an empty list when it succeeded
+proc eco_try_placement {} {
+  set text ""
+  set failed [catch {with_output_to_variable text {detailed_placement}} message]
+  puts $text
+  if {!$failed} {
+    return {}
+  }
+  set names {}
+  foreach {all name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $text] {
+    lappend names $name
+  }
+  if {![llength $names]} {
+    error "eco: detailed placement failed and named no cell: $message"
+  }
+  return $names
+}
+
+# Where the locked placement leaves cells unplaced (the hold buffers that
+# crowd an SRAM's pins, in the trial on release 1.0's layout), unlock the
+# old cells within a distance of them and place again: those cells may then
+# move, and their nets are routed again below. The last resort unlocks every
+# cell.
+set dbu [$block getDbUnitsPerMicron]
+set failed [eco_try_placement]
+foreach reach {5 15 40} {
+  if {![llength $failed]} break
+  puts "eco: [llength $failed] cells not placed ([join [lrange $failed 0 9] { }]); unlocking the cells within $reach um of them"
+  set boxes {}
+  foreach name $failed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set r [expr {round($reach * $dbu)}]
+    lappend boxes [list [expr {$x - $r}] [expr {$y - $r}] [expr {$x + $r}] [expr {$y + $r}]]
+  }
+  set unlocked {}
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $inst setPlacementStatus PLACED
+        lappend unlocked $inst
+        break
+      }
+    }
+  }
+  puts "eco: unlocked [llength $unlocked] cells"
+  set failed [eco_try_placement]
+}
+if {[llength $failed]} {
+  puts "eco: [llength $failed] cells still not placed; unlocking every cell"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
