@@ -60,14 +60,18 @@ picture:
 # then the command and the project's own checks side by side on the ECO's results
 # The checks write to a folder of their own, since sign-off's fault runs use
 # build/checks at the same time.
+# SIGNOFF_RECORD=1 passes --record, which writes runs/signoff.csv from this
+# run's figures: the run that lays out a release sets it, since its figures
+# move from the last release's, and the release commit then commits the file.
 SIGNOFF_RUN_JOBS ?= 12
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: handoff-eco
 	@mkdir -p build; \
 	{ $(MAKE) --no-print-directory checks FLOW_WORK=$(ECO_WORK) CHECKS_WORK=build/checks-signoff \
 	    > build/checks-signoff.log 2>&1; echo $$? > build/checks-signoff.status; } & \
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) -D flow_work=$(ECO_WORK) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) -D flow_work=$(ECO_WORK) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) || status=1; \
 	wait; \
 	cat build/checks-signoff.log; \
 	test "$$(cat build/checks-signoff.status)" = 0 || { echo "checks: FAILED"; status=1; }; \

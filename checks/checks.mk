@@ -30,7 +30,7 @@ CHECK_ENV = CHECK_PROJECT=$(CURDIR)
 # Every check runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	for check in check-scan check-reset check-layout port-table; do \
+	for check in check-scan check-reset check-layout port-table check-hold; do \
 	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -21,7 +21,7 @@ Running the checks
 
 The targets are in ``checks/checks.mk``. They read the flow's results under
 ``$(FLOW_WORK)/results`` (``build/rtt_tile`` unless you set ``FLOW_WORK``) and
-write into ``build/checks``. ``make checks`` runs all four.
+write into ``build/checks``. ``make checks`` runs all five.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,10 @@ write into ``build/checks``. ``make checks`` runs all four.
      - ``PORT_DB``, ``6_final.odb``, and its SPEF if one lies beside it
      - OpenROAD
      - 1 to 2 min for each corner
+   * - ``check-hold``
+     - ``HOLD_DB``, ``6_final.odb``, and its SPEF if one lies beside it
+     - OpenROAD
+     - a few minutes for each mode and corner
 
 Sign-off uses the final database. To check an earlier stage, name its
 database, for example::
@@ -297,9 +301,10 @@ same:
   holds ``SE`` at 1, so without the copy every register behind a clock gate
   would go untimed in ``shift``.
 
-This check is not part of ``make checks``. Release 1.0 misses the margin
-(run rtt_tile-10), and the release notes list what each release leaves
-under it.
+It is part of ``make checks``, and so of ``make signoff``, from release
+1.1 on. Seen to fail: release 1.0's layout (run rtt_tile-11's rebuild of run
+rtt_tile-10) has 635 endpoints under the margin at FF in each mode, and the
+check printed ``hold: FAIL`` for both FF sessions (``runs/rtt_tile-11.rst``).
 
 Faults
 ------
