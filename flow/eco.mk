@@ -15,10 +15,13 @@ ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk fl
 # route: new cells and an incremental detailed route; swap_route: the swaps,
 # then buffers and an incremental detailed route for what they left
 ECO_MODE ?= swap_route
-# Hold margin that the buffer step of swap_route aims at (ps), above the
-# specification's 15 ps, since the new buffers' wires are estimated until the
-# final stage extracts them
-ECO_BUFFER_MARGIN ?= 18
+# Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
+# specification's 15 ps. The nets that the repair changes carry no wires
+# until they are routed, so their drivers read faster than they will be,
+# which errs on the side of hold. At 18 ps the repair took 3,229 endpoints
+# and 3,104 buffers on release 1.0's layout, and their 6,137 nets overflowed
+# the incremental global route (GRT-0116).
+ECO_BUFFER_MARGIN ?= 16
 # Port registers are balanced to this distance from the mean (ps)
 ECO_PORT_TARGET ?= 25
 # Setup slack that a hold swap must leave through the cell (ps)

@@ -311,8 +311,11 @@ if {$routed} {
       odb::dbWire_destroy $wire
     }
   }
+  # The changed nets crowd the SRAM pins, where the routed nets leave little
+  # room: an overflow is left to the detailed route to resolve, and reported
   eco_step "end incremental global route"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
   eco_step "detailed route"
   set_propagated_clock [all_clocks]
