@@ -9,7 +9,7 @@
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
+ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
@@ -22,6 +22,10 @@ ECO_MODE ?= swap_route
 # and 3,104 buffers on release 1.0's layout, and their 6,137 nets overflowed
 # the incremental global route (GRT-0116).
 ECO_BUFFER_MARGIN ?= 16
+# Pins whose nets lose their wires and are routed again from the start, one
+# a line in flow/eco_retry_pins.txt (see there); flow/eco.tcl and this file
+# add any further ones as the detailed route finds them (DRT-1231)
+ECO_RETRY_FILE ?= flow/eco_retry_pins.txt
 # Port registers are balanced to this distance from the mean (ps)
 ECO_PORT_TARGET ?= 25
 # Setup slack that a hold swap must leave through the cell (ps)
@@ -36,7 +40,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -46,16 +50,16 @@ eco: $(ECO_BASE_STAGE)
 	  cp $(FLOW_WORK)/results/5_route.odb $(ECO_WORK)/results/5_eco_in.odb; \
 	  cp $(FLOW_WORK)/results/5_route.sdc $(ECO_WORK)/results/5_eco_in.sdc; \
 	  cp $(FLOW_WORK)/results/1_2_yosys.v $(FLOW_WORK)/results/1_2_yosys.sdc $(ECO_WORK)/results/; \
-	  retry=""; \
+	  grep -v '^#' $(ECO_RETRY_FILE) > $(ECO_WORK)/retry_pins.txt || true; \
 	  for attempt in 1 2 3; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \
-	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_PINS="$$retry" \
+	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_FILE=$(ECO_ABS)/retry_pins.txt \
 	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) && break; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/5_4_eco_$$attempt.log); \
 	    [ -n "$$pins" ] || { echo "eco: flow/eco.tcl failed, see $(ECO_WORK)/logs/5_4_eco_$$attempt.log"; exit 1; }; \
 	    echo "eco: attempt $$attempt stopped on pins without access points: $$pins"; \
-	    retry="$$retry $$pins"; \
+	    echo "$$pins" >> $(ECO_WORK)/retry_pins.txt; \
 	  done; \
 	  grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco_$$attempt.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
 	  $(ORFS_ECO) do-finish do-gds || exit 1; \

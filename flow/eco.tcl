@@ -280,8 +280,20 @@ foreach inst [$block getInsts] {
 }
 # Pins that an earlier attempt's detailed route found without an access point
 # (DRT-1231): their nets are routed again too
-if {[info exists ::env(ECO_RETRY_PINS)]} {
-  foreach name $::env(ECO_RETRY_PINS) {
+set retry_pins {}
+if {[info exists ::env(ECO_RETRY_FILE)] && $::env(ECO_RETRY_FILE) ne ""} {
+  set source [open $::env(ECO_RETRY_FILE)]
+  foreach line [split [read $source] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend retry_pins $line
+    }
+  }
+  close $source
+  puts "eco: [llength $retry_pins] pins from $::env(ECO_RETRY_FILE) whose nets are routed again"
+}
+if {1} {
+  foreach name $retry_pins {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set net NULL
@@ -317,10 +329,56 @@ if {$routed} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
-  eco_step "detailed route"
+  # The detailed route can stop on a pin without an access point
+  # (DRT-1231), also on nets that the ECO did not touch. The nets of those
+  # pins lose their wires too and are routed globally again, and the
+  # detailed route runs again in this session, up to four times; flow/eco.mk
+  # starts the ECO again with those pins if the session itself fails.
   set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -or_seed $::env(OR_SEED) -verbose 1
+  set retried {}
+  for {set attempt 1} {1} {incr attempt} {
+    eco_step "detailed route, attempt $attempt"
+    set log $::env(REPORTS_DIR)/5_eco_droute_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed $::env(OR_SEED) -verbose 1}} message]} {
+      break
+    }
+    set source [open $log]
+    set text [read $source]
+    close $source
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {![llength $pins] || $attempt >= 4} {
+      error "eco: detailed route failed ($message)"
+    }
+    set nets {}
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: the detailed route stopped on [llength $pins] pins without access points ([join $pins { }]); routing [llength $nets] nets again: [join $nets { }]"
+    if {![llength $nets]} {
+      error "eco: detailed route failed on pins of no net ($message)"
+    }
+    lappend retried {*}$nets
+    global_route -start_incremental
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  puts "eco: detailed route done in $attempt attempts; nets routed again for pins without access points: [llength [lsort -unique $retried]]"
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 
