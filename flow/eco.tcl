@@ -339,8 +339,9 @@ if {$routed} {
   for {set attempt 1} {1} {incr attempt} {
     eco_step "detailed route, attempt $attempt"
     set log $::env(REPORTS_DIR)/5_eco_droute_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed $::env(OR_SEED) -verbose 1}} message]} {
+    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed $::env(OR_SEED) -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
       break
     }
     set source [open $log]
