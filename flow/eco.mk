@@ -13,8 +13,12 @@ ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/port_balance.tcl flow/vt
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
-# then buffers and an incremental detailed route for what they left
-ECO_MODE ?= swap_route
+# then buffers and an incremental detailed route for what they left.
+# Release 1.1 uses swap: in run rtt_tile-12 the incremental detailed route of
+# swap_route's 1,406 hold buffers took 45 min for its first pass on this
+# tile (3,708 violations) and as long again for each further pass, since
+# every pass visits the whole die, so it was stopped (runs/rtt_tile-12.rst).
+ECO_MODE ?= swap
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
 # until they are routed, so their drivers read faster than they will be,
