@@ -10,6 +10,30 @@ the Caura-RTT interface document. Every figure below comes from run
 rtt_tile-10 and its ECO, a ``make signoff`` of commit 16d1926 whose RTL and
 flow are those of commit e9db870, unless a row says otherwise.
 
+Release 1.1
+-----------
+
+Release 1.1 (run rtt_tile-12) is release 1.0's routed layout with 358 cells
+changed to another threshold-voltage flavour by a hold ECO. Pins, outline,
+abstract geometry, power grid and every wire are release 1.0's, so the LEF
+differs only in the lines that name the run and commit. What changed for
+you:
+
+- the timing views and the netlist were written again from the 1.1 layout;
+  the Liberty figures moved by the swapped cells only;
+- hold at FF is +0.90 ps at worst on the same register path as in release
+  1.0, and 594 endpoints lie under the specification's 15 ps margin (635 in
+  release 1.0), so the margin for flat timing at the chip is missing on
+  those paths; they are listed with slack and cause in
+  ``runs/rtt_tile-12/hold_MODE_CORNER.tsv``;
+- the hand-off SPEF reads hold exactly as sign-off's own extraction does
+  (below, Port budgets), and the project's checks now time the block as
+  sign-off does, so their hold figures and the block's agree.
+
+Figures below that release 1.1 moved are given for run rtt_tile-12; the
+clock arrivals at the port registers are the same in both runs (``make
+check-latency``: within 23.9 ps of the mean late arrival 464.7 ps at SS).
+
 Views
 -----
 
@@ -358,20 +382,24 @@ that arrival, which is about 436 ps after the clock pin at SS and 261 ps at
 FF (run rtt_tile-10).
 
 Hold at the inputs is tight. Sign-off reads the block's worst hold at FF
-as +0.9 ps (a register path inside the box-test lanes) and every input port
-path positive. The hand-off SPEF files are the flow's extraction, which reads
-the same as sign-off's own on every endpoint (run rtt_tile-11). Read the SPEF
-before the SDC when you time the block alone: the SDC's port budgets count
-from the register nearest the mean clock arrival, which the SDC picks when it
-is read, and read before the parasitics it picks a register about 10 ps
-early at FF, so every input path reads about 10 ps less hold. Release 1.0's
-records listed two input paths below 0 at FF (``scan_in[14]`` and
+as +0.9 ps (a register path inside the box-test lanes, releases 1.0 and 1.1)
+and every input port path positive. The hand-off SPEF files are the flow's
+extraction (OpenRCX with the platform's rules, one extraction under both
+corner names), which reads the same hold as sign-off's own extraction on
+every one of the block's 3,192 worst endpoints at FF (largest difference 0.0
+ps, run rtt_tile-12; the same in run rtt_tile-11 on release 1.0). Read the
+SPEF before the SDC when you time the block alone: the SDC's port budgets
+count from the register nearest the mean clock arrival, which the SDC picks
+when it is read, and read before the parasitics it picks a register about
+10 ps early at FF, so every input path reads about 10 ps less hold. Release
+1.0's records listed two input paths below 0 at FF (``scan_in[14]`` and
 ``ray_in_data[204]``) for that reason alone; they read +9.3 and +9.8 ps in
-the right order. Timed so, 34 input paths keep less than the specification's
-15 ps margin at FF. Time
-hold at the chip flat with the block's SPEF; a miss on ``ray_in``,
-``node_fill``, ``leaf_res`` or ``scan_in`` there is mended on the driving
-side, since the block's budgets allow an outside delay of 0.
+the right order. Timed so, 15 input paths of release 1.1 keep less than the
+specification's 15 ps margin at FF (worst 9.25 ps), and at SS one:
+``scan_in[14]``, wired straight to a scan flop, at 12.2 ps. Time hold at the
+chip flat with the block's SPEF; a miss on ``ray_in``, ``node_fill``,
+``leaf_res`` or ``scan_in`` there is mended on the driving side, since the
+block's budgets allow an outside delay of 0.
 
 Resets
 ------

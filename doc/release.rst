@@ -1,5 +1,155 @@
-Caura-RTT release 1.0
-=====================
+Caura-RTT releases
+==================
+
+Each release hands over ``rtt_tile``, the flat ASAP7 hard macro of the ray
+traversal tile, at 1.067 GHz with ten SRAM macros and ``RAYS`` = 16. The
+newest release comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with a new hold ECO of cell
+flavours. The RTL, outline, floorplan, pins, power grid and every wire are
+release 1.0's; 358 cells have another threshold-voltage flavour. It makes
+the project's own timing readings and the hand-off SPEF agree with
+sign-off's, brings the endpoints under the specification's 15 ps hold margin
+from 635 to 594 at FF, and ``make signoff`` from an empty build folder takes
+1 h 41 min on the slower machine of the project's kind (40 min before the
+sign-off step), against 7 h 2 min for release 1.0. The margin
+itself is not met (Open items).
+
+The layout comes from run rtt_tile-12: ``make signoff HANDOFF_RUN=rtt_tile-12
+SIGNOFF_RECORD=1`` of commit 1e53073 from an empty build folder
+(``runs/rtt_tile-12.rst``). The release commit, titled "Release 1.1" and
+named by hash in the README from the commit after it, committed that run's
+views, ``runs/signoff.csv`` and records, and changed nothing that the layout
+is built from. The release run is ``make signoff HANDOFF_RUN=rtt_tile-12`` at
+the release commit on the same build folder, recorded by the commit after
+it (``runs/release-1.1.rst``).
+
+How to build
+~~~~~~~~~~~~
+
+Check out the release commit and run ``make signoff HANDOFF_RUN=rtt_tile-12``
+from an empty build folder. It synthesizes the RTL, stops unless the netlist
+is the one that release 1.0's routed database was laid out from, unpacks
+that database (``base/release-1.0/``, a generated file whose generator is
+the flow's stages, ``BASE=flow``), and runs the ECO, the final stage, the
+GDS, the hand-off views, the sign-off command and the project's checks. To
+build release 1.0, check out commit 1c4e742 and run ``make signoff
+HANDOFF_RUN=rtt_tile-10``; that runs the flow's detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Commit
+     - the commit titled "Release 1.1"; layout built from commit 1e53073
+   * - Runs
+     - rtt_tile-12 (layout) and release-1.1 (its sign-off again at the
+       release commit), recorded in ``runs/``
+   * - Sign-off verdict
+     - run rtt_tile-12: ``SIGNOFF FAIL rtt_tile (not signed off): 29 passed;
+       failed: rebuilt; not applicable: frozen, antenna, levels, record``,
+       ``rebuilt`` failing because the committed views were still release
+       1.0's; at the release commit: recorded in ``runs/release-1.1.rst``
+   * - Project checks
+     - scan shift, four-state reset, outline and Vt mix, port registers and
+       the register file port table passed; ``check-hold`` failed (594
+       endpoints under 15 ps at FF in each mode, 1 at SS)
+
+Results
+~~~~~~~
+
+Every figure is sign-off's or a project check's on run rtt_tile-12's final
+database, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Release 1.1 (release 1.0)
+   * - Setup at SS, ``func``
+     - 0 ps
+     - +3.8 ps (+3.8 ps)
+   * - Hold at SS and FF, ``func`` and ``shift``
+     - 0 ps
+     - +12.2 ps at SS, +0.9 ps at FF (the same)
+   * - Hold margin (specification)
+     - 15 ps
+     - not met: 594 endpoints at FF in each mode, 1 at SS (635 at FF, 1 at
+       SS, as run rtt_tile-11 read release 1.0 the same way)
+   * - Hand-off SPEF against sign-off's extraction, hold at FF
+     - within 1 ps (issue)
+     - 0.0 ps on every one of the 3,192 worst endpoints
+   * - Port registers, distance from the mean arrival
+     - 30 ps (specification)
+     - 23.9 ps at SS (the same)
+   * - Clock slew at clock pins, TT
+     - 60 ps
+     - 36.9 ps (the same)
+   * - Static IR drop, each rail
+     - 3%
+     - 1.02% on VDD, 0.99% on VSS (estimate, typical-only SRAM views)
+   * - Power on the sustained workload
+     - reported
+     - 54.3 mW at TT (the same; estimate, typical-only SRAM views)
+   * - SLVT share
+     - 25% of cells
+     - 10.7%, 11,666 of 109,188 cells
+   * - Die area
+     - at most 42,306 um2
+     - 42,305.8 um2 (the same)
+   * - Scan chains
+     - at most 1,000 flops
+     - 16 chains, longest 845 flops (the same)
+   * - DRC, LVS
+     - sign-off
+     - passed, 0 judged DRC violations
+   * - Register file ports, least setup and hold slack
+     - 0 ps, single cycle
+     - 23.2 ps setup (intake write, SS), 15.3 ps hold (result write, FF)
+   * - ``make signoff`` from an empty build folder
+     - within six hours (issue)
+     - 1 h 41 min on 15 cores at 2.0 GHz (release 1.0: 7 h 2 min)
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views were written again from the 1.1 layout. The LEF, pins and
+  outline are release 1.0's; the LEF, the SDC files and the Liberty files
+  name run rtt_tile-12 and commit 1e53073 in their first lines.
+- The netlist differs from release 1.0's in the flavour of 358 cells
+  (LVT, RVT and SLVT cells of one function share footprint and pins) and in
+  nothing else; the GDS differs in those cells only.
+- The hand-off SPEF is the flow's OpenRCX extraction of the routed block
+  with the platform's rules, one extraction written under both corner names.
+  Sign-off's own extraction reads the same hold on every one of the 3,192
+  worst endpoints at FF (run rtt_tile-12). Read it before the SDC (the
+  integration notes, section Port budgets).
+- Hold at FF reads +0.90 ps at worst, the same path as in release 1.0, and
+  594 endpoints lie under the specification's 15 ps margin, so the margin
+  for the 4 to 6 ps that flat timing loses is not there on those paths. Time
+  hold at the chip flat with the block's SPEF.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty at the release commit. Not met, and not judged
+by sign-off: the specification's 15 ps hold margin. ``make check-hold``, now
+one of the project's checks in ``make signoff``, fails on 594 endpoints at
+FF in each mode and 1 at SS, listed with slack and cause in
+``runs/rtt_tile-12/hold_MODE_CORNER.tsv``. Three recorded attempts and what
+limits each are in ``runs/rtt_tile-12.rst``, section The hold margin; the
+routed buffer ECO (``ECO_MODE=swap_route``), which would reach every
+endpoint, needs about 45 minutes a pass of detailed routing on this tile.
+
+Release 1.0
+-----------
 
 Release 1.0 hands over ``rtt_tile``, the flat ASAP7 hard macro of the ray
 traversal tile, at 1.067 GHz with ten SRAM macros and ``RAYS`` = 16.
@@ -16,8 +166,8 @@ rtt_tile-10's build folder, which kept every stage by the content of its
 inputs and wrote the views again, and ``signoff run signoff/rtt_tile.toml
 --release`` on the same results (``runs/release-1.0.rst``).
 
-Release
--------
+Sign-off
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +192,7 @@ The block is signed off only if the verdict is SIGNOFF PASS and every
 project check passed.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are written by ``flow/handoff.tcl`` from the ECO's final database,
 one OpenROAD session for each corner and mode. Each names the run and the
@@ -85,7 +235,7 @@ read them is given in the Caura-RTT integration notes, section Views.
      - register file port table, written by ``make port-table-record``
 
 Rebuilding the views
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 You rebuild the views of a run whose build folder you have with::
 
@@ -114,7 +264,7 @@ inputs are unchanged): the views are then rebuilt from the same database
 and must equal the committed ones.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +319,7 @@ Every figure is sign-off's or a project check's on run rtt_tile-10's ECO
 database.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty at the release commit. Not judged by sign-off
 and not met:

@@ -981,23 +981,29 @@ FF hold missed by 3.9 ps on paths that the flow had repaired, so a last hold
 repair is made on the routed database with the extracted parasitics of both
 corners (``flow/eco.tcl``).
 
-Three more steps keep the margin through routing. In the flow's own mode the
-inputs have a least outside delay of -10 ps instead of 0, and the SRAM clock
-pins 18 ps of hold uncertainty instead of 8, because those two kinds of
-endpoint lost most hold between global routing and sign-off in run
-rtt_tile-11: a tenth of the input paths lost 11 ps or more and a tenth of the
-SRAM inputs 13 ps or more, against 2 to 11 ps for register paths and scan
-links. The sign-off modes keep 0 and 8 ps. The global-route stage ends
-with its own hold pass (``flow/grt_hold.tcl``). It reads the SDC again on the
-global-route estimates, so that the budgets count from the register nearest
-the mean on those wires, and repairs hold to the margin again, for up to
-three rounds, because each repair's legalization and incremental route take
-some of it back. In run rtt_tile-11's trial of the stage, its own repair
-ended at 15.0 ps at FF, legalization left 18 endpoints under the margin
-(worst 7.9 ps), and one round of 18 buffers read 14.6 ps after its own
-legalization, in 244 s. A wider margin there was tried and dropped: at 20 ps
-the pass found 5,086 endpoints under it. The routed ECO reads each corner's parasitics before the SDC for the same
-reason as the sign-off modes.
+Three more steps were written to keep the margin through routing, and are
+an option of the flow (``RTT_EXTRA_HOLD=1``), not its default. With it, the
+flow's own mode gives the inputs a least outside delay of -10 ps instead of
+0 and the SRAM clock pins 18 ps of hold uncertainty instead of 8, because
+those two kinds of endpoint lost most hold between global routing and
+sign-off in run rtt_tile-11: a tenth of the input paths lost 11 ps or more
+and a tenth of the SRAM inputs 13 ps or more, against 2 to 11 ps for
+register paths and scan links. The sign-off modes keep 0 and 8 ps. The
+global-route stage then ends with its own hold pass
+(``flow/grt_hold.tcl``). It reads the SDC again on the global-route
+estimates, so that the budgets count from the register nearest the mean on
+those wires, and repairs hold to the margin again, for up to three rounds,
+because each repair's legalization and incremental route take some of it
+back. In run rtt_tile-11's trial of the stage, its own repair ended at 15.0
+ps at FF, legalization left 18 endpoints under the margin (worst 7.9 ps),
+and one round of 18 buffers read 14.6 ps after its own legalization, in 244
+s. A wider margin there was tried and dropped: at 20 ps the pass found 5,086
+endpoints under it. The option is off by default because release 1.1 keeps
+release 1.0's routed layout (``flow/base.mk``), which the stages make only
+without it, and a layout of the stages with it would need the full detailed
+route, which took 4 h 18 min on the machine of run rtt_tile-11. The routed
+ECO reads each corner's parasitics before the SDC for the same reason as
+the sign-off modes.
 
 That last repair changes threshold-voltage flavours only, since the kit's
 LVT, RVT and SLVT cells of one function share their footprint and pins and
@@ -1012,7 +1018,12 @@ left after a first pass of about 70 minutes for 767 buffers. The swaps
 cannot reach every path: where the cells between two registers are already
 RVT, or a scan link joins two flops directly, no slower flavour exists, so
 such endpoints stay between 0 and the 15 ps margin. The run records give
-their number. A slower cell also loads its driver differently, which can
+their number. ``ECO_MODE=swap_route`` buffers what the swaps leave and
+routes only the changed nets again; in run rtt_tile-12 it placed 1,406
+buffers to 16 ps with every other cell locked and routed them globally
+without overflow, but each pass of the incremental detailed route took 45
+minutes, as long as a pass of the full route, so release 1.1 does not use
+it. A slower cell also loads its driver differently, which can
 move a path beside it: in run rtt_tile-6 the swaps took setup from +6.4 to
 -5.6 ps that way. After the hold repair the ECO therefore takes back hold
 swaps on or beside the worst setup path until setup is at least 0

@@ -9,8 +9,8 @@ and a 32-bit APB port on its own clock.
 
 ![Final tile, instances and macros](runs/layout.png)
 
-The picture is the final database of run rtt_tile-10 after its ECO (see
-`runs/`), drawn by `make picture`: instances and macros, no wires. Macros:
+The picture is the final database of run rtt_tile-12, the layout of release
+1.1 (see `runs/`), drawn by `make picture`: instances and macros, no wires. Macros:
 the ray SRAM in the south-west corner, the four node data SRAMs in the
 south-east, the tag SRAM above them and the four stack register files along
 the north edge.
@@ -20,60 +20,87 @@ the north edge.
 | Release | Commit | Layout | Signed off | Open at the release |
 |---|---|---|---|---|
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
-| 1.1 | not released | | | work in progress on the main branch, below |
+| 1.1 | the commit titled "Release 1.1" (its hash is given by the commit after it) | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at the release commit: recorded in the commit after it | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
 
-**Status: release 1.0 is signed off; release 1.1 is in progress and not
-signed off.** The main branch no longer builds release 1.0's layout, because
-its flow has changed. To build release 1.0, check out commit 1c4e742 and run
-`make signoff HANDOFF_RUN=rtt_tile-10` from an empty build folder; its
-README, release notes (`doc/release.rst`) and records describe that release.
-Run rtt_tile-10 (`runs/rtt_tile-10.rst`) made its layout, and
-`runs/release-1.0.rst` records its two sign-off runs, both ending SIGNOFF
-PASS. `signoff/pending` is empty.
+**Status: release 1.1 is being signed off at its release commit; release 1.0 is signed off.** Run rtt_tile-12 laid out release 1.1 and its sign-off passed every check but `rebuilt`, whose committed views were release 1.0's until the release commit; the same command at the release commit, on the same layout, is recorded by the commit after it. Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` is empty.
 
-Release 1.1 keeps release 1.0's RTL, outline, floorplan, pins and grid, and
-changes how hold is repaired and read. The changes on the main branch so far,
-which no `make signoff` has yet laid out:
+How to build either release, from an empty build folder:
 
-- The project's timing sessions (`checks/sta_setup.tcl`, the ECO) read the
-  parasitics before the constraints, as sign-off does, so the port budgets
-  count from the register that sign-off picks. Release 1.0's hold-margin
-  script and ECO read the constraints first.
-- `make check-hold` lists every endpoint under the specification's 15 ps
-  hold margin, one session for each mode and corner, with a run-time copy of
-  the kit's clock-gate view that keeps the registers behind clock gates timed
-  in shift (`doc/checks.rst`).
-- The flow times the inputs and the SRAM inputs with 10 ps more hold in its
-  own mode, the two kinds of endpoint that lost most hold between global
-  routing and sign-off, and the global-route stage ends with a hold pass
-  after its legalization (`flow/grt_hold.tcl`). The ECO's swaps may slow a
-  capturing register for any endpoint under the margin, and
-  `ECO_MODE=swap_route` buffers what the swaps leave (not yet run).
-- `make signoff` runs the project's checks beside the sign-off command, and
-  the hand-off sessions run in two groups side by side (4 min 40 s on run
-  rtt_tile-11's final database).
+- Release 1.1: check out the release commit and run `make signoff
+  HANDOFF_RUN=rtt_tile-12`. It synthesizes the RTL, checks that the netlist
+  is the one that release 1.0's routed database was laid out from, unpacks
+  that database (`base/release-1.0/`, a generated file), and runs the ECO,
+  the final stage, the hand-off views, the sign-off command and the
+  project's checks. Run rtt_tile-12 (`runs/rtt_tile-12.rst`) made the
+  layout, with `SIGNOFF_RECORD=1`, which also wrote `runs/signoff.csv`.
+- Release 1.0: check out commit 1c4e742 and run `make signoff
+  HANDOFF_RUN=rtt_tile-10`; its README, release notes and records describe
+  that release. That runs every stage of the flow, detailed routing
+  included, which took 4 h 18 min on the machine below.
+- `make signoff BASE=flow` at the main branch runs every stage from the RTL
+  as release 1.0 did (the stages are release 1.0's while `RTT_EXTRA_HOLD` is
+  unset) and then the ECO; it has not been run.
 
-`make signoff` from an empty build folder is not yet inside six hours on
-every machine of this project's kind: on the 2.0 GHz machine of run
-rtt_tile-11, detailed routing alone took 4 h 18 min with twelve threads,
-against 1 h 43 min for the same layout in run rtt_tile-10
-(`runs/rtt_tile-11.rst` gives each stage).
+Release 1.1 keeps release 1.0's RTL, outline, floorplan, pins and grid. What
+changed (`doc/release.rst`, section Release 1.1):
 
-Run rtt_tile-11 (`runs/rtt_tile-11.rst`) rebuilt release 1.0's layout from
-commit 59882b2 to compare the hold readings and find where the margin is
-lost. What each release leaves open is in `doc/release.rst`.
+- Hold: the ECO (`flow/eco.tcl`, `ECO_MODE=swap`) swaps threshold-voltage
+  flavours for hold on release 1.0's routed layout and keeps every wire; it
+  may now also slow a capturing register. `ECO_MODE=swap_route`, which then
+  buffers what the swaps leave and routes those nets again, placed and
+  routed 1,406 buffers globally, but its detailed route took 45 min a pass
+  on this tile and was stopped, so the release does not use it
+  (`runs/rtt_tile-12.rst`).
+- Readings: the ECO, `make check-hold` and the other timing checks read the
+  parasitics before the constraints and one corner a session, as sign-off
+  does, so that they agree with sign-off (`runs/rtt_tile-11.rst` found
+  why release 1.0's readings did not). `make checks`, and so `make signoff`,
+  now includes `check-hold`, which fails under the specification's 15 ps.
+- The hand-off views read the SPEF before the constraints, and each corner's
+  timing view is written in a session of its own, as before.
 
-What release 1.0 does not meet, though sign-off does not judge it: the
-specification's 15 ps hold margin. Its records counted 892 endpoints under
-it at FF in func and 17 in shift, and two input paths below 0 with the
-flow's extraction (`scan_in[14]` -1.6 ps, `ray_in_data[204]` -1.0 ps). Run
-rtt_tile-11 found those counts wrong. The hold script read the constraints
-before the parasitics, which cost every input path about 10 ps, and in
-shift it left every register behind a clock gate untimed. Read as sign-off
-reads hold, release 1.0's layout has 635 endpoints under 15 ps at FF in
-each mode and none below 0 (834 before its ECO), and the hand-off SPEF reads
-the same as sign-off's extraction. Sign-off reads hold at FF at +0.9 ps,
-positive with little room.
+The release run on a machine of 15 cores at 2.0 GHz (run rtt_tile-12):
+
+| Stage | Time |
+|---|---|
+| Synthesis (`synth`) | 417 s |
+| Netlist check, unpacking and final stage of the base (`base-final`) | 577 s |
+| ECO, final stage and GDS (`eco`) | 1,130 s |
+| Hand-off views | 256 s |
+| Sign-off and the project's checks, side by side | 61 min 10 s (`-j 12`; the checks ended first) |
+| Whole `make signoff` | 6,061 s (1 h 41 min) |
+
+Release 1.0's `make signoff` from an empty build folder (commit 59882b2)
+took 7 h 2 min on a machine of the same kind, 3 h 50 min of it in detailed
+routing; release 1.1 reuses that routing.
+
+**Hold margin, not met.** Sign-off judges hold against 0 and passes it;
+the specification also keeps 15 ps of hold slack on every endpoint, for the
+4 to 6 ps that flat timing at the chip reads worse. Release 1.1's layout has
+594 endpoints under it at FF in each mode and 1 at SS, as `make check-hold`
+reads them (one corner a session, the hand-off SPEF, which reads as
+sign-off's extraction to 0.0 ps). They are listed with slack and cause in
+`runs/rtt_tile-12/hold_MODE_CORNER.tsv`:
+
+| Cause | At FF (func and shift) | Worst (ps) |
+|---|---|---|
+| register data path | 68 | +0.90 (`u_box_lanes.types_m2[23]` to `u_box_lanes.types_mode[23]/D`) |
+| scan link through cells | 327 | +1.59 |
+| SRAM input | 75 | +5.26 |
+| input port | 15 | +9.25 |
+| scan link, flop to flop | 109 | +10.14 |
+| at SS: `scan_in[14]` to `u_ray_state_file.g_slot[11].node_field[6]/SI` | 1 | +12.21 |
+
+Three recorded attempts (`runs/rtt_tile-12.rst`, section The hold margin)
+could not bring them to 15 ps: hold in the flow's stages (run rtt_tile-11,
+laid out to global routing only, since a full layout needs the 4 h detailed
+route), threshold-voltage swaps on the routed layout (this release: 635 to
+594 endpoints; the cells on the worst paths are already the slowest flavour,
+and a flop-to-flop link has no cell to slow), and hold buffers with an
+incremental route (1,406 buffers placed and routed globally to 16 ps, but
+each detailed-route pass took 45 minutes on this tile, and it was stopped).
+`make check-hold` is one of the checks that `make signoff` runs, and it
+fails on these endpoints.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
@@ -86,35 +113,38 @@ reported and the requirements' clock gating.
 
 ## Targets and measured results
 
-Every measured figure below comes from run rtt_tile-10, the layout that
-release 1.0 (commit 1c4e742) hands over; the release run read the same
-database again with the same results.
+Every measured figure below comes from run rtt_tile-12, the layout of
+release 1.1: the sign-off command's report and the project's checks of that
+`make signoff`. Release 1.0's figures (run rtt_tile-10) are in its README at
+commit 1c4e742; release 1.1 moved only setup and hold slack by a fraction of
+a picosecond, the register file port table, the hold-margin count and the
+Liberty views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, sign-off bench, run rtt_tile-10 |
+| Hit visit latency, selection to next eligibility | at most 18 cycles | 18 | `test=latency`, sign-off bench, run rtt_tile-12 |
 | Peak node visits per 1,000 cycles, warm cache | at least 499 | 499 | `test=peak`, same run |
-| Results against the reference model | bit for bit | all ten bench runs pass | sign-off bench, run rtt_tile-10 |
-| Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | sign-off, run rtt_tile-10 |
-| Mutants caught (all / control) | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off, run rtt_tile-10 |
-| Placed standard cells | about 52,000 (estimate); 178,000 planned | 89,355 after synthesis at `RAYS` = 16, the smallest size; 109,188 placed after the tree, hold repair and routing | sign-off, run rtt_tile-10 |
-| Core clock, setup at SS | 937.5 ps | +3.8 ps (func, SS); +146.6 ps at TT, +201.7 ps at FF | sign-off, run rtt_tile-10 |
-| Hold at SS and FF | 8 ps uncertainty | +12.2 ps at SS, +0.9 ps at FF, in func and in shift | sign-off, run rtt_tile-10 |
-| Hold margin after the ECO | 15 ps (specification) | 892 endpoints under 15 ps in func, 17 in shift, listed by cause; two input paths below 0 with the flow's extraction; not met | `runs/rtt_tile-8/hold_margin.tcl`, run rtt_tile-10 |
-| Port registers near the mean clock arrival | within 30 ps | worst 23.9 ps from the mean late arrival 464.7 ps at SS, 20.4 ps at FF (sign-off port skew: 30.6 ps against its 46.9 ps bar) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-10 |
-| Clock slew at clock pins | at most 60 ps at TT | 36.9 ps, 0 of 12,741 pins over | sign-off, run rtt_tile-10 |
-| Slew on data pins | the SDC's 250 ps | passed, worst 221.4 ps at SS | sign-off, run rtt_tile-10 |
-| Register file ports, worst slack at SS and FF | table | every port positive: least setup 23.7 ps (intake write, SS), least hold 15.3 ps (result write, FF) | `make port-table`, run rtt_tile-10 (`runs/rtt_tile-10/`) |
-| Outline | aspect 1.5, long edge south, 50% starting utilization, die at most 42,306 um2 | core 245.43 x 163.62 um, die 251.91 x 167.94 um = 42,305.8 um2, 50.2% starting utilization | sign-off goals and `flow/check_floorplan.py`, run rtt_tile-10 |
-| SLVT share | at most 25% of cells | 10.7% (11,664 of 109,188) | `flow/check_floorplan.py`, run rtt_tile-10 |
-| Routing layers | signals M2 to M7 | M2 to M7, 595,545 um; sign-off routing passed | sign-off, run rtt_tile-10 |
-| Static IR drop | at most 3% per rail | 1.01% on VDD, 0.99% on VSS | sign-off, run rtt_tile-10 |
-| Power | (reported) | 54.3 mW on the workload at TT (SRAM macros 26.7 mW, an estimate on their typical-only views) | sign-off, run rtt_tile-10 |
-| Scan | chains of at most 1,000 flops | 16 chains, longest 845 flops | `make check-scan`, run rtt_tile-10 |
-| Scan shift through every chain | every chain passes | passed, 16 chains, longest 845 shifts | `make check-scan`, run rtt_tile-10 |
-| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-10 |
-| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-10 |
-| Netlist against the RTL | sign-off `rtl` | passed; one point rests on random runs | sign-off, run rtt_tile-10 |
+| Results against the reference model | bit for bit | all ten bench runs pass | sign-off bench, run rtt_tile-12 |
+| Line and branch coverage | 90% | 99.84% of lines, 99.37% of branches | sign-off, run rtt_tile-12 |
+| Mutants caught (all / control) | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off, run rtt_tile-12 |
+| Placed standard cells | about 52,000 (estimate); 178,000 planned | 89,355 after synthesis at `RAYS` = 16, the smallest size; 109,188 placed after the tree, hold repair and routing | sign-off, run rtt_tile-12 |
+| Core clock, setup at SS | 937.5 ps | +3.8 ps (func, SS); +140.8 ps at TT, +197.3 ps at FF | sign-off, run rtt_tile-12 |
+| Hold at SS and FF | 8 ps uncertainty | +12.2 ps at SS, +0.9 ps at FF, in func and in shift | sign-off, run rtt_tile-12 |
+| Hold margin after the ECO | 15 ps (specification) | not met: 594 endpoints under 15 ps at FF in func and in shift, 1 at SS, listed by cause (section Releases) | `make check-hold`, run rtt_tile-12 (`runs/rtt_tile-12/`) |
+| Port registers near the mean clock arrival | within 30 ps | worst 23.9 ps from the mean late arrival 464.7 ps at SS (sign-off port skew: 30.6 ps against its 46.9 ps bar) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-12 |
+| Clock slew at clock pins | at most 60 ps at TT | 36.9 ps, 0 of 12,741 pins over | sign-off, run rtt_tile-12 |
+| Slew on data pins | the SDC's 250 ps | passed, worst 221.4 ps at SS | sign-off, run rtt_tile-12 |
+| Register file ports, worst slack at SS and FF | table | every port positive: least setup 23.2 ps (intake write, SS), least hold 15.3 ps (result write, FF) | `make port-table`, run rtt_tile-12 (`runs/rtt_tile-12/`) |
+| Outline | aspect 1.5, long edge south, 50% starting utilization, die at most 42,306 um2 | core 245.43 x 163.62 um, die 251.91 x 167.94 um = 42,305.8 um2, 50.2% starting utilization | sign-off goals and `flow/check_floorplan.py`, run rtt_tile-12 |
+| SLVT share | at most 25% of cells | 10.7% (11,666 of 109,188) | `flow/check_floorplan.py`, run rtt_tile-12 |
+| Routing layers | signals M2 to M7 | M2 to M7, 595,545 um; sign-off routing passed | sign-off, run rtt_tile-12 |
+| Static IR drop | at most 3% per rail | 1.02% on VDD, 0.99% on VSS | sign-off, run rtt_tile-12 |
+| Power | (reported) | 54.3 mW on the workload at TT (SRAM macros 26.7 mW, an estimate on their typical-only views) | sign-off, run rtt_tile-12 |
+| Scan | chains of at most 1,000 flops | 16 chains, longest 845 flops | `make check-scan`, run rtt_tile-12 |
+| Scan shift through every chain | every chain passes | passed, 16 chains, longest 845 shifts | `make check-scan`, run rtt_tile-12 |
+| No unknown control output after each reset | four-state simulation | passed for both resets, core alone and APB alone | `make check-reset`, run rtt_tile-12 |
+| DRC, LVS, antennas | sign-off | DRC and LVS passed (DRC: 0 judged violations); antenna not applicable (the kit has no antenna rules) | sign-off, run rtt_tile-12 |
+| Netlist against the RTL | sign-off `rtl` | passed; one point rests on random runs | sign-off, run rtt_tile-12 |
 
 ## Layout of the repository
 
@@ -130,6 +160,7 @@ database again with the same results.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, node cache model checking, integration notes, port table, release notes |
 | `runs/` | the table of runs, their records and the layout picture |
+| `base/` | release 1.0's routed database, compressed, from which `make signoff` lays out release 1.1 (generated; `base/release-1.0/README.rst` names its generator) |
 
 ## Tools
 
@@ -142,6 +173,8 @@ The project needs these installed tools and builds from its own checkout:
 - Verilator 5 for the benches and the scan shift check, Icarus Verilog for
   the reset check, Python 3.11 for the model, `rumur` (Debian) for `make
   model`, and ImageMagick's `convert` for `make picture`.
+- `xz` and `perl`, with which `make signoff` unpacks release 1.0's routed
+  database and compares the synthesized netlist with it (`flow/base.mk`).
 
 ## Commands
 
