@@ -20,17 +20,15 @@ itself is not met (Open items).
 
 The layout comes from run rtt_tile-12: ``make signoff HANDOFF_RUN=rtt_tile-12
 SIGNOFF_RECORD=1`` of commit 1e53073 from an empty build folder
-(``runs/rtt_tile-12.rst``). The release commit, titled "Release 1.1" and
-named by hash in the README from the commit after it, committed that run's
-views, ``runs/signoff.csv`` and records, and changed nothing that the layout
+(``runs/rtt_tile-12.rst``). The release commit, 58d6b28, committed that
+run's views, ``runs/signoff.csv`` and records, and changed nothing that the layout
 is built from. The release run is ``make signoff HANDOFF_RUN=rtt_tile-12`` at
-the release commit on the same build folder, recorded by the commit after
-it (``runs/release-1.1.rst``).
+58d6b28 on the same build folder (``runs/release-1.1.rst``).
 
 How to build
 ~~~~~~~~~~~~
 
-Check out the release commit and run ``make signoff HANDOFF_RUN=rtt_tile-12``
+Check out commit 58d6b28 and run ``make signoff HANDOFF_RUN=rtt_tile-12``
 from an empty build folder. It synthesizes the RTL, stops unless the netlist
 is the one that release 1.0's routed database was laid out from, unpacks
 that database (``base/release-1.0/``, a generated file whose generator is
@@ -46,19 +44,23 @@ HANDOFF_RUN=rtt_tile-10``; that runs the flow's detailed route.
    * - Item
      - Value
    * - Commit
-     - the commit titled "Release 1.1"; layout built from commit 1e53073
+     - 58d6b28; layout built from commit 1e53073
    * - Runs
      - rtt_tile-12 (layout) and release-1.1 (its sign-off again at the
        release commit), recorded in ``runs/``
    * - Sign-off verdict
-     - run rtt_tile-12: ``SIGNOFF FAIL rtt_tile (not signed off): 29 passed;
-       failed: rebuilt; not applicable: frozen, antenna, levels, record``,
-       ``rebuilt`` failing because the committed views were still release
-       1.0's; at the release commit: recorded in ``runs/release-1.1.rst``
+     - at 58d6b28: ``SIGNOFF PASS rtt_tile: 31 passed; not applicable:
+       frozen, antenna, levels`` (``rebuilt`` 5 of 5, ``record`` 18 of 18;
+       ``runs/release-1.1.rst``); run rtt_tile-12 itself: ``SIGNOFF FAIL`` on
+       ``rebuilt`` only, since the committed views were still release 1.0's
    * - Project checks
      - scan shift, four-state reset, outline and Vt mix, port registers and
-       the register file port table passed; ``check-hold`` failed (594
-       endpoints under 15 ps at FF in each mode, 1 at SS)
+       the register file port table passed, in run rtt_tile-12 and at
+       58d6b28; ``check-hold`` failed in both (594 endpoints under 15 ps at FF
+       in each mode, 1 at SS), so ``make signoff`` exits 2
+   * - ``.ci/run``
+     - at 58d6b28, exit status 0 after 1,732 s (5 cores, beside the release
+       run)
 
 Results
 ~~~~~~~

@@ -20,13 +20,13 @@ the north edge.
 | Release | Commit | Layout | Signed off | Open at the release |
 |---|---|---|---|---|
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
-| 1.1 | the commit titled "Release 1.1" (its hash is given by the commit after it) | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at the release commit: recorded in the commit after it | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
+| 1.1 | 58d6b28 | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at 58d6b28: yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed but `check-hold` (`runs/release-1.1.rst`) | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
 
-**Status: release 1.1 is being signed off at its release commit; release 1.0 is signed off.** Run rtt_tile-12 laid out release 1.1 and its sign-off passed every check but `rebuilt`, whose committed views were release 1.0's until the release commit; the same command at the release commit, on the same layout, is recorded by the commit after it. Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` is empty.
+**Status: release 1.1 (commit 58d6b28) is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` is empty.
 
 How to build either release, from an empty build folder:
 
-- Release 1.1: check out the release commit and run `make signoff
+- Release 1.1: check out commit 58d6b28 and run `make signoff
   HANDOFF_RUN=rtt_tile-12`. It synthesizes the RTL, checks that the netlist
   is the one that release 1.0's routed database was laid out from, unpacks
   that database (`base/release-1.0/`, a generated file), and runs the ECO,
@@ -239,6 +239,12 @@ from an empty build folder with an empty `HOME`, held to 8 cores with
 18:03 UTC); its exit status was not captured, and its log shows every part
 passing (unit benches, the `--only` sign-off run with coverage and mutants,
 the placement gate, `--early` and the floorplan check) and no make error.
+At commit f32d618, `.ci/run` in a new clone with an empty `HOME` on an
+otherwise idle machine of 15 cores ended with exit status 0 after 1,395 s
+(`runs/rtt_tile-11.rst`). At release 1.1's commit 58d6b28, in a new clone
+with an empty `HOME`, held to 5 cores with `taskset` beside the release's
+sign-off run, it ended with exit status 0 after 1,732 s
+(`runs/release-1.1.rst`).
 
 Other targets:
 
