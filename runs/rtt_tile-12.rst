@@ -324,3 +324,18 @@ recorded; the endpoints that they leave under it are listed in
        after its first pass and was stopped in its second
      - each pass of the detailed route takes 45 min on this tile, however
        few nets changed, and the full route needed seven
+
+Not run, and what is open
+-------------------------
+
+- The specification's 15 ps hold margin (above): 594 endpoints at FF in each
+  mode and 1 at SS, listed in ``rtt_tile-12/``.
+- The ECO's own handling of a pin without an access point in the session
+  (``flow/eco.tcl``, up to four detailed routes) has not run: in trial 5 and
+  the run's routed start, the listed pin was the only one, and no further
+  DRT-1231 came in the passes that ran. ``flow/eco.mk``'s restart of the
+  ECO with the named pins is the same as in release 1.0.
+- ``make signoff BASE=flow`` (every stage from the RTL) and ``make
+  base-check`` have not run at this commit; the base's generator is
+  release 1.0's flow, laid out in run rtt_tile-11.
+- ``RTT_EXTRA_HOLD=1`` has run only up to global routing (run rtt_tile-11).

@@ -52,8 +52,10 @@ changed (`doc/release.rst`, section Release 1.1):
   on this tile and was stopped, so the release does not use it
   (`runs/rtt_tile-12.rst`).
 - Readings: the ECO, `make check-hold` and the other timing checks read the
-  parasitics before the constraints and one corner a session, as sign-off
-  does, so that they agree with sign-off (`runs/rtt_tile-11.rst` found
+  parasitics before the constraints, as sign-off does, and the checks load
+  one corner a session; the ECO's two-corner session reads hold within
+  0.56 ps of them and the hand-off SPEF within 0.0 ps of sign-off's
+  extraction (run rtt_tile-12), so that they agree with sign-off (`runs/rtt_tile-11.rst` found
   why release 1.0's readings did not). `make checks`, and so `make signoff`,
   now includes `check-hold`, which fails under the specification's 15 ps.
 - The hand-off views read the SPEF before the constraints, and each corner's
