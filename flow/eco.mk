@@ -2,23 +2,29 @@
 #
 # Starts from the routed database and final extraction of the base
 # (flow/base.mk: release 1.0's routed layout, or the flow's own), runs
-# flow/eco.tcl in a work folder of its own, then the flow's final stage and
-# GDS there. Like the flow's stages it runs again when the content of its
+# flow/eco.tcl in a work folder of its own (in ECO_MODE=swap_buffer followed
+# by flow/eco_route.py's detailed route and copy, and flow/eco_fill.tcl),
+# then the flow's final stage and GDS there. Like the flow's stages it runs again when the content of its
 # inputs changes: its stamp holds the sha256 of the final stage's stamp and of
 # the ECO's scripts. Sign-off and the project's checks then read ECO_WORK.
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
+ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_fill.tcl flow/grt.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
-# then buffers and an incremental detailed route for what they left.
-# Release 1.1 uses swap: in run rtt_tile-12 the incremental detailed route of
-# swap_route's 1,406 hold buffers took 45 min for its first pass on this
-# tile (3,708 violations) and as long again for each further pass, since
-# every pass visits the whole die, so it was stopped (runs/rtt_tile-12.rst).
-ECO_MODE ?= swap
+# then buffers and an incremental detailed route for what they left;
+# swap_buffer: the swaps and buffers of swap_route, with the detailed route
+# of flow/eco_route.py, which holds every other wire in place.
+# swap_route's incremental detailed route of its 1,406 hold buffers took
+# 45 min for its first pass on this tile (3,708 violations) and as long again
+# for each further pass, since every pass visits the whole die and may rip up
+# any net, so it was stopped (runs/rtt_tile-12.rst). swap_buffer routes only
+# the changed nets and those with pin-access shapes over the new cells, in a
+# scratch database where every other net is special, and copies their wires
+# back (runs/rtt_tile-13.rst).
+ECO_MODE ?= swap_buffer
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
 # until they are routed, so their drivers read faster than they will be,
@@ -32,11 +38,27 @@ ECO_BUFFER_MARGIN ?= 16
 ECO_RETRY_FILE ?= flow/eco_retry_pins.txt
 # Port registers are balanced to this distance from the mean (ps)
 ECO_PORT_TARGET ?= 25
+# Nets on paths with less setup slack than this (ps) are not routed again
+# only to make room around the new cells (flow/eco_route.py)
+ECO_SETUP_GUARD ?= 20
 # Setup slack that a hold swap must leave through the cell (ps)
 ECO_SETUP_KEEP ?= 10
 # Slew that the swap mode repairs down to, below the SDC's 250 ps limit, since
 # sign-off extracts the parasitics again (ps)
 ECO_SLEW_TARGET ?= 240
+
+# swap_buffer's detailed route (flow/eco_route.py): the routing layers of
+# flow/config.mk, the flow's seed, and the threads that the flow's stages use
+ECO_ROUTE_SIGNAL ?= M2-M7
+ECO_ROUTE_CLOCK ?= M4-M7
+ECO_OR_SEED ?= 42
+ECO_ROUTE_THREADS ?= 12
+# Passes of each round's detailed route. Without held wires to move, the
+# passes after the third changed little in the trial on release 1.0's layout
+# (95, 84, 83, 83 violations), so a round stops early and the next one also
+# routes the held nets that its violations name.
+ECO_ROUTE_END_ITER ?= 8
+OPENROAD_EXE ?= openroad
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
   REPORTS_DIR=$(ECO_ABS)/reports OBJECTS_DIR=$(ECO_ABS)/objects
@@ -44,7 +66,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -55,6 +77,41 @@ eco: $(ECO_BASE_STAGE)
 	  cp $(FLOW_WORK)/results/5_route.sdc $(ECO_WORK)/results/5_eco_in.sdc; \
 	  cp $(FLOW_WORK)/results/1_2_yosys.v $(FLOW_WORK)/results/1_2_yosys.sdc $(ECO_WORK)/results/; \
 	  grep -v '^#' $(ECO_RETRY_FILE) > $(ECO_WORK)/retry_pins.txt || true; \
+	  if [ "$(ECO_MODE)" = swap_buffer ]; then \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_FILE=$(ECO_ABS)/retry_pins.txt \
+	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
+	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) || exit 1; \
+	    grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
+	    : > $(ECO_WORK)/results/5_eco_blocking.txt; \
+	    for round in 1 2 3; do \
+	      cp $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt; \
+	      ECO_ROUTE_STEP=route ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
+	        ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_nets.txt ECO_ROUTE_CELLS=$(ECO_ABS)/results/5_eco_cells.txt \
+	        ECO_ROUTE_EXTRA=$(ECO_ABS)/results/5_eco_extra.txt ECO_ROUTE_BLOCKING=$(ECO_ABS)/results/5_eco_blocking.txt \
+	        ECO_ROUTE_NETS_OUT=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_droute.odb \
+	        ECO_ROUTE_REPORTS=$(ECO_ABS)/reports ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) \
+	        ECO_ROUTE_GRT_TCL=$(abspath flow/grt.tcl) OR_SEED=$(ECO_OR_SEED) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	        ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_SETUP_NETS=$(ECO_ABS)/results/5_eco_setup_nets.txt \
+	        $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_5_eco_route_$$round.log 2>&1; \
+	      status=$$?; \
+	      grep '^eco_route:' $(ECO_WORK)/logs/5_5_eco_route_$$round.log; \
+	      [ $$status = 0 ] && break; \
+	      sort -u -o $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_blocking.txt; \
+	      [ $$status = 3 ] && [ $$round -lt 3 ] && ! cmp -s $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt \
+	        || { tail -20 $(ECO_WORK)/logs/5_5_eco_route_$$round.log; echo "eco: flow/eco_route.py route failed in round $$round"; exit 1; }; \
+	      cp $(ECO_ABS)/reports/5_eco_drc.rpt $(ECO_ABS)/reports/5_eco_drc_$$round.rpt; \
+	      echo "eco: round $$round of the detailed route left violations; routing the held nets in them too"; \
+	    done; \
+	    ECO_ROUTE_STEP=splice ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
+	      ECO_ROUTE_ROUTED=$(ECO_ABS)/results/5_eco_droute.odb \
+	      ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_spliced.odb \
+	      $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_6_eco_splice.log 2>&1 \
+	      || { tail -20 $(ECO_WORK)/logs/5_6_eco_splice.log; echo "eco: flow/eco_route.py splice failed"; exit 1; }; \
+	    grep '^eco_route:' $(ECO_WORK)/logs/5_6_eco_splice.log; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_7_eco_fill || exit 1; \
+	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_7_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
+	  else \
 	  for attempt in 1 2 3; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \
 	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_FILE=$(ECO_ABS)/retry_pins.txt \
@@ -66,6 +123,7 @@ eco: $(ECO_BASE_STAGE)
 	    echo "$$pins" >> $(ECO_WORK)/retry_pins.txt; \
 	  done; \
 	  grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco_$$attempt.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
+	  fi; \
 	  $(ORFS_ECO) do-finish do-gds || exit 1; \
 	  echo "$$hash" > $(ECO_WORK)/stamps/eco; \
 	  echo "eco: done in $$(( $$(date +%s) - start )) s"; \

@@ -1,9 +1,12 @@
 # Routed-database ECO
 #
-# ECO_MODE=swap (the default, see flow/eco.mk) changes only cell flavours,
-# by flow/vt_swap.tcl, and keeps every wire. ECO_MODE=route runs the steps
-# below, and ECO_MODE=swap_route runs them after the swaps, without the
-# balance, for the endpoints that the swaps left under the margin.
+# ECO_MODE=swap changes only cell flavours, by flow/vt_swap.tcl, and keeps
+# every wire. ECO_MODE=route runs the steps below, and ECO_MODE=swap_route
+# runs them after the swaps, without the balance, for the endpoints that the
+# swaps left under the margin. ECO_MODE=swap_buffer (the default, see
+# flow/eco.mk) runs swap_route's steps up to the removal of the changed nets'
+# wires, writes the database and the lists that flow/eco_route.py reads, and
+# ends; flow/eco_route.py then routes those nets with every other wire held.
 #
 # Reads the routed database of the flow (5_eco_in.odb, a copy of 5_route.odb)
 # with the extracted parasitics of the final stage, then:
@@ -75,7 +78,7 @@ set mode swap
 if {[info exists ::env(ECO_MODE)]} {
   set mode $::env(ECO_MODE)
 }
-if {$routed && $mode in {swap swap_route}} {
+if {$routed && $mode in {swap swap_route swap_buffer}} {
   source [file join [file dirname [info script]] vt_swap.tcl]
   eco_step "balance the port registers by clock buffer flavours"
   puts "eco balance: [vts_balance_ports $::env(ECO_PORT_TARGET) 0.0 6]"
@@ -254,6 +257,7 @@ check_placement -verbose
 set new_cells 0
 set changed_cells 0
 set swapped_cells 0
+set placed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -271,6 +275,7 @@ foreach inst [$block getInsts] {
   } else {
     incr new_cells
   }
+  lappend placed_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -322,6 +327,41 @@ if {$routed} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+  # ECO_MODE=swap_buffer routes the changed nets in sessions of their own,
+  # with every other wire held (flow/eco_route.py), and places the fill
+  # cells after that (flow/eco_fill.tcl): this session ends here
+  if {$mode eq "swap_buffer"} {
+    set out [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
+    puts $out [join $changed_nets "\n"]
+    close $out
+    set out [open $::env(RESULTS_DIR)/5_eco_cells.txt w]
+    puts $out [join $placed_cells "\n"]
+    close $out
+    # Nets on paths with little setup slack, which flow/eco_route.py keeps
+    # held unless a violation names them: a new route could cost them setup
+    set guard $::env(ECO_SETUP_GUARD)
+    set critical {}
+    set ends 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $guard] {
+      incr ends
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          lappend critical [get_full_name $net]
+        }
+      }
+    }
+    set critical [lsort -unique $critical]
+    set out [open $::env(RESULTS_DIR)/5_eco_setup_nets.txt w]
+    puts $out [join $critical "\n"]
+    close $out
+    puts "eco: $ends endpoints with setup slack below $guard ps; [llength $critical] nets on their paths kept held"
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+    eco_step "placed, [llength $changed_nets] nets to route in 5_eco_nets.txt: done"
+    exit 0
   }
   # The changed nets crowd the SRAM pins, where the routed nets leave little
   # room: an overflow is left to the detailed route to resolve, and reported
