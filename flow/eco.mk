@@ -86,7 +86,8 @@ eco: $(ECO_BASE_STAGE)
 	    : > $(ECO_WORK)/results/5_eco_blocking.txt; \
 	    for round in 1 2 3; do \
 	      cp $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt; \
-	      ECO_ROUTE_STEP=route ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
+	      ECO_ROUTE_STEP=route ECO_ROUTE_PLACED_DEF=$(ECO_ABS)/results/5_eco_placed.def \
+	        ECO_ROUTE_LEFS=$(ECO_ABS)/results/5_eco_lefs.txt \
 	        ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_nets.txt ECO_ROUTE_CELLS=$(ECO_ABS)/results/5_eco_cells.txt \
 	        ECO_ROUTE_EXTRA=$(ECO_ABS)/results/5_eco_extra.txt ECO_ROUTE_BLOCKING=$(ECO_ABS)/results/5_eco_blocking.txt \
 	        ECO_ROUTE_NETS_OUT=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_droute.odb \

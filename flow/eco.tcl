@@ -360,6 +360,13 @@ if {$routed} {
     close $out
     puts "eco: $ends endpoints with setup slack below $guard ps; [llength $critical] nets on their paths kept held"
     orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+    # flow/eco_route.py routes in a database read from DEF: from the .odb,
+    # the detailed router stopped with signal 11 while it wrote its access
+    # points back (the trial of runs/rtt_tile-13.rst)
+    write_def $::env(RESULTS_DIR)/5_eco_placed.def
+    set out [open $::env(RESULTS_DIR)/5_eco_lefs.txt w]
+    puts $out [join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] "\n"]
+    close $out
     eco_step "placed, [llength $changed_nets] nets to route in 5_eco_nets.txt: done"
     exit 0
   }

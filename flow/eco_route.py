@@ -7,8 +7,9 @@
 # the second was as slow. Here the router sees only the nets that the ECO
 # changed and the few that must make room for them:
 #
-#   ECO_ROUTE_STEP=route: read ECO_ROUTE_PLACED (the ECO's legalized
-#     database, whose changed nets, listed in ECO_ROUTE_NETS, have no wires).
+#   ECO_ROUTE_STEP=route: read ECO_ROUTE_PLACED_DEF (the DEF of the ECO's
+#     legalized database, whose changed nets, listed in ECO_ROUTE_NETS, have
+#     no wires), with the LEFs listed in ECO_ROUTE_LEFS.
 #     Also route again the nets named in ECO_ROUTE_EXTRA (held nets that an
 #     earlier round's violations named) and the nets with an M1 or M2 shape,
 #     or a via from those layers, over a cell of ECO_ROUTE_CELLS (the new and
@@ -20,7 +21,7 @@
 #     passes, and write ECO_ROUTE_OUT. If violations are left, append the
 #     held nets that they name to ECO_ROUTE_BLOCKING and exit with status 3,
 #     so that flow/eco.mk runs another round with those nets routed too.
-#   ECO_ROUTE_STEP=splice: read ECO_ROUTE_PLACED again and the routed database
+#   ECO_ROUTE_STEP=splice: read ECO_ROUTE_PLACED (the ECO's database) and the routed database
 #     ECO_ROUTE_ROUTED; copy each listed net's new wire into the first, with
 #     layers, vias, rules and pins found by name, compare the copy with the
 #     routed wire shape by shape and pin by pin, and write ECO_ROUTE_OUT.
@@ -196,15 +197,22 @@ def nets_over_cells(block, cells, skip):
 def route():
     from openroad import Design, Tech
 
-    placed = env("ECO_ROUTE_PLACED")
+    placed = env("ECO_ROUTE_PLACED_DEF")
     names = set(read_names(env("ECO_ROUTE_NETS")))
     out = env("ECO_ROUTE_OUT")
     reports = env("ECO_ROUTE_REPORTS")
     tech = Tech()
+    # From the ECO's .odb, the detailed router stopped with signal 11 in
+    # odb::dbITerm::setAccessPoint as it wrote its access points back, after
+    # a clean route; the scratch database is therefore read from the DEF
+    # of that database, with the LEFs that the flow reads
+    lefs = read_names(env("ECO_ROUTE_LEFS"))
+    for lef in lefs:
+        tech.readLef(lef)
     design = Design(tech)
-    design.readDb(placed)
+    design.readDef(placed)
     block = design.getBlock()
-    say(f"read {placed}; {len(names)} nets to route")
+    say(f"read {len(lefs)} LEFs and {placed}; {len(names)} nets to route")
 
     missing = [name for name in names if block.findNet(name) is None]
     if missing:
