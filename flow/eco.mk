@@ -53,11 +53,13 @@ ECO_ROUTE_SIGNAL ?= M2-M7
 ECO_ROUTE_CLOCK ?= M4-M7
 ECO_OR_SEED ?= 42
 ECO_ROUTE_THREADS ?= 12
-# Passes of each round's detailed route. Without held wires to move, the
-# passes after the third changed little in the trial on release 1.0's layout
-# (95, 84, 83, 83 violations), so a round stops early and the next one also
-# routes the held nets that its violations name.
-ECO_ROUTE_END_ITER ?= 8
+# Passes of each round's detailed route. With every other wire held, the
+# trial on release 1.0's layout stalled after its fourth pass (95, 84, 83, 83
+# violations); with the nets over the new cells routed too, it reached 0 in
+# the eighth (8,014 after the first, then 33, 10, 8, 8, 0 in the last four).
+# A round stops after this many passes, and the next one also routes the held
+# nets that its violations name.
+ECO_ROUTE_END_ITER ?= 20
 OPENROAD_EXE ?= openroad
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \

@@ -14,7 +14,8 @@
 #     earlier round's violations named) and the nets with an M1 or M2 shape,
 #     or a via from those layers, over a cell of ECO_ROUTE_CELLS (the new and
 #     moved cells), except those in ECO_ROUTE_SETUP_NETS (nets on paths with
-#     little setup slack); write the full list to ECO_ROUTE_NETS_OUT. Make
+#     little setup slack), and any other net with pins and no wire; write
+#     the full list to ECO_ROUTE_NETS_OUT. Make
 #     every other routed net special, with its wires as special wires of the
 #     same shapes, which the global and detailed routers keep as they are and
 #     route around. Route globally and in detail, at most ECO_ROUTE_END_ITER
@@ -239,10 +240,6 @@ def route():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         names.add(name)
-    with open(env("ECO_ROUTE_NETS_OUT"), "w") as sink:
-        for name in sorted(names):
-            print(name, file=sink)
-    say(f"{len(names)} nets to route, listed in {env('ECO_ROUTE_NETS_OUT')}")
 
     held = 0
     held_nets = []
@@ -259,7 +256,9 @@ def route():
             net.clearTracks()
             continue
         if wire is None:
-            # An unrouted net outside the list: the router takes it as well
+            # An unrouted net outside the list is routed and copied too: in
+            # the trial on release 1.0's layout, four nets lost their wires
+            # in the ECO's hold repair with their pins unchanged
             if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 free.append(net.getName())
             net.clearGuides()
@@ -268,8 +267,13 @@ def route():
         shapes += hold_net(net, wire)
         held_nets.append(net)
         held += 1
+    names.update(free)
+    with open(env("ECO_ROUTE_NETS_OUT"), "w") as sink:
+        for name in sorted(names):
+            print(name, file=sink)
     say(f"held {held} nets as special wires ({shapes} shapes); "
-        f"{len(free)} unrouted nets outside the list are routed too: {' '.join(free[:10])}")
+        f"{len(free)} unrouted nets outside the list are routed too: {' '.join(free[:10])}; "
+        f"{len(names)} nets to route, listed in {env('ECO_ROUTE_NETS_OUT')}")
 
     seed = os.environ.get("OR_SEED", "42")
     # openroad -python does not apply -threads: the thread count is set here
