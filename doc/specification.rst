@@ -1023,7 +1023,25 @@ routes only the changed nets again; in run rtt_tile-12 it placed 1,406
 buffers to 16 ps with every other cell locked and routed them globally
 without overflow, but each pass of the incremental detailed route took 45
 minutes, as long as a pass of the full route, so release 1.1 does not use
-it. A slower cell also loads its driver differently, which can
+it.
+After release 1.1, ``ECO_MODE=swap_buffer`` routed those buffers after all,
+in run rtt_tile-13 (not the default). The detailed route runs in a scratch
+database read from the ECO's DEF, in which every net that the ECO did not
+change is special and keeps its wires as special wires of the same shapes,
+so the router neither sets up nor rips up any of them and routes only the
+changed nets, the nets with M1 or M2 shapes over the new cells (except those
+on paths with under 20 ps of setup slack) and any net left without wires
+(``flow/eco_route.py``). The new wires are then copied back by name into the
+ECO's database, where every other wire is the base's. It routed 4,614 nets
+for 1,406 buffers clean in the router's reading in 43 min, and left 34
+endpoints under the margin at FF in each mode (594 with the swaps alone),
+but sign-off's ``drc`` and ``routing`` checks failed the layout: the router
+does not hold its new wires to the corner-to-corner, end-of-line and some
+spacing rules against special wires. Routing the nets over the new cells
+again also moves what they carry: 212 of them were clock leaf nets, and the
+capturing clocks of the 34 endpoints arrived 0.4 to 5.6 ps later than in
+release 1.1 (``runs/rtt_tile-13.rst``).
+A slower cell also loads its driver differently, which can
 move a path beside it: in run rtt_tile-6 the swaps took setup from +6.4 to
 -5.6 ps that way. After the hold repair the ECO therefore takes back hold
 swaps on or beside the worst setup path until setup is at least 0

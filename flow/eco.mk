@@ -23,8 +23,13 @@ ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_fi
 # any net, so it was stopped (runs/rtt_tile-12.rst). swap_buffer routes only
 # the changed nets and those with pin-access shapes over the new cells, in a
 # scratch database where every other net is special, and copies their wires
-# back (runs/rtt_tile-13.rst).
-ECO_MODE ?= swap_buffer
+# back. In run rtt_tile-13 it routed clean in 43 min and left 34 endpoints
+# under the 15 ps hold margin (594 with swap), but sign-off's DRC deck found
+# corner-to-corner and spacing violations between the new wires and the held
+# ones (M2.S.6, M3.S.6, M4.S.2, M5.S.2), which the router does not check
+# against special wires (runs/rtt_tile-13.rst). The default therefore stays
+# release 1.1's swap mode.
+ECO_MODE ?= swap
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
 # until they are routed, so their drivers read faster than they will be,
@@ -56,7 +61,7 @@ ECO_ROUTE_THREADS ?= 12
 # Passes of each round's detailed route. With every other wire held, the
 # trial on release 1.0's layout stalled after its fourth pass (95, 84, 83, 83
 # violations); with the nets over the new cells routed too, it reached 0 in
-# the eighth (8,014 after the first, then 33, 10, 8, 8, 0 in the last four).
+# the eighth (8,014 after the first, then 1,077, 531, 33, 10, 8, 8 and 0).
 # A round stops after this many passes, and the next one also routes the held
 # nets that its violations name.
 ECO_ROUTE_END_ITER ?= 20

@@ -1,12 +1,14 @@
 # Routed-database ECO
 #
-# ECO_MODE=swap changes only cell flavours, by flow/vt_swap.tcl, and keeps
-# every wire. ECO_MODE=route runs the steps below, and ECO_MODE=swap_route
-# runs them after the swaps, without the balance, for the endpoints that the
-# swaps left under the margin. ECO_MODE=swap_buffer (the default, see
-# flow/eco.mk) runs swap_route's steps up to the removal of the changed nets'
-# wires, writes the database and the lists that flow/eco_route.py reads, and
-# ends; flow/eco_route.py then routes those nets with every other wire held.
+# ECO_MODE=swap (the default, see flow/eco.mk) changes only cell flavours,
+# by flow/vt_swap.tcl, and keeps every wire. ECO_MODE=route runs the steps
+# below, and ECO_MODE=swap_route runs them after the swaps, without the
+# balance, for the endpoints that the swaps left under the margin.
+# ECO_MODE=swap_buffer runs swap_route's steps up to the removal of the
+# changed nets' wires, writes the database and the lists that
+# flow/eco_route.py reads, and ends; flow/eco_route.py then routes those
+# nets with every other wire held (its layout fails sign-off's DRC deck, see
+# flow/eco.mk).
 #
 # Reads the routed database of the flow (5_eco_in.odb, a copy of 5_route.odb)
 # with the extracted parasitics of the final stage, then:

@@ -33,6 +33,14 @@
 # route hook, with its layer adjustments), ECO_ROUTE_REPORTS,
 # ECO_ROUTE_THREADS and OR_SEED.
 #
+# Limit, found in run rtt_tile-13: the detailed router does not check every
+# rule between its new wires and the special wires that stand for the held
+# ones. Its route ended with no violation, but sign-off's DRC deck found
+# corner-to-corner spacing violations on M2 and M3 (M2.S.6, M3.S.6) and
+# spacing violations on M4 and M5 (M4.S.2, M5.S.2), nearly all between a new
+# wire and a held one, in the 89 of 442 windows that it read. The mode is
+# therefore not the default.
+#
 # The splice was tried on release 1.0's routed database: with the wires of
 # every 40th net (2,742 nets) removed and copied back from the original, the
 # database's DEF equalled the original's byte for byte.

@@ -373,6 +373,21 @@ sign-off's count of judged violations.
      - 14,400.4
      - 109,188
      - ``release-1.1.rst``
+   * - rtt_tile-13
+     - 16
+     - ``make signoff HANDOFF_RUN=rtt_tile-13 SIGNOFF_RECORD=1`` of commit
+       69e1296 from an empty build folder: release 1.1's swaps plus 1,406
+       hold buffers routed with every other wire held
+       (``ECO_MODE=swap_buffer``); sign-off failed it on ``drc``,
+       ``routing`` and ``rebuilt``, so it is not released
+     - +4.25 at SS, func (sign-off)
+     - 0
+     - +10.9 at FF, func and shift (sign-off); 34 endpoints under the 15 ps margin at FF
+     - 0 (route step)
+     - 336 judged (89 of 442 windows); 1,113 LEF-rule violations in ``routing``
+     - 14,502.9
+     - 110,594
+     - ``rtt_tile-13.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 

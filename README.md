@@ -60,6 +60,9 @@ changed (`doc/release.rst`, section Release 1.1):
   now includes `check-hold`, which fails under the specification's 15 ps.
 - The hand-off views read the SPEF before the constraints, and each corner's
   timing view is written in a session of its own, as before.
+- After the release, `ECO_MODE=swap_buffer` (not the default) routes the
+  buffers with every other wire held; its one layout, run rtt_tile-13,
+  failed sign-off's `drc` and `routing` (below, Hold margin).
 
 The release run on a machine of 15 cores at 2.0 GHz (run rtt_tile-12):
 
@@ -103,6 +106,21 @@ incremental route (1,406 buffers placed and routed globally to 16 ps, but
 each detailed-route pass took 45 minutes on this tile, and it was stopped).
 `make check-hold` is one of the checks that `make signoff` runs, and it
 fails on these endpoints.
+
+A fourth attempt after the release, run rtt_tile-13 (`runs/rtt_tile-13.rst`),
+routed the same 1,406 buffers with every other wire held: the ECO's nets,
+and the nets whose M1 or M2 shapes lay over a new cell, were routed in a
+scratch database in which every other net is special, then copied back
+(`ECO_MODE=swap_buffer`, `flow/eco_route.py`). The route took 43 min and
+ended clean in the router's reading, and the endpoints under the margin at
+FF fell from 594 to 34 in each mode (worst +10.90 ps), none at SS, with setup
++4.25 ps at SS (sign-off). But sign-off failed the layout on `drc` and `routing`: the
+router does not check corner-to-corner, end-of-line and some spacing rules
+between its new wires and the special wires that stand for the held ones
+(1,113 violations of the LEF's rules in sign-off's `routing` check, 336
+judged markers of the kit's deck in the 89 of 442 windows that `drc` read), so that layout is not released and the mode is not the default.
+Its 34 endpoints are clock-side: 212 of the nets routed again were clock
+leaf nets, whose new wires delay the capturing clocks by up to 5.6 ps.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
