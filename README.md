@@ -119,8 +119,9 @@ router does not check corner-to-corner, end-of-line and some spacing rules
 between its new wires and the special wires that stand for the held ones
 (1,113 violations of the LEF's rules in sign-off's `routing` check, 336
 judged markers of the kit's deck in the 89 of 442 windows that `drc` read), so that layout is not released and the mode is not the default.
-Its 34 endpoints are clock-side: 212 of the nets routed again were clock
-leaf nets, whose new wires delay the capturing clocks by up to 5.6 ps.
+On all 34 endpoints the capturing clock arrives 0.4 to 5.6 ps later than in
+release 1.1 (read on trial D of the run record, whose list equals the
+run's), and 212 of the nets routed again were clock leaf nets.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
