@@ -10,7 +10,7 @@
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_fill.tcl flow/grt.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
+ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_cleanup.tcl flow/eco_fill.tcl flow/grt.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
@@ -27,9 +27,11 @@ ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_fi
 # under the 15 ps hold margin (594 with swap), but sign-off's DRC deck found
 # corner-to-corner and spacing violations between the new wires and the held
 # ones (M2.S.6, M3.S.6, M4.S.2, M5.S.2), which the router does not check
-# against special wires (runs/rtt_tile-13.rst). The default therefore stays
-# release 1.1's swap mode.
-ECO_MODE ?= swap
+# against special wires (runs/rtt_tile-13.rst). swap_buffer now follows the
+# copy with a clean-up detailed route of the whole database, in which every
+# net is regular again (flow/eco_cleanup.tcl), and holds the clock nets in
+# the held-wire route; it is the default.
+ECO_MODE ?= swap_buffer
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
 # until they are routed, so their drivers read faster than they will be,
@@ -65,6 +67,16 @@ ECO_ROUTE_THREADS ?= 12
 # A round stops after this many passes, and the next one also routes the held
 # nets that its violations name.
 ECO_ROUTE_END_ITER ?= 20
+# Rounds of the held-wire route. Each costs about 45 min on this tile; what
+# the last one leaves goes to the clean-up route below, which sees every wire.
+ECO_ROUTE_ROUNDS ?= 1
+# Clock nets with shapes over the new cells stay held (1) or are routed again
+# (0, as in run rtt_tile-13, where their new wires delayed the capturing clocks)
+ECO_ROUTE_HOLD_CLOCK ?= 1
+# The clean-up detailed route of the copied database (flow/eco_cleanup.tcl):
+# threads and passes
+ECO_CLEANUP_THREADS ?= 12
+ECO_CLEANUP_END_ITER ?= 30
 OPENROAD_EXE ?= openroad
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
@@ -73,7 +85,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -91,7 +103,7 @@ eco: $(ECO_BASE_STAGE)
 	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) || exit 1; \
 	    grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
 	    : > $(ECO_WORK)/results/5_eco_blocking.txt; \
-	    for round in 1 2 3; do \
+	    for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	      cp $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt; \
 	      ECO_ROUTE_STEP=route ECO_ROUTE_PLACED_DEF=$(ECO_ABS)/results/5_eco_placed.def \
 	        ECO_ROUTE_LEFS=$(ECO_ABS)/results/5_eco_lefs.txt \
@@ -101,15 +113,19 @@ eco: $(ECO_BASE_STAGE)
 	        ECO_ROUTE_REPORTS=$(ECO_ABS)/reports ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) \
 	        ECO_ROUTE_GRT_TCL=$(abspath flow/grt.tcl) OR_SEED=$(ECO_OR_SEED) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	        ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_SETUP_NETS=$(ECO_ABS)/results/5_eco_setup_nets.txt \
+	        ECO_ROUTE_HOLD_CLOCK=$(ECO_ROUTE_HOLD_CLOCK) \
 	        $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_5_eco_route_$$round.log 2>&1; \
 	      status=$$?; \
 	      grep '^eco_route:' $(ECO_WORK)/logs/5_5_eco_route_$$round.log; \
 	      [ $$status = 0 ] && break; \
+	      [ $$status = 3 ] || { tail -20 $(ECO_WORK)/logs/5_5_eco_route_$$round.log; echo "eco: flow/eco_route.py route failed in round $$round"; exit 1; }; \
 	      sort -u -o $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_blocking.txt; \
-	      [ $$status = 3 ] && [ $$round -lt 3 ] && ! cmp -s $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt \
-	        || { tail -20 $(ECO_WORK)/logs/5_5_eco_route_$$round.log; echo "eco: flow/eco_route.py route failed in round $$round"; exit 1; }; \
 	      cp $(ECO_ABS)/reports/5_eco_drc.rpt $(ECO_ABS)/reports/5_eco_drc_$$round.rpt; \
-	      echo "eco: round $$round of the detailed route left violations; routing the held nets in them too"; \
+	      if [ $$round -lt $(ECO_ROUTE_ROUNDS) ] && ! cmp -s $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt; then \
+	        echo "eco: round $$round of the detailed route left violations; routing the held nets in them too"; \
+	      else \
+	        echo "eco: round $$round of the detailed route left violations; the clean-up route takes them"; break; \
+	      fi; \
 	    done; \
 	    ECO_ROUTE_STEP=splice ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
 	      ECO_ROUTE_ROUTED=$(ECO_ABS)/results/5_eco_droute.odb \
@@ -117,8 +133,13 @@ eco: $(ECO_BASE_STAGE)
 	      $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_6_eco_splice.log 2>&1 \
 	      || { tail -20 $(ECO_WORK)/logs/5_6_eco_splice.log; echo "eco: flow/eco_route.py splice failed"; exit 1; }; \
 	    grep '^eco_route:' $(ECO_WORK)/logs/5_6_eco_splice.log; \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_7_eco_fill || exit 1; \
-	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_7_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_cleanup.tcl) RUN_LOG_NAME_STEM=5_7_eco_cleanup \
+	      ECO_CLEANUP_THREADS=$(ECO_CLEANUP_THREADS) ECO_CLEANUP_END_ITER=$(ECO_CLEANUP_END_ITER) \
+	      ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) OR_SEED=$(ECO_OR_SEED) || exit 1; \
+	    grep '^eco_cleanup:' $(ECO_WORK)/logs/5_7_eco_cleanup.log; \
+	    grep -q "^eco_cleanup: .* done$$" $(ECO_WORK)/logs/5_7_eco_cleanup.log || { echo "eco: flow/eco_cleanup.tcl did not finish"; exit 1; }; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_8_eco_fill || exit 1; \
+	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_8_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
 	  else \
 	  for attempt in 1 2 3; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$attempt \

@@ -1,12 +1,13 @@
 # Fill cells and checks after the held-wire route of ECO_MODE=swap_buffer
 #
-# Reads the database that flow/eco_route.py wrote (the ECO's legalized
-# database with the changed nets' new wires), places the fill cells again,
+# Reads the database that flow/eco_cleanup.tcl wrote (the ECO's legalized
+# database with the changed nets' new wires, routed clean in the context of
+# every other wire), places the fill cells again,
 # connects the supplies and writes 5_route.odb and 5_route.sdc, from which the
 # flow's final stage makes the final database and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_spliced.odb 5_eco_in.sdc
+load_design 5_eco_cleaned.odb 5_eco_in.sdc
 
 puts "eco_fill: [clock format [clock seconds] -format %H:%M:%S] fill cells"
 filler_placement $::env(FILL_CELLS)

@@ -38,8 +38,11 @@
 # ones. Its route ended with no violation, but sign-off's DRC deck found
 # corner-to-corner spacing violations on M2 and M3 (M2.S.6, M3.S.6) and
 # spacing violations on M4 and M5 (M4.S.2, M5.S.2), nearly all between a new
-# wire and a held one, in the 89 of 442 windows that it read. The mode is
-# therefore not the default.
+# wire and a held one, in the 89 of 442 windows that it read. flow/eco.mk
+# therefore follows the copy with flow/eco_cleanup.tcl, a detailed route of
+# the whole copied database, in which every net is regular. A round that
+# ends with violations still writes its database, so that the clean-up
+# route can take what it left.
 #
 # The splice was tried on release 1.0's routed database: with the wires of
 # every 40th net (2,742 nets) removed and copied back from the original, the
@@ -241,6 +244,18 @@ def route():
         f"{len(over_cells & critical)} of them on paths with little setup slack, which stay held; "
         f"{len(extra)} nets from earlier rounds")
     over_cells -= critical
+    # Clock nets stay held: in run rtt_tile-13, 212 clock leaf nets were
+    # routed again because their M1 or M2 shapes lay over a new cell, and
+    # their new wires delayed the capturing clocks by up to 5.6 ps, which the
+    # hold repair, reading the old parasitics, could not see. A held clock
+    # net that the router cannot route around is named by the violations
+    # that it leaves, and the clean-up route of flow/eco_cleanup.tcl, in
+    # which every net is regular, then moves it or the new wire beside it.
+    if os.environ.get("ECO_ROUTE_HOLD_CLOCK", "1") == "1":
+        clocks = {name for name in over_cells
+                  if block.findNet(name).getSigType() == "CLOCK"}
+        say(f"{len(clocks)} of them are clock nets, which stay held")
+        over_cells -= clocks
     for name in sorted((extra | over_cells) - names):
         net = block.findNet(name)
         if net is None or net.isSpecial():
@@ -315,8 +330,20 @@ def route():
                 for item in line.split()[1:]:
                     if item.startswith("net:"):
                         net = block.findNet(item[4:])
-                        if net is not None and net.isSpecial() and not net.getSigType().isSupply():
+                        if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
                             blocking.add(net.getName())
+    unrouted = []
+    for name in names:
+        net = block.findNet(name)
+        if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            unrouted.append(name)
+    if unrouted:
+        fail(f"{len(unrouted)} nets of the list have no wire after the detailed route: {' '.join(unrouted[:10])}")
+    # The database is written whether or not violations are left: a round
+    # that leaves some is copied too when flow/eco_cleanup.tcl follows
+    if odb.write_db(design.getDb(), out) is None and not os.path.exists(out):
+        fail(f"cannot write {out}")
+    say(f"wrote {out}")
     if violations:
         with open(env("ECO_ROUTE_BLOCKING"), "a") as sink:
             for name in sorted(blocking):
@@ -325,17 +352,6 @@ def route():
               f"{len(blocking)} held nets in them written to {env('ECO_ROUTE_BLOCKING')}", flush=True)
         sys.exit(3)
     say(f"detailed route clean: no violation in {drc}")
-
-    unrouted = []
-    for name in names:
-        net = block.findNet(name)
-        if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
-            unrouted.append(name)
-    if unrouted:
-        fail(f"{len(unrouted)} nets of the list have no wire after the detailed route: {' '.join(unrouted[:10])}")
-    if odb.write_db(design.getDb(), out) is None and not os.path.exists(out):
-        fail(f"cannot write {out}")
-    say(f"wrote {out}")
 
 
 def splice():
