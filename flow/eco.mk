@@ -30,8 +30,12 @@ ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_cl
 # against special wires (runs/rtt_tile-13.rst). swap_buffer now follows the
 # copy with a clean-up detailed route of the whole database, in which every
 # net is regular again (flow/eco_cleanup.tcl), and holds the clock nets in
-# the held-wire route; it is the default.
-ECO_MODE ?= swap_buffer
+# the held-wire route. Its one run, rtt_tile-14, was ended by the kernel's
+# memory limit in the clean-up, and the measurements beside it showed that
+# the clean-up's first passes do not see the corner-spacing violations that
+# sign-off counts (runs/rtt_tile-14.rst). The default therefore stays
+# release 1.1's swap mode.
+ECO_MODE ?= swap
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
 # until they are routed, so their drivers read faster than they will be,

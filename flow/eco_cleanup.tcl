@@ -13,6 +13,16 @@
 # the worker regions that hold violations. The step fails unless the route
 # ends with no violation.
 #
+# Limit, measured beside run rtt_tile-14 (runs/rtt_tile-14.rst): on run
+# rtt_tile-13's copied database, the first pass of this route reported 2
+# corner-spacing violations, where drt::check_drc, the checker that
+# sign-off's routing check runs, found 1,040 on that run's final database
+# (sign-off kept 963 of them). As the router's source reads, its first three
+# passes take the wires that a database already holds as fixed, and its
+# corner-spacing check skips a pair of fixed shapes; the later passes visit
+# only regions that hold violations found so far. Most of those corners would
+# therefore stay. The step has not run to its end.
+#
 # Reads 5_eco_spliced.odb, writes 5_eco_cleaned.odb, for flow/eco_fill.tcl.
 # ECO_CLEANUP_THREADS, ECO_CLEANUP_END_ITER, ECO_ROUTE_SIGNAL,
 # ECO_ROUTE_CLOCK and OR_SEED come from flow/eco.mk.
