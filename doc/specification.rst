@@ -1041,6 +1041,18 @@ spacing rules against special wires. Routing the nets over the new cells
 again also moves what they carry: 212 of them were clock leaf nets, and the
 capturing clocks of the 34 endpoints arrived 0.4 to 5.6 ps later than in
 release 1.1 (``runs/rtt_tile-13.rst``).
+Run rtt_tile-14 held the clock nets in that route and followed the copy
+with a detailed route of the whole database (``flow/eco_cleanup.tcl``); it
+was ended by the machine's memory limit before that route finished. Beside
+it, the router's checker, which sign-off's routing check also runs, found
+no corner-spacing violation between new and special wires, and 152 in the
+same quarter of the die once they were all regular; a detailed route of a
+database that already holds its wires takes them as fixed in its first
+passes and reported 2 where the checker found 1,040, so such a clean-up
+does not reach them. Routing the changed nets in the whole database took
+40 to 45 minutes a pass on this tile and stopped on pins without access
+points in its third (``runs/rtt_tile-14.rst``). The default stays
+``ECO_MODE=swap``.
 A slower cell also loads its driver differently, which can
 move a path beside it: in run rtt_tile-6 the swaps took setup from +6.4 to
 -5.6 ps that way. After the hold repair the ECO therefore takes back hold

@@ -388,6 +388,20 @@ sign-off's count of judged violations.
      - 14,502.9
      - 110,594
      - ``rtt_tile-13.rst``
+   * - rtt_tile-14
+     - 16
+     - ``make signoff HANDOFF_RUN=rtt_tile-14 SIGNOFF_RECORD=1`` of commit
+       b75ac80 from an empty build folder: rtt_tile-13's ECO with clock nets
+       held and a clean-up route of the whole database; ended in that route
+       by the machine's memory limit (an experiment beside it), no layout
+     - not reached
+     -
+     - not reached
+     - 0 (route step)
+     - not reached
+     - not reached
+     - not reached
+     - ``rtt_tile-14.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 

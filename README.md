@@ -62,7 +62,8 @@ changed (`doc/release.rst`, section Release 1.1):
   timing view is written in a session of its own, as before.
 - After the release, `ECO_MODE=swap_buffer` (not the default) routes the
   buffers with every other wire held; its one layout, run rtt_tile-13,
-  failed sign-off's `drc` and `routing` (below, Hold margin).
+  failed sign-off's `drc` and `routing`, and run rtt_tile-14, which added a
+  clean-up route, did not end (below, Hold margin).
 
 The release run on a machine of 15 cores at 2.0 GHz (run rtt_tile-12):
 
@@ -122,6 +123,24 @@ judged markers of the kit's deck in the 89 of 442 windows that `drc` read), so t
 On all 34 endpoints the capturing clock arrives 0.4 to 5.6 ps later than in
 release 1.1 (read on trial D of the run record, whose list equals the
 run's), and 212 of the nets routed again were clock leaf nets.
+
+A fifth attempt, run rtt_tile-14 (`runs/rtt_tile-14.rst`, commit b75ac80),
+held the clock nets in that route (clean in 41 min) and followed the copy
+with a detailed route of the whole database, every net regular again
+(`flow/eco_cleanup.tcl`). It did not end: 16 minutes into that route the
+kernel's memory limit ended the router, because an experiment of the same
+session ran beside it. The experiments measured the cause of run
+rtt_tile-13's failure: the router's checker (`drt::check_drc`, which
+sign-off's `routing` check runs) finds no corner-spacing marker between a
+new wire and a held one while the held nets are special, and 152 in a
+quarter of the die once the same wires are all regular. They also showed
+that the clean-up route would not have cured it: its first passes take the
+existing wires as fixed and reported 2 corner-spacing violations on run
+rtt_tile-13's copied database, where the checker finds 1,040. Routing the
+ECO's nets in the whole database instead (experiment F) took 40 to 45
+minutes a pass and stopped in its third pass on three pins without an
+access point (DRT-1231), so no layout of it exists. `ECO_MODE` stays
+`swap`, and release 1.1's 594 endpoints above remain the released figures.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
