@@ -3,14 +3,16 @@
 # Starts from the routed database and final extraction of the base
 # (flow/base.mk: release 1.0's routed layout, or the flow's own), runs
 # flow/eco.tcl in a work folder of its own (in ECO_MODE=swap_buffer followed
-# by flow/eco_route.py's detailed route and copy, and flow/eco_fill.tcl),
-# then the flow's final stage and GDS there. Like the flow's stages it runs again when the content of its
+# by flow/eco_route.py's detailed route and copy, flow/eco_cleanup.tcl and
+# flow/eco_fill.tcl; in ECO_MODE=swap_reroute by flow/eco_route.py's list,
+# flow/eco_reroute.tcl and flow/eco_fill.tcl), then the flow's final stage
+# and GDS there. Like the flow's stages it runs again when the content of its
 # inputs changes: its stamp holds the sha256 of the final stage's stamp and of
 # the ECO's scripts. Sign-off and the project's checks then read ECO_WORK.
 
 ECO_WORK ?= build/rtt_tile-eco
 ECO_ABS  := $(abspath $(ECO_WORK))
-ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_cleanup.tcl flow/eco_fill.tcl flow/grt.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
+ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_cleanup.tcl flow/eco_reroute.tcl flow/eco_fill.tcl flow/grt.tcl flow/port_balance.tcl flow/vt_swap.tcl flow/eco.mk flow/rtt_tile.sdc
 
 # swap: flavour changes only, no new detailed route (see flow/eco.tcl);
 # route: new cells and an incremental detailed route; swap_route: the swaps,
@@ -33,8 +35,14 @@ ECO_INPUTS := flow/eco_retry_pins.txt flow/eco.tcl flow/eco_route.py flow/eco_cl
 # the held-wire route. Its one run, rtt_tile-14, was ended by the kernel's
 # memory limit in the clean-up, and the measurements beside it showed that
 # the clean-up's first passes do not see the corner-spacing violations that
-# sign-off counts (runs/rtt_tile-14.rst). The default therefore stays
-# release 1.1's swap mode.
+# sign-off counts (runs/rtt_tile-14.rst). swap_reroute takes swap_buffer's
+# swaps, buffers and list of nets (flow/eco_route.py's list step), destroys
+# those nets' wires in the ECO's legalized database, where every other net
+# stays regular with its wire, and routes them in detail in the whole
+# database (flow/eco_reroute.tcl), so that the router checks every rule
+# between new and old wires; its passes cover the whole die, about 40 to 45
+# minutes each on this tile (experiment F of runs/rtt_tile-14.rst).
+# The default stays release 1.1's swap mode.
 ECO_MODE ?= swap
 # Hold margin that the buffer step of swap_route aims at (ps), 1 ps above the
 # specification's 15 ps. The nets that the repair changes carry no wires
@@ -81,6 +89,11 @@ ECO_ROUTE_HOLD_CLOCK ?= 1
 # threads and passes
 ECO_CLEANUP_THREADS ?= 12
 ECO_CLEANUP_END_ITER ?= 30
+# swap_reroute's detailed route in the whole database (flow/eco_reroute.tcl):
+# threads, passes, and attempts after a stop on a pin without access point
+ECO_REROUTE_THREADS ?= 12
+ECO_REROUTE_END_ITER ?= 16
+ECO_REROUTE_ATTEMPTS ?= 2
 OPENROAD_EXE ?= openroad
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
@@ -89,7 +102,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER) $(ECO_REROUTE_THREADS) $(ECO_REROUTE_END_ITER) $(ECO_REROUTE_ATTEMPTS); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -100,12 +113,30 @@ eco: $(ECO_BASE_STAGE)
 	  cp $(FLOW_WORK)/results/5_route.sdc $(ECO_WORK)/results/5_eco_in.sdc; \
 	  cp $(FLOW_WORK)/results/1_2_yosys.v $(FLOW_WORK)/results/1_2_yosys.sdc $(ECO_WORK)/results/; \
 	  grep -v '^#' $(ECO_RETRY_FILE) > $(ECO_WORK)/retry_pins.txt || true; \
-	  if [ "$(ECO_MODE)" = swap_buffer ]; then \
+	  if [ "$(ECO_MODE)" = swap_buffer ] || [ "$(ECO_MODE)" = swap_reroute ]; then \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	      ECO_SPEF=$(FLOW_ABS)/results/6_final.spef ECO_RETRY_FILE=$(ECO_ABS)/retry_pins.txt \
 	      ECO_MODE=$(ECO_MODE) ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) || exit 1; \
 	    grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
+	  fi; \
+	  if [ "$(ECO_MODE)" = swap_reroute ]; then \
+	    ECO_ROUTE_STEP=list ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
+	      ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_nets.txt ECO_ROUTE_CELLS=$(ECO_ABS)/results/5_eco_cells.txt \
+	      ECO_ROUTE_SETUP_NETS=$(ECO_ABS)/results/5_eco_setup_nets.txt ECO_ROUTE_HOLD_CLOCK=$(ECO_ROUTE_HOLD_CLOCK) \
+	      ECO_ROUTE_NETS_OUT=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_unrouted.odb \
+	      $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_5_eco_list.log 2>&1 \
+	      || { tail -20 $(ECO_WORK)/logs/5_5_eco_list.log; echo "eco: flow/eco_route.py list failed"; exit 1; }; \
+	    grep '^eco_route:' $(ECO_WORK)/logs/5_5_eco_list.log; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_reroute.tcl) RUN_LOG_NAME_STEM=5_7_eco_reroute \
+	      ECO_REROUTE_THREADS=$(ECO_REROUTE_THREADS) ECO_REROUTE_END_ITER=$(ECO_REROUTE_END_ITER) \
+	      ECO_REROUTE_ATTEMPTS=$(ECO_REROUTE_ATTEMPTS) ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) \
+	      ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) OR_SEED=$(ECO_OR_SEED) || exit 1; \
+	    grep '^eco_reroute:' $(ECO_WORK)/logs/5_7_eco_reroute.log; \
+	    grep -q "^eco_reroute: .* done$$" $(ECO_WORK)/logs/5_7_eco_reroute.log || { echo "eco: flow/eco_reroute.tcl did not finish"; exit 1; }; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_8_eco_fill || exit 1; \
+	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_8_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
+	  elif [ "$(ECO_MODE)" = swap_buffer ]; then \
 	    : > $(ECO_WORK)/results/5_eco_blocking.txt; \
 	    for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	      cp $(ECO_WORK)/results/5_eco_blocking.txt $(ECO_WORK)/results/5_eco_extra.txt; \

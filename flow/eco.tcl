@@ -8,7 +8,9 @@
 # changed nets' wires, writes the database and the lists that
 # flow/eco_route.py reads, and ends; flow/eco_route.py then routes those
 # nets with every other wire held (its layout fails sign-off's DRC deck, see
-# flow/eco.mk).
+# flow/eco.mk). ECO_MODE=swap_reroute ends at the same point; flow/eco_route.py
+# then lists the nets to route and flow/eco_reroute.tcl routes them in the
+# whole database.
 #
 # Reads the routed database of the flow (5_eco_in.odb, a copy of 5_route.odb)
 # with the extracted parasitics of the final stage, then:
@@ -80,7 +82,7 @@ set mode swap
 if {[info exists ::env(ECO_MODE)]} {
   set mode $::env(ECO_MODE)
 }
-if {$routed && $mode in {swap swap_route swap_buffer}} {
+if {$routed && $mode in {swap swap_route swap_buffer swap_reroute}} {
   source [file join [file dirname [info script]] vt_swap.tcl]
   eco_step "balance the port registers by clock buffer flavours"
   puts "eco balance: [vts_balance_ports $::env(ECO_PORT_TARGET) 0.0 6]"
@@ -333,7 +335,7 @@ if {$routed} {
   # ECO_MODE=swap_buffer routes the changed nets in sessions of their own,
   # with every other wire held (flow/eco_route.py), and places the fill
   # cells after that (flow/eco_fill.tcl): this session ends here
-  if {$mode eq "swap_buffer"} {
+  if {$mode in {swap_buffer swap_reroute}} {
     set out [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
     puts $out [join $changed_nets "\n"]
     close $out

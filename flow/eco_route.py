@@ -27,6 +27,11 @@
 #     layers, vias, rules and pins found by name, compare the copy with the
 #     routed wire shape by shape and pin by pin, and write ECO_ROUTE_OUT.
 #     Every other net keeps its wire of ECO_ROUTE_PLACED exactly.
+#   ECO_ROUTE_STEP=list (ECO_MODE=swap_reroute): read ECO_ROUTE_PLACED, take
+#     the nets that the route step would route (the same ECO_ROUTE_NETS,
+#     ECO_ROUTE_CELLS, ECO_ROUTE_SETUP_NETS and ECO_ROUTE_HOLD_CLOCK), destroy
+#     their wires, write their names to ECO_ROUTE_NETS_OUT and the database to
+#     ECO_ROUTE_OUT, every net regular, for flow/eco_reroute.tcl.
 #
 # The route step also takes ECO_ROUTE_SIGNAL and ECO_ROUTE_CLOCK (the routing
 # layers, as flow/config.mk sets them), ECO_ROUTE_GRT_TCL (the flow's global
@@ -206,30 +211,9 @@ def nets_over_cells(block, cells, skip):
     return found
 
 
-def route():
-    from openroad import Design, Tech
-
-    placed = env("ECO_ROUTE_PLACED_DEF")
-    names = set(read_names(env("ECO_ROUTE_NETS")))
-    out = env("ECO_ROUTE_OUT")
-    reports = env("ECO_ROUTE_REPORTS")
-    tech = Tech()
-    # From the ECO's .odb, the detailed router stopped with signal 11 in
-    # odb::dbITerm::setAccessPoint as it wrote its access points back, after
-    # a clean route; the scratch database is therefore read from the DEF
-    # of that database, with the LEFs that the flow reads
-    lefs = read_names(env("ECO_ROUTE_LEFS"))
-    for lef in lefs:
-        tech.readLef(lef)
-    design = Design(tech)
-    design.readDef(placed)
-    block = design.getBlock()
-    say(f"read {len(lefs)} LEFs and {placed}; {len(names)} nets to route")
-
-    missing = [name for name in names if block.findNet(name) is None]
-    if missing:
-        fail(f"{len(missing)} nets of the list are not in the database: {' '.join(sorted(missing)[:10])}")
-
+def add_nets_to_route(block, names):
+    """Add to names the nets routed again besides the changed ones, and
+    destroy their wires."""
     # Nets routed again besides the changed ones: those that earlier rounds'
     # violations named, and those with pin-access shapes (M1, M2 and the vias
     # from them) over the new and moved cells, which the router could not
@@ -263,6 +247,33 @@ def route():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         names.add(name)
+
+
+def route():
+    from openroad import Design, Tech
+
+    placed = env("ECO_ROUTE_PLACED_DEF")
+    names = set(read_names(env("ECO_ROUTE_NETS")))
+    out = env("ECO_ROUTE_OUT")
+    reports = env("ECO_ROUTE_REPORTS")
+    tech = Tech()
+    # From the ECO's .odb, the detailed router stopped with signal 11 in
+    # odb::dbITerm::setAccessPoint as it wrote its access points back, after
+    # a clean route; the scratch database is therefore read from the DEF
+    # of that database, with the LEFs that the flow reads
+    lefs = read_names(env("ECO_ROUTE_LEFS"))
+    for lef in lefs:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(placed)
+    block = design.getBlock()
+    say(f"read {len(lefs)} LEFs and {placed}; {len(names)} nets to route")
+
+    missing = [name for name in names if block.findNet(name) is None]
+    if missing:
+        fail(f"{len(missing)} nets of the list are not in the database: {' '.join(sorted(missing)[:10])}")
+
+    add_nets_to_route(block, names)
 
     held = 0
     held_nets = []
@@ -352,6 +363,38 @@ def route():
               f"{len(blocking)} held nets in them written to {env('ECO_ROUTE_BLOCKING')}", flush=True)
         sys.exit(3)
     say(f"detailed route clean: no violation in {drc}")
+
+
+def list_nets():
+    """ECO_ROUTE_STEP=list: the nets that the route step would route, with
+    their wires destroyed, for a detailed route in the whole database
+    (flow/eco_reroute.tcl) in place of the held-wire route."""
+    placed = env("ECO_ROUTE_PLACED")
+    names = set(read_names(env("ECO_ROUTE_NETS")))
+    out = env("ECO_ROUTE_OUT")
+    db = read_db(placed)
+    block = db.getChip().getBlock()
+    missing = [name for name in names if block.findNet(name) is None]
+    if missing:
+        fail(f"{len(missing)} nets of the list are not in the database: {' '.join(sorted(missing)[:10])}")
+    add_nets_to_route(block, names)
+    free = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in names:
+            continue
+        if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            free.append(net.getName())
+    names.update(free)
+    wired = [name for name in names if block.findNet(name).getWire() is not None]
+    if wired:
+        fail(f"{len(wired)} nets to route still have wires: {' '.join(sorted(wired)[:10])}")
+    with open(env("ECO_ROUTE_NETS_OUT"), "w") as sink:
+        for name in sorted(names):
+            print(name, file=sink)
+    say(f"{len(free)} unrouted nets outside the list are routed too: {' '.join(free[:10])}; "
+        f"{len(names)} nets to route, listed in {env('ECO_ROUTE_NETS_OUT')}, without wires in {out}")
+    if odb.write_db(db, out) is None and not os.path.exists(out):
+        fail(f"cannot write {out}")
 
 
 def splice():
@@ -538,6 +581,8 @@ if step == "route":
     route()
 elif step == "splice":
     splice()
+elif step == "list":
+    list_nets()
 else:
-    fail(f"ECO_ROUTE_STEP is {step}, not route or splice")
+    fail(f"ECO_ROUTE_STEP is {step}, not route, splice or list")
 say("done")

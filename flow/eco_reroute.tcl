@@ -1,0 +1,107 @@
+# Detailed route of the ECO's nets in the whole database (ECO_MODE=swap_reroute)
+#
+# Reads 5_eco_unrouted.odb, which flow/eco_route.py's list step wrote: the
+# ECO's legalized database in which the changed nets, the nets with
+# pin-access shapes over the new cells and the nets of the retry list have
+# no wires, and every other net keeps its wire and stays a regular net.
+# Routes those nets globally, then runs the detailed router on the whole
+# database, so that it checks every rule between the new wires and the old
+# ones (the held-wire route of ECO_MODE=swap_buffer does not, see
+# flow/eco.mk), and writes 5_eco_cleaned.odb for flow/eco_fill.tcl.
+#
+# The detailed route can stop on a pin without an access point (DRT-1231),
+# also on a net that the ECO did not touch. The nets of those pins then lose
+# their wires too, are routed globally again, and the detailed route runs
+# again in this session, up to ECO_REROUTE_ATTEMPTS times; the pins are
+# written to 5_eco_retry_found.txt, from which flow/eco.mk's retry list can
+# take them so that a later run routes those nets from the start.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_unrouted.odb 5_eco_in.sdc
+set block [ord::get_db_block]
+proc eco_reroute_step {text} {
+  puts "eco_reroute: [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+set_thread_count $::env(ECO_REROUTE_THREADS)
+set_routing_layers -signal $::env(ECO_ROUTE_SIGNAL) -clock $::env(ECO_ROUTE_CLOCK)
+source [file join [file dirname [info script]] grt.tcl]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+eco_reroute_step "$unrouted nets without wires; global route"
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose
+
+set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+set found {}
+for {set attempt 1} {1} {incr attempt} {
+  eco_reroute_step "detailed route, attempt $attempt, $::env(ECO_REROUTE_THREADS) threads, at most $::env(ECO_REROUTE_END_ITER) passes"
+  set log $::env(REPORTS_DIR)/5_eco_reroute_$attempt.log
+  set command [list detailed_route -output_drc $drc -drc_report_iter_step 1 \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_REROUTE_END_ITER) -verbose 1]
+  if {![catch {tee -file $log $command} message]} {
+    break
+  }
+  set source [open $log]
+  set text [read $source]
+  close $source
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  if {![llength $pins] || $attempt >= $::env(ECO_REROUTE_ATTEMPTS)} {
+    error "eco_reroute: detailed route failed in attempt $attempt ($message)"
+  }
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {![llength $nets]} {
+    error "eco_reroute: detailed route failed on pins of no net ($message)"
+  }
+  lappend found {*}$pins
+  set out [open $::env(RESULTS_DIR)/5_eco_retry_found.txt w]
+  puts $out [join [lsort -unique $found] "\n"]
+  close $out
+  eco_reroute_step "attempt $attempt stopped on [llength $pins] pins without access points ([join $pins { }]); their [llength $nets] nets lose their wires"
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# The router's own count after its last pass
+set violations 0
+if {[file exists $drc]} {
+  set source [open $drc]
+  foreach line [split [read $source] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $source
+} else {
+  error "eco_reroute: the detailed route wrote no $drc"
+}
+eco_reroute_step "detailed route done in $attempt attempts; $violations violations in $drc"
+if {![design_is_routed]} {
+  utl::error FLW 43 "eco_reroute: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_eco_cleaned.odb
+eco_reroute_step "done"
