@@ -90,10 +90,17 @@ ECO_ROUTE_HOLD_CLOCK ?= 1
 ECO_CLEANUP_THREADS ?= 12
 ECO_CLEANUP_END_ITER ?= 30
 # swap_reroute's detailed route in the whole database (flow/eco_reroute.tcl):
-# threads, passes, and attempts after a stop on a pin without access point
+# threads and passes. After a stop on a pin without an access point
+# (DRT-1231), the route runs again in a new session, with the nets of those
+# pins without wires from the start, up to ECO_REROUTE_SESSIONS sessions;
+# ECO_REROUTE_ATTEMPTS > 1 retries in the same session instead, which in
+# experiment G2 left 25,209 violations after the first pass and 3,417 after
+# the second, against 8,925 and 490 in the session's first attempt
+# (runs/eco-reroute-1.rst).
 ECO_REROUTE_THREADS ?= 12
 ECO_REROUTE_END_ITER ?= 16
-ECO_REROUTE_ATTEMPTS ?= 2
+ECO_REROUTE_ATTEMPTS ?= 1
+ECO_REROUTE_SESSIONS ?= 3
 OPENROAD_EXE ?= openroad
 
 ECO_VARS = WORK_HOME=$(ECO_ABS) RESULTS_DIR=$(ECO_ABS)/results LOG_DIR=$(ECO_ABS)/logs \
@@ -102,7 +109,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER) $(ECO_REROUTE_THREADS) $(ECO_REROUTE_END_ITER) $(ECO_REROUTE_ATTEMPTS); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER) $(ECO_REROUTE_THREADS) $(ECO_REROUTE_END_ITER) $(ECO_REROUTE_ATTEMPTS) $(ECO_REROUTE_SESSIONS); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -121,19 +128,28 @@ eco: $(ECO_BASE_STAGE)
 	    grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_4_eco.log || { echo "eco: flow/eco.tcl did not finish"; exit 1; }; \
 	  fi; \
 	  if [ "$(ECO_MODE)" = swap_reroute ]; then \
-	    ECO_ROUTE_STEP=list ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
-	      ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_nets.txt ECO_ROUTE_CELLS=$(ECO_ABS)/results/5_eco_cells.txt \
-	      ECO_ROUTE_SETUP_NETS=$(ECO_ABS)/results/5_eco_setup_nets.txt ECO_ROUTE_HOLD_CLOCK=$(ECO_ROUTE_HOLD_CLOCK) \
-	      ECO_ROUTE_NETS_OUT=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_unrouted.odb \
-	      $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_5_eco_list.log 2>&1 \
-	      || { tail -20 $(ECO_WORK)/logs/5_5_eco_list.log; echo "eco: flow/eco_route.py list failed"; exit 1; }; \
-	    grep '^eco_route:' $(ECO_WORK)/logs/5_5_eco_list.log; \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_reroute.tcl) RUN_LOG_NAME_STEM=5_7_eco_reroute \
-	      ECO_REROUTE_THREADS=$(ECO_REROUTE_THREADS) ECO_REROUTE_END_ITER=$(ECO_REROUTE_END_ITER) \
-	      ECO_REROUTE_ATTEMPTS=$(ECO_REROUTE_ATTEMPTS) ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) \
-	      ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) OR_SEED=$(ECO_OR_SEED) || exit 1; \
-	    grep '^eco_reroute:' $(ECO_WORK)/logs/5_7_eco_reroute.log; \
-	    grep -q "^eco_reroute: .* done$$" $(ECO_WORK)/logs/5_7_eco_reroute.log || { echo "eco: flow/eco_reroute.tcl did not finish"; exit 1; }; \
+	    : > $(ECO_WORK)/results/5_eco_retry_extra.txt; \
+	    for session in $$(seq 1 $(ECO_REROUTE_SESSIONS)); do \
+	      ECO_ROUTE_STEP=list ECO_ROUTE_PLACED=$(ECO_ABS)/results/5_eco_placed.odb \
+	        ECO_ROUTE_NETS=$(ECO_ABS)/results/5_eco_nets.txt ECO_ROUTE_CELLS=$(ECO_ABS)/results/5_eco_cells.txt \
+	        ECO_ROUTE_SETUP_NETS=$(ECO_ABS)/results/5_eco_setup_nets.txt ECO_ROUTE_HOLD_CLOCK=$(ECO_ROUTE_HOLD_CLOCK) \
+	        ECO_ROUTE_EXTRA=$(ECO_ABS)/results/5_eco_retry_extra.txt \
+	        ECO_ROUTE_NETS_OUT=$(ECO_ABS)/results/5_eco_routed_nets.txt ECO_ROUTE_OUT=$(ECO_ABS)/results/5_eco_unrouted.odb \
+	        $(OPENROAD_EXE) -python -exit $(abspath flow/eco_route.py) > $(ECO_WORK)/logs/5_5_eco_list_$$session.log 2>&1 \
+	        || { tail -20 $(ECO_WORK)/logs/5_5_eco_list_$$session.log; echo "eco: flow/eco_route.py list failed"; exit 1; }; \
+	      grep '^eco_route:' $(ECO_WORK)/logs/5_5_eco_list_$$session.log; \
+	      rm -f $(ECO_WORK)/results/5_eco_retry_nets.txt; \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_reroute.tcl) RUN_LOG_NAME_STEM=5_7_eco_reroute_$$session \
+	        ECO_REROUTE_THREADS=$(ECO_REROUTE_THREADS) ECO_REROUTE_END_ITER=$(ECO_REROUTE_END_ITER) \
+	        ECO_REROUTE_ATTEMPTS=$(ECO_REROUTE_ATTEMPTS) ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) \
+	        ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) OR_SEED=$(ECO_OR_SEED) && break; \
+	      { [ -s $(ECO_WORK)/results/5_eco_retry_nets.txt ] && [ $$session -lt $(ECO_REROUTE_SESSIONS) ]; } \
+	        || { echo "eco: flow/eco_reroute.tcl failed in session $$session"; exit 1; }; \
+	      cat $(ECO_WORK)/results/5_eco_retry_nets.txt >> $(ECO_WORK)/results/5_eco_retry_extra.txt; \
+	      echo "eco: session $$session of the detailed route stopped on pins without access points; their nets lose their wires in the next: $$(cat $(ECO_WORK)/results/5_eco_retry_found.txt)"; \
+	    done; \
+	    grep '^eco_reroute:' $(ECO_WORK)/logs/5_7_eco_reroute_$$session.log; \
+	    grep -q "^eco_reroute: .* done$$" $(ECO_WORK)/logs/5_7_eco_reroute_$$session.log || { echo "eco: flow/eco_reroute.tcl did not finish"; exit 1; }; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_8_eco_fill || exit 1; \
 	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_8_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
 	  elif [ "$(ECO_MODE)" = swap_buffer ]; then \

@@ -10,11 +10,13 @@
 # flow/eco.mk), and writes 5_eco_cleaned.odb for flow/eco_fill.tcl.
 #
 # The detailed route can stop on a pin without an access point (DRT-1231),
-# also on a net that the ECO did not touch. The nets of those pins then lose
-# their wires too, are routed globally again, and the detailed route runs
-# again in this session, up to ECO_REROUTE_ATTEMPTS times; the pins are
-# written to 5_eco_retry_found.txt, from which flow/eco.mk's retry list can
-# take them so that a later run routes those nets from the start.
+# also on a net that the ECO did not touch. The pins are then written to
+# 5_eco_retry_found.txt and their nets to 5_eco_retry_nets.txt, and the
+# session fails; flow/eco.mk runs the list step and this script again in a
+# new session, with those nets without wires from the start. With
+# ECO_REROUTE_ATTEMPTS above 1 the nets lose their wires and the route runs
+# again in this session instead, which routed worse in experiment G2
+# (runs/eco-reroute-1.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_unrouted.odb 5_eco_in.sdc
@@ -58,6 +60,7 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_eco
 
 set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 set found {}
+set found_nets {}
 for {set attempt 1} {1} {incr attempt} {
   eco_reroute_step "detailed route, attempt $attempt, $::env(ECO_REROUTE_THREADS) threads, at most $::env(ECO_REROUTE_END_ITER) passes"
   set log $::env(REPORTS_DIR)/5_eco_reroute_$attempt.log
@@ -73,7 +76,7 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     lappend pins $pin
   }
-  if {![llength $pins] || $attempt >= $::env(ECO_REROUTE_ATTEMPTS)} {
+  if {![llength $pins]} {
     error "eco_reroute: detailed route failed in attempt $attempt ($message)"
   }
   set nets {}
@@ -91,9 +94,16 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco_reroute: detailed route failed on pins of no net ($message)"
   }
   lappend found {*}$pins
+  lappend found_nets {*}$nets
   set out [open $::env(RESULTS_DIR)/5_eco_retry_found.txt w]
   puts $out [join [lsort -unique $found] "\n"]
   close $out
+  set out [open $::env(RESULTS_DIR)/5_eco_retry_nets.txt w]
+  puts $out [join [lsort -unique $found_nets] "\n"]
+  close $out
+  if {$attempt >= $::env(ECO_REROUTE_ATTEMPTS)} {
+    error "eco_reroute: detailed route stopped on pins without access points in attempt $attempt ([join $pins { }]); their nets are in 5_eco_retry_nets.txt"
+  }
   eco_reroute_step "attempt $attempt stopped on [llength $pins] pins without access points ([join $pins { }]); their [llength $nets] nets lose their wires"
   global_route -start_incremental
   foreach name $nets {
