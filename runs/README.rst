@@ -402,6 +402,20 @@ sign-off's count of judged violations.
      - not reached
      - not reached
      - ``rtt_tile-14.rst``
+   * - eco-reroute-1 (G, G2)
+     - 16
+     - experiments on run rtt_tile-14's ECO placement: the ECO's 4,404 nets
+       routed in detail in the whole database (G); the same through
+       ``flow/eco_reroute.tcl`` with the clock tree's non-default rules
+       taken off (G2), stopped once by DRT-1231 and retried in the session
+     - not timed
+     -
+     - not timed
+     - 0 (global route)
+     - not judged; the router's own report: 188 left (G2)
+     - not read
+     - not read
+     - ``eco-reroute-1.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 

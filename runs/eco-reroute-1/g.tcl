@@ -3,12 +3,15 @@
 # experiment F (DRT-1231) are destroyed; pin access is run first and the nets of pins on
 # wired nets that get no access point lose their wires too; then global route and a
 # detailed route of the whole database, 12 threads, a DRC report after every pass.
+# Run through ORFS's 'run' target with run rtt_tile-14's ECO work folder's variables, as
+# flow/eco.mk runs its scripts, and with G_NETS (that run's 5_eco_routed_nets.txt),
+# G_GRT_TCL (flow/grt.tcl) and G_OUT (a folder for the reports and the database).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_placed.odb 5_eco_in.sdc
 set block [ord::get_db_block]
 proc stamp {} { clock format [clock seconds] -format %H:%M:%S }
 set names {}
-set f [open /var/cache/rtt-r14/rtt_tile-eco/results/5_eco_routed_nets.txt]
+set f [open $::env(G_NETS)]
 foreach name [split [read $f] "\n"] { if {$name ne ""} { lappend names $name } }
 close $f
 foreach pin {{u_traverse_ctrl.g_slot\[11\].trail_q\[22\]$_DFF_P_/SI} {u_box_lanes.magnitude_a\[134\]$_DFF_P_/SE}} {
@@ -50,16 +53,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "g: [stamp] pins without preferred access point: [llength $noap_wired] on wired nets, $noap_free on nets to route"
-set out [open /var/cache/rtt-h2/g/noap.txt w]
+set out [open $::env(G_OUT)/noap.txt w]
 foreach item $noap_wired { puts $out [join $item { }] }
 close $out
 set more {}
 foreach line $noap_wired { lappend more [lindex $line 1] }
 puts "g: [stamp] destroyed [destroy_wires $more] more wires"
-source /work/main/flow/grt.tcl
-global_route -congestion_report_file /var/cache/rtt-h2/g/congestion.rpt -verbose
+source $::env(G_GRT_TCL)
+global_route -congestion_report_file $::env(G_OUT)/congestion.rpt -verbose
 puts "g: [stamp] detailed route"
-detailed_route -output_drc /var/cache/rtt-h2/g/drc.rpt -drc_report_iter_step 1 -or_seed 42 -droute_end_iter 16 -verbose 1
+detailed_route -output_drc $::env(G_OUT)/drc.rpt -drc_report_iter_step 1 -or_seed 42 -droute_end_iter 16 -verbose 1
 puts "g: [stamp] done"
-write_db /var/cache/rtt-h2/g/g_route.odb
+write_db $::env(G_OUT)/g_route.odb
 puts "g: [stamp] written"

@@ -142,6 +142,23 @@ minutes a pass and stopped in its third pass on three pins without an
 access point (DRT-1231), so no layout of it exists. `ECO_MODE` stays
 `swap`, and release 1.1's 594 endpoints above remain the released figures.
 
+A sixth attempt, after run rtt_tile-14 (`runs/eco-reroute-1.rst`), ran that
+route again on run rtt_tile-14's ECO placement (experiment G) and found why
+it converged so slowly: after its second pass, 1,557 of its 2,103
+violations lay on clock nets whose wires it had kept, where the clock
+tree's non-default rule (double spacing) met the rails and neighbouring
+wires. Those are release 1.0's wires, which sign-off's `routing` check,
+reading the LEF's rules, passes; the router could neither move nor stop
+counting them. With the non-default rules taken off first
+(`flow/eco_reroute.tcl`, experiment G2), the first pass took 21 minutes
+instead of 52 and the second left 490 violations instead of 2,103. G2's
+third pass then stopped on DRT-1231 (a pin without an access point inside
+the router's window, on a scan link that the ECO had not touched), and the
+retry in the same session routed worse. `ECO_MODE=swap_reroute`
+(`flow/eco.mk`) now runs that route, retrying such a stop in a new
+session with the pin's net routed from the start; no `make signoff` has
+run with it, and `ECO_MODE` stays `swap`.
+
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
 251.91 x 167.94 um (aspect 1.5, long edge south, 50% starting utilization),
