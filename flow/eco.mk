@@ -5,8 +5,8 @@
 # flow/eco.tcl in a work folder of its own (in ECO_MODE=swap_buffer followed
 # by flow/eco_route.py's detailed route and copy, flow/eco_cleanup.tcl and
 # flow/eco_fill.tcl; in ECO_MODE=swap_reroute by flow/eco_route.py's list,
-# flow/eco_reroute.tcl and flow/eco_fill.tcl), then the flow's final stage
-# and GDS there. Like the flow's stages it runs again when the content of its
+# flow/eco_reroute.tcl, flow/eco_cleanup.tcl and flow/eco_fill.tcl), then the
+# flow's final stage and GDS there. Like the flow's stages it runs again when the content of its
 # inputs changes: its stamp holds the sha256 of the final stage's stamp and of
 # the ECO's scripts. Sign-off and the project's checks then read ECO_WORK.
 
@@ -150,6 +150,12 @@ eco: $(ECO_BASE_STAGE)
 	    done; \
 	    grep '^eco_reroute:' $(ECO_WORK)/logs/5_7_eco_reroute_$$session.log; \
 	    grep -q "^eco_reroute: .* done$$" $(ECO_WORK)/logs/5_7_eco_reroute_$$session.log || { echo "eco: flow/eco_reroute.tcl did not finish"; exit 1; }; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_cleanup.tcl) RUN_LOG_NAME_STEM=5_7_eco_cleanup \
+	      ECO_CLEANUP_IN=5_eco_rerouted.odb \
+	      ECO_CLEANUP_THREADS=$(ECO_CLEANUP_THREADS) ECO_CLEANUP_END_ITER=$(ECO_CLEANUP_END_ITER) \
+	      ECO_ROUTE_SIGNAL=$(ECO_ROUTE_SIGNAL) ECO_ROUTE_CLOCK=$(ECO_ROUTE_CLOCK) OR_SEED=$(ECO_OR_SEED) || exit 1; \
+	    grep '^eco_cleanup:' $(ECO_WORK)/logs/5_7_eco_cleanup.log; \
+	    grep -q "^eco_cleanup: .* done$$" $(ECO_WORK)/logs/5_7_eco_cleanup.log || { echo "eco: flow/eco_cleanup.tcl did not finish"; exit 1; }; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_8_eco_fill || exit 1; \
 	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_8_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
 	  elif [ "$(ECO_MODE)" = swap_buffer ]; then \

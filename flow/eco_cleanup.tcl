@@ -23,12 +23,23 @@
 # only regions that hold violations found so far. Most of those corners would
 # therefore stay. The step has not run to its end.
 #
-# Reads 5_eco_spliced.odb, writes 5_eco_cleaned.odb, for flow/eco_fill.tcl.
-# ECO_CLEANUP_THREADS, ECO_CLEANUP_END_ITER, ECO_ROUTE_SIGNAL,
-# ECO_ROUTE_CLOCK and OR_SEED come from flow/eco.mk.
+# ECO_MODE=swap_reroute runs it too, on the database of flow/eco_reroute.tcl,
+# whose wires the router laid with every other wire regular: in experiment
+# G3 (runs/eco-reroute-1.rst) a new session of the router took the 188
+# violations that G2's route left to none in its first pass.
+#
+# Reads ECO_CLEANUP_IN (5_eco_spliced.odb unless set), writes
+# 5_eco_cleaned.odb, for flow/eco_fill.tcl. ECO_CLEANUP_THREADS,
+# ECO_CLEANUP_END_ITER, ECO_ROUTE_SIGNAL, ECO_ROUTE_CLOCK and OR_SEED come
+# from flow/eco.mk.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_spliced.odb 5_eco_in.sdc
+set input 5_eco_spliced.odb
+if {[info exists ::env(ECO_CLEANUP_IN)] && $::env(ECO_CLEANUP_IN) ne ""} {
+  set input $::env(ECO_CLEANUP_IN)
+}
+load_design $input 5_eco_in.sdc
+puts "eco_cleanup: read $input"
 
 set_thread_count $::env(ECO_CLEANUP_THREADS)
 set_routing_layers -signal $::env(ECO_ROUTE_SIGNAL) -clock $::env(ECO_ROUTE_CLOCK)

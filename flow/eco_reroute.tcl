@@ -7,7 +7,8 @@
 # Routes those nets globally, then runs the detailed router on the whole
 # database, so that it checks every rule between the new wires and the old
 # ones (the held-wire route of ECO_MODE=swap_buffer does not, see
-# flow/eco.mk), and writes 5_eco_cleaned.odb for flow/eco_fill.tcl.
+# flow/eco.mk), and writes 5_eco_rerouted.odb, which flow/eco_cleanup.tcl
+# routes once more in a new session of the router.
 #
 # The detailed route can stop on a pin without an access point (DRT-1231),
 # also on a net that the ECO did not touch. The pins are then written to
@@ -132,5 +133,5 @@ eco_reroute_step "detailed route done in $attempt attempts; $violations violatio
 if {![design_is_routed]} {
   utl::error FLW 43 "eco_reroute: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_eco_cleaned.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco_rerouted.odb
 eco_reroute_step "done"

@@ -167,6 +167,38 @@ therefore retries such a stop in a new session (commit 71f7c57), with the
 stopped pins' nets routed from the start and G2's pin added to the retry
 list; a new session costs about 50 minutes to the second pass.
 
+**G2's hold.** G2's database went through ``flow/eco_fill.tcl``, the
+flow's final stage and GDS (as ``ECO_MODE=swap_reroute`` runs them) and
+``make check-hold`` (one corner a session, the final stage's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Endpoints under 15 ps at FF, each mode
+     - Release 1.1 (swaps only)
+     - Run rtt_tile-13 (held wires)
+     - G2 (whole database)
+   * - in all
+     - 594
+     - 34
+     - 110
+   * - worst (ps)
+     - +0.90
+     - +10.90
+     - +11.47 (``u_node_cache.u_node_ram_1.u_macro/wd_in[111]``)
+   * - at SS
+     - 1
+     - 0
+     - 0
+
+G2's 110 (the same endpoints in func and shift) are 52 scan links through
+cells, 41 register data paths, 15 flop-to-flop scan links and 2 SRAM
+inputs; 12 lie under 13 ps. The ECO's buffers were sized to 16 ps on the
+old wires, and the nets around them now have new wires. These figures
+come from a database that still holds the router's 188 violations, and
+sign-off did not read it.
+
 The session's script was edited (commit 71f7c57) while G2 ran it: OpenROAD
 reads a sourced script a command at a time, so the commands after the
 route loop came from the edited file at the old offset. They counted the
