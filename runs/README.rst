@@ -402,17 +402,19 @@ sign-off's count of judged violations.
      - not reached
      - not reached
      - ``rtt_tile-14.rst``
-   * - eco-reroute-1 (G, G2)
+   * - eco-reroute-1 (G to G3)
      - 16
      - experiments on run rtt_tile-14's ECO placement: the ECO's 4,404 nets
        routed in detail in the whole database (G); the same through
        ``flow/eco_reroute.tcl`` with the clock tree's non-default rules
-       taken off (G2), stopped once by DRT-1231 and retried in the session
-     - not timed
-     -
-     - not timed
+       taken off (G2, 188 router violations left); a new router session on
+       G2's database (G3, none left), then fill, final stage and GDS
+     - +2.1 at SS, func (sign-off ``slack``, G3)
+     - 0
+     - +11.5 at FF, func and shift (sign-off, G3); 110 endpoints under the
+       15 ps margin at FF
      - 0 (global route)
-     - not judged; the router's own report: 188 left (G2)
+     - see ``eco-reroute-1.rst``
      - not read
      - not read
      - ``eco-reroute-1.rst``

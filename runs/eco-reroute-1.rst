@@ -1,4 +1,4 @@
-Experiments G and G2: the ECO's nets routed in detail in the whole database
+Experiments G to G3: the ECO's nets routed in detail in the whole database
 ==========================================================================
 
 The sixth attempt at the specification's 15 ps hold margin on release 1.0's
@@ -199,6 +199,37 @@ old wires, and the nets around them now have new wires. These figures
 come from a database that still holds the router's 188 violations, and
 sign-off did not read it.
 
+**G3: a new session of the router.** G2's database (188 violations) was
+routed in detail once more in a session of its own (pass limit 64, as
+the flow's own route uses; 12 threads): pin access 8 minutes, then the
+first pass ended with no violation, at 08:49 UTC, 22 minutes after the
+start. So the 188 were what a stalled session could not see again, not
+wires that could not be laid. ``flow/eco_cleanup.tcl`` now takes that
+role in ``ECO_MODE=swap_reroute`` (commit 689dc1a): a new session on the
+reroute's database that fails unless the route ends clean.
+
+**A second swap pass.** ``flow/eco.tcl`` in the swap mode, run again on
+G2's final database with that database's own extraction (both corners read
+from it), swapped 40 cells to a slower flavour (6 launching and 21
+capturing registers among them) and left 75 endpoints under the margin at
+FF, as ``make check-hold`` then read them in func: 52 scan links through
+cells, 11 flop-to-flop scan links, 10 register data paths and 2 SRAM
+inputs, worst +11.5 ps; none at SS. Its two-corner session read setup at
++2.1 ps (release 1.1: +3.8 ps at SS in sign-off).
+
+**G3's layout through sign-off.** G3's database went through
+``flow/eco_fill.tcl``, the flow's final stage and GDS, ``make check-hold``,
+and ``signoff run --only routing,drc,slack`` on it (12 cores, a folder of
+its own; not a sign-off run). Hold is G2's exactly: 110 endpoints under
+15 ps at FF in each mode, the same four causes, worst +11.47 ps, none at
+SS. Sign-off's ``slack`` check passed, 42 of 42 items, in 388 s: setup
++2.1 ps in func at SS (+157.1 ps in shift), hold +11.5 ps at FF in func and
+shift and +25.2 ps at SS, so ``make check-hold`` and sign-off agree on the
+worst hold at FF to the 0.1 ps that sign-off's report prints.
+
+Sign-off's ``routing`` and ``drc`` checks on G3's layout had not ended
+when this part of the record was written (09:16 UTC).
+
 The session's script was edited (commit 71f7c57) while G2 ran it: OpenROAD
 reads a sourced script a command at a time, so the commands after the
 route loop came from the edited file at the old offset. They counted the
@@ -206,6 +237,25 @@ violations, wrote the database and printed the end, and the session then
 stopped on a Tcl error in a fragment of the new text; the database and the
 figures above come before that error. A script is not edited while a
 session runs it.
+
+What would come next (not run)
+------------------------------
+
+- Set the buffer margin so that the rerouted layout keeps 15 ps: the ECO
+  sizes its buffers on the old wires, and the whole-database route then
+  left 110 endpoints between +11.47 and +15 ps. At 18 ps the ECO took
+  3,104 buffers and 6,137 nets on this layout (``flow/eco.mk``), which the
+  whole-database route would take in its first pass; setup stood at
+  +2.1 ps in G3, so the margin also has to keep setup.
+- Run the second swap pass in the flow, on the rerouted layout's own
+  extraction, which took 110 endpoints to 75 on G2.
+- Then ``make signoff`` with ``ECO_MODE=swap_reroute`` from an empty build
+  folder. At this session's pace the ECO stage would take about 15 minutes
+  for ``flow/eco.tcl``, 75 for the route (pin access and two or three full
+  passes, as in G2's first attempt), 22 for the clean-up session and 10 for
+  the final stage, plus about 50 more for each session that DRT-1231
+  stops; with synthesis, the base, the views and sign-off (7, 10, 4 and
+  61 minutes in run rtt_tile-12) about four hours.
 
 Not run, and what is open
 -------------------------
@@ -215,11 +265,13 @@ Not run, and what is open
   commands. ``ECO_MODE`` stays ``swap``; release 1.1 (commit 58d6b28) stays
   the latest release, with its 594 endpoints under the 15 ps hold margin at
   FF in each mode and 1 at SS.
+- The whole-database route has not reached the 15 ps margin: G3's layout
+  keeps 110 endpoints under it at FF (75 after a second swap pass, which
+  ran on G2's layout only).
 - Whether a new session after DRT-1231 routes as cleanly as G2's first
-  attempt (490 after the second pass), and whether its later passes reach
-  0, was not run.
-- G2's layout was not judged by sign-off: it holds 188 of the router's
-  violations, so its ``routing`` check would fail.
+  attempt (490 after the second pass) was not run.
+- G2's own layout was not judged by sign-off (it holds 188 of the router's
+  violations); G3's was judged only by the three checks above.
 - Why the router's window leaves some SDFHx1 scan pins without an access
   point was read from its source, not traced in a debugger.
 - ``marker_classes.py`` was seen to stop with an error on a report with a

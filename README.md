@@ -154,10 +154,17 @@ counting them. With the non-default rules taken off first
 instead of 52 and the second left 490 violations instead of 2,103. G2's
 third pass then stopped on DRT-1231 (a pin without an access point inside
 the router's window, on a scan link that the ECO had not touched), and the
-retry in the same session routed worse. `ECO_MODE=swap_reroute`
-(`flow/eco.mk`) now runs that route, retrying such a stop in a new
-session with the pin's net routed from the start; no `make signoff` has
-run with it, and `ECO_MODE` stays `swap`.
+retry in the same session stalled at 188 violations; a new session of the
+router (experiment G3) then took them to none in its first pass. On that
+layout `make check-hold` read 110 endpoints under 15 ps at FF in each mode
+(worst +11.47 ps; none at SS), against release 1.1's 594: the buffers were
+sized to 16 ps on the old wires, before the nets around them were routed
+anew (the slack lost by each endpoint was not read). A second swap pass on the rerouted layout left 75 (worst
++11.5 ps) at a setup of +2.1 ps in the ECO's reading. `ECO_MODE=swap_reroute`
+(`flow/eco.mk`) now runs the whole-database route, retries a DRT-1231 stop
+in a new session with the pin's net routed from the start, and follows the
+route with a new session that must end clean; no `make signoff` has run
+with it, and `ECO_MODE` stays `swap`.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
