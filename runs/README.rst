@@ -414,7 +414,7 @@ sign-off's count of judged violations.
      - +11.5 at FF, func and shift (sign-off, G3); 110 endpoints under the
        15 ps margin at FF
      - 0 (global route)
-     - see ``eco-reroute-1.rst``
+     - 0 judged (89 of 442 windows, G3)
      - not read
      - not read
      - ``eco-reroute-1.rst``

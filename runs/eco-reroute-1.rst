@@ -227,8 +227,9 @@ SS. Sign-off's ``slack`` check passed, 42 of 42 items, in 388 s: setup
 shift and +25.2 ps at SS, so ``make check-hold`` and sign-off agree on the
 worst hold at FF to the 0.1 ps that sign-off's report prints.
 
-Sign-off's ``routing`` and ``drc`` checks on G3's layout had not ended
-when this part of the record was written (09:16 UTC).
+Sign-off's ``drc`` check passed, 3 of 3 items, in 1,065 s (the kit's deck
+on 89 of the die's 442 windows, as in a sign-off run). Its ``routing``
+check had not ended when this part of the record was written (09:26 UTC).
 
 The session's script was edited (commit 71f7c57) while G2 ran it: OpenROAD
 reads a sourced script a command at a time, so the commands after the
