@@ -229,7 +229,13 @@ worst hold at FF to the 0.1 ps that sign-off's report prints.
 
 Sign-off's ``drc`` check passed, 3 of 3 items, in 1,065 s (the kit's deck
 on 89 of the die's 442 windows, as in a sign-off run). Its ``routing``
-check had not ended when this part of the record was written (09:26 UTC).
+check passed, 6 of 6 items, in 1,484 s: 0 violations of the LEF's rules,
+0 opens of 111,291 signal nets, 0 shorts. The partial run's summary read
+``SIGNOFF PARTIAL rtt_tile (not signed off): 3 passed``, with wire length
+598,730 um, setup slack +0.002105 ns and hold slack +0.011472 ns. So the
+whole-database route with the clean-up session gives a layout that
+sign-off's routing, DRC and slack checks pass; what it does not yet give
+is the 15 ps hold margin.
 
 The session's script was edited (commit 71f7c57) while G2 ran it: OpenROAD
 reads a sourced script a command at a time, so the commands after the
@@ -272,7 +278,9 @@ Not run, and what is open
 - Whether a new session after DRT-1231 routes as cleanly as G2's first
   attempt (490 after the second pass) was not run.
 - G2's own layout was not judged by sign-off (it holds 188 of the router's
-  violations); G3's was judged only by the three checks above.
+  violations); G3's was judged only by sign-off's ``routing``, ``drc`` and
+  ``slack`` checks, which passed; the other checks of a sign-off run were
+  not run on it.
 - Why the router's window leaves some SDFHx1 scan pins without an access
   point was read from its source, not traced in a debugger.
 - ``marker_classes.py`` was seen to stop with an error on a report with a

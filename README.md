@@ -156,7 +156,8 @@ third pass then stopped on DRT-1231 (a pin without an access point inside
 the router's window, on a scan link that the ECO had not touched), and the
 retry in the same session stalled at 188 violations; a new session of the
 router (experiment G3) then took them to none in its first pass. On that
-layout `make check-hold` read 110 endpoints under 15 ps at FF in each mode
+layout, which sign-off's `routing`, `drc` and `slack` checks passed (run
+alone, `SIGNOFF PARTIAL`), `make check-hold` read 110 endpoints under 15 ps at FF in each mode
 (worst +11.47 ps; none at SS), against release 1.1's 594: the buffers were
 sized to 16 ps on the old wires, before the nets around them were routed
 anew (the slack lost by each endpoint was not read). A second swap pass on the rerouted layout left 75 (worst
