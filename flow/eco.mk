@@ -5,8 +5,8 @@
 # flow/eco.tcl in a work folder of its own (in ECO_MODE=swap_buffer followed
 # by flow/eco_route.py's detailed route and copy, flow/eco_cleanup.tcl and
 # flow/eco_fill.tcl; in ECO_MODE=swap_reroute by flow/eco_route.py's list,
-# flow/eco_reroute.tcl, flow/eco_cleanup.tcl and flow/eco_fill.tcl), then the
-# flow's final stage and GDS there. Like the flow's stages it runs again when the content of its
+# flow/eco_reroute.tcl, flow/eco_cleanup.tcl, flow/eco_fill.tcl and a second
+# swap pass of flow/eco.tcl), then the flow's final stage and GDS there. Like the flow's stages it runs again when the content of its
 # inputs changes: its stamp holds the sha256 of the final stage's stamp and of
 # the ECO's scripts. Sign-off and the project's checks then read ECO_WORK.
 
@@ -97,6 +97,12 @@ ECO_CLEANUP_END_ITER ?= 30
 # experiment G2 left 25,209 violations after the first pass and 3,417 after
 # the second, against 8,925 and 490 in the session's first attempt
 # (runs/eco-reroute-1.rst).
+# swap_reroute then runs the final stage on the rerouted layout and the swap
+# mode of flow/eco.tcl once more, on that layout's own extraction (1), for
+# the endpoints that the new wires took under the margin: on experiment G2's
+# layout it took 110 endpoints under 15 ps at FF to 75
+# (runs/eco-reroute-1.rst)
+ECO_REROUTE_SWAP ?= 1
 ECO_REROUTE_THREADS ?= 12
 ECO_REROUTE_END_ITER ?= 16
 ECO_REROUTE_ATTEMPTS ?= 1
@@ -109,7 +115,7 @@ ORFS_ECO = $(ORFS) $(ECO_VARS)
 
 .PHONY: eco
 eco: $(ECO_BASE_STAGE)
-	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER) $(ECO_REROUTE_THREADS) $(ECO_REROUTE_END_ITER) $(ECO_REROUTE_ATTEMPTS) $(ECO_REROUTE_SESSIONS); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(FLOW_WORK)/stamps/$(ECO_BASE_STAGE); echo $(ECO_MODE) $(ECO_PORT_TARGET) $(ECO_SETUP_KEEP) $(ECO_SLEW_TARGET) $(ECO_BUFFER_MARGIN) $(ECO_ROUTE_SIGNAL) $(ECO_ROUTE_CLOCK) $(ECO_OR_SEED) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_SETUP_GUARD) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_HOLD_CLOCK) $(ECO_CLEANUP_THREADS) $(ECO_CLEANUP_END_ITER) $(ECO_REROUTE_THREADS) $(ECO_REROUTE_END_ITER) $(ECO_REROUTE_ATTEMPTS) $(ECO_REROUTE_SESSIONS) $(ECO_REROUTE_SWAP); sha256sum $(ECO_RETRY_FILE); sha256sum $(ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_WORK)/results/6_final.gds ] && [ "$$(cat $(ECO_WORK)/stamps/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, keeping $(ECO_WORK)/results/6_final.gds"; \
 	else \
@@ -158,6 +164,17 @@ eco: $(ECO_BASE_STAGE)
 	    grep -q "^eco_cleanup: .* done$$" $(ECO_WORK)/logs/5_7_eco_cleanup.log || { echo "eco: flow/eco_cleanup.tcl did not finish"; exit 1; }; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_fill.tcl) RUN_LOG_NAME_STEM=5_8_eco_fill || exit 1; \
 	    grep -q "^eco_fill: .* done$$" $(ECO_WORK)/logs/5_8_eco_fill.log || { echo "eco: flow/eco_fill.tcl did not finish"; exit 1; }; \
+	    if [ "$(ECO_REROUTE_SWAP)" = 1 ]; then \
+	      $(ORFS_ECO) do-finish || exit 1; \
+	      mv $(ECO_WORK)/results/5_eco_in.odb $(ECO_WORK)/results/5_eco_in_first.odb; \
+	      cp $(ECO_WORK)/results/5_route.odb $(ECO_WORK)/results/5_eco_in.odb; \
+	      cp $(ECO_WORK)/results/6_final.spef $(ECO_WORK)/results/5_eco_rerouted.spef; \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap \
+	        ECO_SPEF=$(ECO_ABS)/results/5_eco_rerouted.spef ECO_RETRY_FILE= ECO_MODE=swap \
+	        ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
+	        ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) || exit 1; \
+	      grep -q "^eco: .* done$$" $(ECO_WORK)/logs/5_9_eco_swap.log || { echo "eco: the second swap pass did not finish"; exit 1; }; \
+	    fi; \
 	  elif [ "$(ECO_MODE)" = swap_buffer ]; then \
 	    : > $(ECO_WORK)/results/5_eco_blocking.txt; \
 	    for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
