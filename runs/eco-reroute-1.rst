@@ -255,7 +255,9 @@ What would come next (not run)
   whole-database route would take in its first pass; setup stood at
   +2.1 ps in G3, so the margin also has to keep setup.
 - Run the second swap pass in the flow, on the rerouted layout's own
-  extraction, which took 110 endpoints to 75 on G2.
+  extraction, which took 110 endpoints to 75 on G2. ``ECO_MODE=swap_reroute``
+  runs it since commit 10d5b73 (``ECO_REROUTE_SWAP``), the same commands as
+  the pass by hand; in the flow they ran only with stand-in commands.
 - Then ``make signoff`` with ``ECO_MODE=swap_reroute`` from an empty build
   folder. At this session's pace the ECO stage would take about 15 minutes
   for ``flow/eco.tcl``, 75 for the route (pin access and two or three full

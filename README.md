@@ -163,9 +163,9 @@ sized to 16 ps on the old wires, before the nets around them were routed
 anew (the slack lost by each endpoint was not read). A second swap pass on the rerouted layout left 75 (worst
 +11.5 ps) at a setup of +2.1 ps in the ECO's reading. `ECO_MODE=swap_reroute`
 (`flow/eco.mk`) now runs the whole-database route, retries a DRT-1231 stop
-in a new session with the pin's net routed from the start, and follows the
-route with a new session that must end clean; no `make signoff` has run
-with it, and `ECO_MODE` stays `swap`.
+in a new session with the pin's net routed from the start, follows the
+route with a new session that must end clean, and then runs the second swap
+pass; no `make signoff` has run with it, and `ECO_MODE` stays `swap`.
 
 **RTL freeze.** The RTL is frozen at commit d0db54e, the RTL of run
 rtt_tile-2. The outline is frozen with it: core 245.43 x 163.62 um, die
