@@ -253,7 +253,15 @@ What would come next (not run)
   left 110 endpoints between +11.47 and +15 ps. At 18 ps the ECO took
   3,104 buffers and 6,137 nets on this layout (``flow/eco.mk``), which the
   whole-database route would take in its first pass; setup stood at
-  +2.1 ps in G3, so the margin also has to keep setup.
+  +2.1 ps in G3, so the margin also has to keep setup. A trial of
+  ``flow/eco.tcl`` at 20 ps (``ECO_MODE=swap_reroute``, from 09:33 UTC on
+  run rtt_tile-14's base) made the same 358 swaps as runs rtt_tile-13 and
+  rtt_tile-14, then found 5,316 endpoints under 20 ps and repaired them to
+  a worst of +17.9 ps in its own reading (RSZ-0064 for the rest), for
+  +1.6% of cell area against the 16 ps repair's +0.4% (1,406 buffers),
+  with setup +3.8 ps; its legalization then failed on 5 of the new buffers
+  (DPL-0036, then DPL-0033 after every cell was unlocked), so that margin
+  needs more room for the buffers before it can be routed.
 - Run the second swap pass in the flow, on the rerouted layout's own
   extraction, which took 110 endpoints to 75 on G2. ``ECO_MODE=swap_reroute``
   runs it since commit 10d5b73 (``ECO_REROUTE_SWAP``), the same commands as
