@@ -302,13 +302,17 @@ before raising valid. The tile keeps these rules on ``node_req``,
 ``node_fill``. The tile's ready outputs do not depend on valid in the same
 cycle, and a ready can fall without a transfer.
 
-* ``ray_in``: the tile takes at most one ray every two cycles.
+* ``ray_in``: the tile takes one ray every two cycles on average. A ray
+  taken in an even cycle can be followed by one in the next odd cycle, but
+  a ray taken in an odd cycle never by one in the next even cycle.
   ``ray_in_ready`` is 1 only while the core is out of reset, CONTROL.ENABLE
   is 1, no root change is pending and the intake register can take a ray.
   It does not depend on whether the slot in the record is free.
-* ``node_fill``: the tile takes at most one beat every two cycles, because
-  each beat is written on an odd cycle. For each request, beat 0 must come
-  before beat 1. Beats of different requests may interleave.
+* ``node_fill``: each beat is written on an odd cycle, and a beat taken in
+  an even cycle can be followed by one in the next odd cycle, but a beat
+  taken in an odd cycle never by one in the next even cycle. For each
+  request, beat 0 must come before beat 1. Beats of different requests may
+  interleave.
 * ``node_req``: the L1 must answer each request with exactly two beats that
   carry its tag. A tag is not sent again before both beats of its last
   request have been taken.
@@ -449,9 +453,12 @@ includes every result written before that cycle and none written in it.
 A result with ``leaf_res_hit`` at 1 sets the slot's tmax to
 ``leaf_res_tmax`` when that is below the stored tmax in FP32 order, and
 leaves it unchanged otherwise. A result with ``leaf_res_hit`` at 0 never
-changes tmax, whatever ``leaf_res_tmax`` holds. Either way the slot's
-outstanding-leaf count falls by one. A result for a slot of ``RAYS`` or above,
-or for a slot with no outstanding leaf, is ignored and counted in ERRORS.
+changes tmax, whatever ``leaf_res_tmax`` holds. FP32 order is the IEEE 754
+comparison of the values as received: subnormals compare by value, and -0
+equals +0. tmax is stored and sent on ``leaf_out_tmax`` as received. Either
+way the slot's outstanding-leaf count falls by one. A result for a slot of
+``RAYS`` or above, or for a slot with no outstanding leaf, is ignored and
+counted in ERRORS.
 
 A result presented in cycle ``t`` is written into the register file at the
 end of cycle ``t+1``. Every read from cycle ``t+2`` on sees it, and reads up
@@ -587,7 +594,9 @@ count cycles.
 After a core-register access the slave waits for the acknowledge to fall
 before it takes the next access. An access whose setup phase is in the
 cycle right after such an access gets one more wait state. With one idle
-cycle between the two, the counts of the table hold.
+cycle between the two, the counts of the table hold. An access refused at
+once because the core is in reset starts no handshake, so the next access
+gets no extra wait state.
 
 If the core enters reset during a core-register access, the access ends with
 ``apb_pslverr`` at most three ``apb_clk`` cycles after ``core_rst_n`` falls,
@@ -724,7 +733,11 @@ The APB side sees the core enter reset at most three ``apb_clk`` cycles after
 ``core_rst_n`` falls, and sees it leave at most three ``apb_clk`` cycles
 after the core's cycle 0. An access to a core register that starts inside
 either window may be served or may end with ``apb_pslverr``. Every access
-that starts later goes by the table above.
+that starts later goes by the table above. An access starts at the first
+``apb_clk`` edge of its setup phase.
+
+``apb_clk`` may stop while no access is in progress and neither reset is
+asserted.
 
 Rays in flight at a core reset are lost and get no ``ray_done``. Because the
 dispatch block, the L1 and the intersection unit are reset by the same

@@ -159,8 +159,9 @@ the same cycle the intake port of the register file writes the node pointer
 with the current root and tmax with bits [287:256]. The slot's stack state
 (count, top, drop flag, drop level, depth, trail, replay level) and its
 outstanding-leaf count are cleared, and the slot becomes READY as the
-youngest slot in the age order. The tile takes at most one ray every two
-cycles.
+youngest slot in the age order. The tile takes one ray every two cycles on
+average. A ray taken in an even cycle can be followed by one in the next odd
+cycle, but a ray taken in an odd cycle never by one in the next even cycle.
 
 Retire
 ~~~~~~
@@ -323,9 +324,11 @@ those it will not need as soon as it knows.
      - every pass that hit
 
 "Seen from Cn" means that a selection in Cn or later sees the credits, so the
-credit counter is updated at the end of C4, C5 and C15. Each leaf that
-``leaf_out`` transfers frees its entry for a selection two cycles after the
-transfer.
+credit counter is updated at the end of C4, C5 and C15. A leaf frees its
+entry when it moves from the queue into the staging register, and a
+selection two cycles after that move sees the entry. Beyond the 32 entries,
+one leaf each can wait in the staging, skid and output registers, so up to
+35 leaves can wait while ``leaf_out_ready`` is low.
 
 The count in C5 starts at the read data of node data macro 1, which holds
 bytes 16 to 31. To keep that path short, the count goes only into a 3-bit
@@ -355,7 +358,8 @@ leaf per cycle, which ``leaf_out`` cannot carry. The rate is then limited by
 node), the queue stays nearly full and selection waits for credits. A larger
 queue would hold more waiting leaves without raising the rate.
 
-When ``leaf_out_ready`` is held low, the queue fills and selection stops.
+When ``leaf_out_ready`` is held low, the queue fills and selection stops,
+after 30, 15, 10, 8, 6 and 5 passes of nodes with 1 to 6 leaves.
 This is the only stall point for leaves.
 
 Ray-state register file
@@ -391,7 +395,10 @@ is timed as a single-cycle path, with no exception.
    * - leaf result
      - tmax
      - Written only when hit is 1 and the returned tmax is below the stored
-       one in FP32 order. The compare is made one cycle before the write,
+       one in FP32 order (the IEEE 754 comparison of the values as
+       received: subnormals compare by value, and -0 equals +0; tmax is
+       stored and sent on ``leaf_out_tmax`` as received). The compare is
+       made one cycle before the write,
        and the value waits in a register for that cycle. Both tmax reads
        return the waiting value, so the result is seen as written at the
        end of the compare cycle.
@@ -406,8 +413,10 @@ Box test arithmetic
 The model and the RTL compute every step below bit for bit alike. FP32 is
 IEEE binary32. BF16 has a sign, an 8-bit exponent and 7 stored fraction
 bits. Subnormal FP32 inputs are read as zero of the same sign. Legal inputs
-contain no NaN, and the result for a NaN input is unspecified. Comparisons are IEEE numeric
-comparisons on the BF16 values, so -0 equals +0.
+contain no NaN, no direction whose three components are all zero, and no
+axis on which ``p`` and ``o`` are infinities of the same sign. The result for
+any of these is unspecified. Comparisons are IEEE numeric comparisons on
+the BF16 values, so -0 equals +0.
 
 The node gives the reference point ``p``, the biased scale exponents ``e``
 (the scale of an axis is 2^(e-127)), the 8-bit unsigned planes ``q_lo`` and
@@ -427,8 +436,9 @@ The FP32 steps themselves round to nearest, as the requirements state.
 For each axis, in C6 to C9, with steps 8 to 10 for the planes of each child
 in C9 to C12:
 
-#. ``off = RNE32(p - o)``. An overflow gives plus or minus infinity. A
-   result whose rounded magnitude is below 2^-126 becomes zero of its sign.
+#. ``off = RNE32(p - o)``. An overflow gives plus or minus infinity. RNE32
+   rounds to a 24-bit significand with an unbounded exponent, and a result
+   whose magnitude is then below 2^-126 becomes zero of its sign.
 #. The axis is infinite when ``d`` is plus or minus infinity.
 #. On a finite axis, ``base = RNE32(off * d)``, with the same overflow and
    flush rules as step 1.
@@ -516,9 +526,9 @@ A pass at node ``N`` and depth ``L`` ends with its sorted internal survivors
 #. Otherwise, if the drop flag is set and the drop level is above 16, the
    ray finishes with a trail-depth error, counted in ERRORS.
 #. Otherwise, if the drop flag is set, ``trail[drop level]`` is incremented,
-   the trail entries below it are cleared, ``R`` becomes the drop level,
-   and the next node is the root at depth 0. The drop flag and drop level
-   are cleared. The restart is counted in RESTARTS.
+   ``trail[drop level + 1]`` to ``trail[16]`` are cleared, ``R`` becomes the
+   drop level, and the next node is the root at depth 0. The drop flag and
+   drop level are cleared. The restart is counted in RESTARTS.
 #. Otherwise the ray finishes traversal.
 
 A push onto a full ring (count 8) overwrites the oldest entry, sets the drop

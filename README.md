@@ -328,8 +328,8 @@ Other targets:
 | `make views` | copies the LEF, the two Liberty files and the two SDCs from `build/handoff/` to `views/`, which is committed |
 | `make ports` | `doc/ports.rst`, every port with its edge, layer, position, clock and budget, from the ECO's final database |
 | `make port-table-record RUN=rtt_tile-N` | the register file port table at SS and FF, copied to `runs/rtt_tile-N/` |
-| `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, register file port table (`doc/checks.rst`) |
-| `make check-hold` | every endpoint under the specification's 15 ps hold margin, in func and shift at SS and FF, one session each, into `build/checks/hold_MODE_CORNER.tsv`; fails on any; not part of `make checks` while a release misses the margin (`doc/checks.rst`) |
+| `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, port-register clock latency, register file port table and the hold margin (`doc/checks.rst`) |
+| `make check-hold` | every endpoint under the specification's 15 ps hold margin, in func and shift at SS and FF, one session each, into `build/checks/hold_MODE_CORNER.tsv`; fails on any; one of the checks that `make checks` runs (`doc/checks.rst`) |
 | `make signoff` | the tile from its sources through the ECO to GDS, the hand-off views, then the whole `signoff run` on the ECO's results (`-D flow_work=build/rtt_tile-eco`, `SIGNOFF_RUN_JOBS` jobs, 12 unless set) and `make checks` on them side by side, the checks into `build/checks-signoff/`; give `HANDOFF_RUN=rtt_tile-N` so that the views name the run (`doc/release.rst`) |
 | `make picture` | a 720-pixel picture of a saved database |
 
