@@ -325,8 +325,8 @@ those it will not need as soon as it knows.
 
 "Seen from Cn" means that a selection in Cn or later sees the credits, so the
 credit counter is updated at the end of C4, C5 and C15. A leaf frees its
-entry when it moves from the queue into the staging register, and a
-selection two cycles after that move sees the entry. Beyond the 32 entries,
+entry in the cycle at whose end it moves from the queue into the staging
+register, and a selection from two cycles later on sees the entry. Beyond the 32 entries,
 one leaf each can wait in the staging, skid and output registers, so up to
 35 leaves can wait while ``leaf_out_ready`` is low.
 
