@@ -22,7 +22,7 @@ the north edge.
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
 | 1.1 | 58d6b28 | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at 58d6b28: yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed but `check-hold` (`runs/release-1.1.rst`) | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
 
-**Status: release 1.1 (commit 58d6b28) is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` is empty.
+**Status: release 1.1 (commit 58d6b28) is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` holds two rows: `check-hold`, the 15 ps hold margin (594 endpoints under it at FF in each mode and 1 at SS on run rtt_tile-12's layout), and `check-latency`, the 30 ps window of the port registers around the clock arrival that the port budgets count from, which sign-off reads as 30.6 ps at SS on that layout and which has not been measured at FF.
 
 How to build either release, from an empty build folder:
 
