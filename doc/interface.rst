@@ -54,7 +54,8 @@ The pins are ordered west to east as listed.
      - out
      - 1
      - core
-     - The tile can take a ray. Driven from a register.
+     - The tile can take a ray. Driven from a register, gated by the core
+       reset.
    * - ``ray_in_data``
      - in
      - 288
@@ -320,7 +321,11 @@ cycle, and a ready can fall without a transfer.
   with ``leaf_res_valid`` at 1, and a result can come in every cycle. The
   tile takes it in every cycle that the core is out of reset. The
   intersection unit returns exactly one result for each ``leaf_out``
-  transfer, in any order.
+  transfer, in any order. At most 255 leaves of one slot are queued or sent
+  without a result: a ray with 250 or more is not selected until results
+  bring the number back to 249. The intersection unit must therefore return
+  each result without waiting for later ``leaf_out`` transfers of the same
+  ray.
 * ``ray_done``: one transfer for each ray that was accepted with a valid
   slot, in any order, except rays lost in a core reset.
 
@@ -559,8 +564,9 @@ CONTROL, ROOT and the counters keep their values through an APB reset.
 Access timing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from
-registers, so every access has at least one wait state. The counts below
+``apb_prdata`` is driven from a register, and ``apb_pready`` and
+``apb_pslverr`` from registers gated by the APB reset, so every access has
+at least one wait state. The counts below
 run from the first cycle of the access phase, with the slave idle.
 
 .. list-table::
@@ -637,8 +643,11 @@ Collisions and order
        effect. A read in the cycle of a write returns the old value.
    * - Ray SRAM
      - Even cycles: pass read in C2. Odd cycles: intake write, or else the
-       retire read. Intake goes first, and retire waits at most ``RAYS``
-       intake writes.
+       retire read. Intake goes first. Slots in RETIRE are read in turn, in
+       slot order after the slot read last. With ``ray_done_ready`` at 1, a
+       ray whose traversal has ended gets its ID offered on ``ray_done`` at
+       most 6 x ``RAYS`` + 1 cycles (97 at ``RAYS`` = 16) after its last leaf
+       result is presented.
    * - Tag SRAM
      - Even cycles: lookup read in C2. Odd cycles: tag write of a miss in C3.
        Only one pass is in C3 at a time.
@@ -714,14 +723,18 @@ bypassed and each domain's reset follows its pin.
      - CONTROL, ROOT, counters and all core traffic
    * - South and east ports during the reset
      - ``ray_in_ready``, ``node_fill_ready``, ``node_req_valid``,
-       ``leaf_out_valid`` and ``ray_done_valid`` are 0. ``leaf_res`` is
-       ignored. Payload outputs are undefined.
+       ``leaf_out_valid`` and ``ray_done_valid`` fall when ``core_rst_n``
+       falls, without waiting for a clock edge, and are 0 at every
+       ``core_clk`` edge until cycle 0, the first edge of the reset
+       included. ``leaf_res`` is ignored. Payload outputs are undefined.
      - Not affected.
    * - APB during the reset
      - ID is answered. Every other access ends with ``apb_pslverr``.
-     - From the first ``apb_clk`` edge of the reset, ``apb_pready``,
-       ``apb_pslverr`` and ``apb_prdata`` are 0, and an access is not
-       answered. The APB master is expected to be in reset too.
+     - ``apb_pready`` and ``apb_pslverr`` fall when ``apb_rst_n`` falls
+       and are 0 at every ``apb_clk`` edge until the reset ends, so no
+       access ends during the reset. ``apb_prdata`` is 0 from the first
+       ``apb_clk`` edge of the reset. The APB master is expected to be in
+       reset too.
    * - First cycle after the reset
      - Cycle 0 is even. ``node_fill_ready`` is 1 in cycle 0 or 1, and a beat
        offered then is taken and counted in DROPPED_FILLS. A leaf result in

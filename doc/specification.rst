@@ -169,9 +169,17 @@ Retire
 A ray finishes traversal when a pass has nothing to visit, its stack is empty
 and no restart is due, or when a restart would need a trail level beyond the
 sixteenth. The slot then waits in DRAIN until its outstanding-leaf count is
-zero. In RETIRE the lowest such slot is read from the ray SRAM on an odd
-cycle that intake does not use, and the ID goes into the two-entry
-``ray_done`` queue. The slot is FREE from the moment its ID enters the queue.
+zero. In RETIRE the slots are read from the ray SRAM in turn, in slot order
+starting after the slot read last. The choice is registered on an even cycle
+and read on the next odd cycle that intake does not use, and the ID goes
+into the two-entry ``ray_done`` queue. The slot is FREE from the moment its
+ID enters the queue.
+
+A slot in RETIRE waits for at most ``RAYS`` - 1 reads of other slots and
+2 x (``RAYS`` - 1) intake writes, because intake can fill only the slots
+that were FREE or that those reads free. With ``ray_done_ready`` at 1, its ID
+is therefore on ``ray_done`` at most 6 x ``RAYS`` - 2 cycles after the slot
+enters RETIRE (94 cycles at ``RAYS`` = 16).
 
 Pipeline
 --------
@@ -196,9 +204,10 @@ stages carry a bubble.
      - Work
    * - C0
      - even
-     - Select the oldest READY slot and mark it BUSY, provided the leaf
-       queue has six free entries beyond the credits held by the passes in
-       flight. The pass takes six credits.
+     - Select the oldest READY slot whose outstanding-leaf count is 249
+       or below and mark it BUSY, provided the leaf queue has six free
+       entries beyond the credits held by the passes in flight. The pass
+       takes six credits.
    * - C1
      - odd
      - Read node pointer and tmax from the register file (pass read port).
@@ -289,7 +298,8 @@ Single-port macros by cycle
      - fill write of one beat (two macros)
 
 Intake has priority over retire on the ray SRAM. Retire can wait only while
-intake fills FREE slots, so the wait is bounded by ``RAYS`` intake writes.
+intake fills FREE slots, and each slot in RETIRE is read within the bound
+given under Retire.
 The stack SRAMs have separate read and write ports. A pass reads in C1 and
 C14, and pushes use the write port in C16 and C17. Because passes are
 selected two cycles apart, each read-port and write-port cycle belongs to
@@ -361,6 +371,16 @@ queue would hold more waiting leaves without raising the rate.
 When ``leaf_out_ready`` is held low, the queue fills and selection stops,
 after 30, 15, 10, 8, 6 and 5 passes of nodes with 1 to 6 leaves.
 This is the only stall point for leaves.
+
+Each slot's outstanding-leaf count is 8 bits. It rises by the leaves that a
+pass pushes, at the end of the pass's C16, and falls by one for each result.
+Because one more pass can add six leaves, the scheduler passes over a READY
+slot whose count is above 249. The slot stays READY and is selected again
+once results bring its count to 249 or below, so the count never exceeds
+255. The scheduler registers the comparison into its set of eligible slots
+one cycle after the count changes. That is safe because a slot has one pass
+in flight, whose next selection is in C18 at the earliest, and results only
+lower the count.
 
 Ray-state register file
 -----------------------
@@ -865,10 +885,16 @@ Resets
 ``core_rst_n`` and ``apb_rst_n`` are active low. Each asserts asynchronously
 and is released through a two-flop synchronizer in its own domain. All other
 flip-flops reset synchronously, because ASAP7's scan flip-flop has no
-asynchronous reset. When ``test_mode`` is 1, the output of each reset
+asynchronous reset. The handshake outputs of each domain (``ray_in_ready``,
+``node_fill_ready``, ``node_req_valid``, ``leaf_out_valid`` and
+``ray_done_valid`` in the core, ``apb_pready`` and ``apb_pslverr`` on the
+APB side) are gated by the output of their domain's synchronizer, so they
+fall with the reset pin and no port accepts a transfer at the first clock
+edge of a reset. When ``test_mode`` is 1, the output of each reset
 synchronizer follows its reset pin directly and the two synchronizer flops
 are bypassed, so that the scan tester controls the resets. In ``func``
-``test_mode`` is 0 and the synchronizers act as described. Both clocks must run while either reset is asserted.
+``test_mode`` is 0 and the synchronizers act as described. Both clocks
+must run while either reset is asserted.
 The dispatch block, the L1 and the intersection unit use the same
 ``core_rst_n``, so no response to a request from before a core reset arrives
 after it.
@@ -950,7 +976,7 @@ Timing budgets
      - 375 ps
      - 937.5 - 375 - 28 = 534.5 ps, or 504.5 ps for a port register
        30 ps off the mean arrival. Every south port is registered next to
-       its pin.
+       its pin, through one gate on the handshake outputs.
    * - East (``leaf_out``, ``leaf_res``, ``ray_done``)
      - 470 ps
      - 937.5 - 470 - 28 = 439.5 ps, or 409.5 ps for a port register
