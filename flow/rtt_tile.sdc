@@ -176,3 +176,14 @@ if {$mode eq "flow"} {
 # own domain, so the raw inputs are bounded at one core period with no hold check.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Reset inputs to the handshake outputs in shift
+# With test_mode at 1 the synchronizers pass the reset pins through, so each
+# pin reaches its domain's gated handshake outputs without a register. The
+# pin-to-pin delay gets the one core period of the bound above, on top of the
+# outputs' 2 ns shift budget, which a maximum delay to an output port includes.
+if {$mode eq "shift"} {
+  set_max_delay [expr {937.5 + 2000.0}] -ignore_clock_latency \
+    -from [get_ports {core_rst_n apb_rst_n}] \
+    -to [get_ports {ray_in_ready node_fill_ready node_req_valid leaf_out_valid ray_done_valid apb_pready apb_pslverr}]
+}
