@@ -27,6 +27,7 @@ module cache_request_queue #(
   logic [COUNT_BITS-1:0] count;
   logic                  load;
   logic [SLOT_BITS-1:0]  head_entry;
+  logic [SLOT_BITS-1:0]  port_tag;
 
   // Load the port register when it is empty or taken
   assign load = (!node_req_valid || node_req_ready) && count != '0;
@@ -86,12 +87,15 @@ module cache_request_queue #(
   always_ff @(posedge port_clock) begin
     if (rst) begin
       node_req_index <= '0;
-      node_req_tag <= '0;
+      port_tag <= '0;
     end else begin
       node_req_index <= entry_node[head_entry];
-      node_req_tag <= 8'(head_entry);
+      port_tag <= head_entry;
     end
   end
+
+  // Tie the tag bits above SLOT_BITS to 0
+  assign node_req_tag = 8'(port_tag);
 
   // Never overflow the queue
   always_ff @(posedge clk) begin

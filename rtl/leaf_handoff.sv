@@ -312,6 +312,7 @@ module leaf_handoff #(
   logic [SLOT_BITS-1:0] stage_slot_next;
   logic [SLOT_BITS-1:0] held_slot;
   logic [SLOT_BITS-1:0] read_slot_q;
+  logic [SLOT_BITS-1:0] port_slot_q;
   logic                 skid_clock;
   logic                 port_clock;
 
@@ -369,8 +370,11 @@ module leaf_handoff #(
     leaf_out_node <= skid_valid_q ? skid_node_q : stage_node_q;
     leaf_out_type <= skid_valid_q ? skid_type_q : stage_type_q;
     leaf_out_tmax <= leaf_rd_tmax;
-    leaf_out_slot <= 8'(read_slot_q);
+    port_slot_q <= read_slot_q;
   end
+
+  // Tie the slot bits above SLOT_BITS to 0
+  assign leaf_out_slot = 8'(port_slot_q);
 
   // Register the result port as it arrives. Its slot is decoded in the next cycle, where the result also
   // lowers the slot's count, so the late east-edge inputs reach flops only.
