@@ -78,6 +78,25 @@ module rtt_tile #(
     .rst        (apb_rst)
   );
 
+  // Hold the handshake outputs low in reset
+  // Gate each with its domain's synchronized reset, which asserts at once. The registers behind them clear only
+  // at the first clock edge of a reset, and a transfer at that edge would be lost.
+  logic intake_ready;
+  logic request_valid;
+  logic fill_ready;
+  logic leaf_valid;
+  logic done_valid;
+  logic slave_ready;
+  logic slave_error;
+
+  assign ray_in_ready = intake_ready && !rst;
+  assign node_req_valid = request_valid && !rst;
+  assign node_fill_ready = fill_ready && !rst;
+  assign leaf_out_valid = leaf_valid && !rst;
+  assign ray_done_valid = done_valid && !rst;
+  assign apb_pready = slave_ready && !apb_rst;
+  assign apb_pslverr = slave_error && !apb_rst;
+
   // Cycle phase, even first after reset
   logic odd;
 
@@ -123,8 +142,8 @@ module rtt_tile #(
     .paddr         (apb_paddr),
     .pwdata        (apb_pwdata),
     .prdata        (apb_prdata),
-    .pready        (apb_pready),
-    .pslverr       (apb_pslverr),
+    .pready        (slave_ready),
+    .pslverr       (slave_error),
     .req           (apb_req),
     .req_write     (apb_req_write),
     .req_index     (apb_req_index),
@@ -176,7 +195,7 @@ module rtt_tile #(
     .odd          (odd),
     .accept_enable(cfg_enable && !root_pending),
     .ray_in_valid (ray_in_valid),
-    .ray_in_ready (ray_in_ready),
+    .ray_in_ready (intake_ready),
     .ray_in_data  (ray_in_data),
     .slot_free    (slot_free),
     .write_valid  (intake_valid),
@@ -246,7 +265,7 @@ module rtt_tile #(
   );
 
   // A ray held in intake or offered at the port keeps the old root
-  assign tile_empty = tile_idle && cache_idle && !intake_busy && !ray_in_ready;
+  assign tile_empty = tile_idle && cache_idle && !intake_busy && !intake_ready;
 
   // Shift valid and slot down the stages, dropping a pass that misses in C3
   always_ff @(posedge core_clk) begin
@@ -395,7 +414,7 @@ module rtt_tile #(
     .read_id       (ray_ram_data[247:224]),
     .free_valid    (free_valid),
     .free_slot     (free_slot),
-    .ray_done_valid(ray_done_valid),
+    .ray_done_valid(done_valid),
     .ray_done_ready(ray_done_ready),
     .ray_done_id   (ray_done_id),
     .ev_ray_done   (ev_ray_done)
@@ -417,12 +436,12 @@ module rtt_tile #(
     .node_data      (node_data),
     .wake           (wake),
     .flush          (cache_flush),
-    .node_req_valid (node_req_valid),
+    .node_req_valid (request_valid),
     .node_req_ready (node_req_ready),
     .node_req_index (node_req_index),
     .node_req_tag   (node_req_tag),
     .node_fill_valid(node_fill_valid),
-    .node_fill_ready(node_fill_ready),
+    .node_fill_ready(fill_ready),
     .node_fill_data (node_fill_data),
     .node_fill_tag  (node_fill_tag),
     .ev_miss        (ev_miss),
@@ -511,7 +530,7 @@ module rtt_tile #(
     .lq_push_node  (lq_push_node),
     .lq_push_type  (lq_push_type),
     .lq_push_slot  (lq_push_slot),
-    .leaf_out_valid(leaf_out_valid),
+    .leaf_out_valid(leaf_valid),
     .leaf_out_ready(leaf_out_ready),
     .leaf_out_node (leaf_out_node),
     .leaf_out_tmax (leaf_out_tmax),
