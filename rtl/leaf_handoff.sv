@@ -44,11 +44,13 @@ module leaf_handoff #(
   output logic [31:0]          lr_tmax,
 
   output logic [RAYS-1:0]      leaves_zero,
+  output logic [RAYS-1:0]      leaves_held,
   output logic                 ev_leaf_out,
   output logic                 ev_leaf_error
 );
 
   localparam int RESERVE = 6;
+  localparam int SELECT_LIMIT = 2 ** COUNT_BITS - 1 - RESERVE;
   localparam int CARRY_STAGES = 10;
   localparam int LANES = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -472,9 +474,22 @@ module leaf_handoff #(
 
     assign leaves_zero[slot] = outstanding_q == '0;
 
+    // Hold the slot from selection while one more pass could overflow its count. The flag follows the count a
+    // cycle late, which is safe because a pass's leaves are counted at the end of its C16, its slot is selected
+    // again in C18 at the earliest, and results only lower the count.
+    logic over_limit_q;
+
+    always_ff @(posedge clk) begin
+      over_limit_q <= outstanding_q > COUNT_BITS'(SELECT_LIMIT);
+    end
+
+    assign leaves_held[slot] = over_limit_q;
+
+    // Check that a pass finds room for its leaves and the count never wraps
     always_ff @(posedge clk) begin
       if (!rst && push_here) begin
         assert (COUNT_BITS'(outstanding_q + added) >= outstanding_q);
+        assert (outstanding_q <= COUNT_BITS'(SELECT_LIMIT));
       end
     end
   end

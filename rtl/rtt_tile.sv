@@ -233,6 +233,7 @@ module rtt_tile #(
   logic [SLOT_BITS-1:0] park_slot_q;
   logic [RAYS-1:0]      wake;
   logic [RAYS-1:0]      leaves_zero;
+  logic [RAYS-1:0]      leaves_held;
   logic                 free_valid;
   logic [SLOT_BITS-1:0] free_slot;
   logic [RAYS-1:0]      slot_retire;
@@ -256,6 +257,7 @@ module rtt_tile #(
     .park_slot   (park_slot_q),
     .wake        (wake),
     .leaves_zero (leaves_zero),
+    .leaves_held (leaves_held),
     .free_valid  (free_valid),
     .free_slot   (free_slot),
     .slot_free   (slot_free),
@@ -545,6 +547,7 @@ module rtt_tile #(
     .lr_hits       (result_hits),
     .lr_tmax       (result_tmax),
     .leaves_zero   (leaves_zero),
+    .leaves_held   (leaves_held),
     .intake_valid  (intake_valid),
     .intake_slot   (intake_slot),
     .ev_leaf_out   (ev_leaf_out),

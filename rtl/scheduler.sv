@@ -22,6 +22,7 @@ module scheduler #(
   input  logic [SLOT_BITS-1:0] park_slot,
   input  logic [RAYS-1:0]      wake,
   input  logic [RAYS-1:0]      leaves_zero,
+  input  logic [RAYS-1:0]      leaves_held,
   input  logic                 free_valid,
   input  logic [SLOT_BITS-1:0] free_slot,
 
@@ -66,11 +67,13 @@ module scheduler #(
   assign park_hit = decode(park_valid, park_slot);
   assign free_hit = decode(free_valid, free_slot);
 
-  // Select the oldest ready slot on even cycles
+  // Select the oldest ready slot on even cycles, passing over slots held for their leaf count
   logic            select_allowed;
+  logic [RAYS-1:0] eligible;
   logic [RAYS-1:0] grant;
 
   assign select_allowed = !odd && credit_ok && !rst;
+  assign eligible = ready_q & ~leaves_held;
 
   always_comb begin
     for (int i = 0; i < RAYS; i++) begin
@@ -78,12 +81,12 @@ module scheduler #(
       blocked = 1'b0;
       for (int j = 0; j < RAYS; j++) begin
         if (j < i) begin
-          blocked = blocked || (ready_q[j] && older_q[pair(j, i)]);
+          blocked = blocked || (eligible[j] && older_q[pair(j, i)]);
         end else if (j > i) begin
-          blocked = blocked || (ready_q[j] && !older_q[pair(i, j)]);
+          blocked = blocked || (eligible[j] && !older_q[pair(i, j)]);
         end
       end
-      grant[i] = select_allowed && ready_q[i] && !blocked;
+      grant[i] = select_allowed && eligible[i] && !blocked;
     end
   end
 
