@@ -29,27 +29,69 @@ module ray_retire #(
   logic [23:0] spare_id_q;
   logic        pending_q;
 
-  // Pick the lowest slot waiting to retire
-  logic [SLOT_BITS-1:0] lowest;
-  logic                 any_retire;
+  // Pick the next RETIRE slot after the one read last, on even cycles, so that the odd-cycle read starts from
+  // a register. A slot leaves RETIRE only through its read, so the choice still holds in the next cycle. The
+  // slot read in the odd cycle before is freed only at the end of this one, so it is left out.
+  logic [RAYS-1:0]      candidates;
+  logic [RAYS-1:0]      after_last_q;
+  logic [RAYS-1:0]      later;
+  logic [SLOT_BITS-1:0] first_later;
+  logic [SLOT_BITS-1:0] first_any;
+  logic                 choice_valid_q;
+  logic [SLOT_BITS-1:0] choice_q;
 
   always_comb begin
-    lowest = '0;
+    for (int i = 0; i < RAYS; i++) begin
+      candidates[i] = slot_retire[i] && !(pending_q && free_slot == SLOT_BITS'(i));
+    end
+  end
+
+  assign later = candidates & after_last_q;
+
+  always_comb begin
+    first_later = '0;
+    first_any = '0;
     for (int i = RAYS - 1; i >= 0; i--) begin
-      if (slot_retire[i]) begin
-        lowest = SLOT_BITS'(i);
+      if (later[i]) begin
+        first_later = SLOT_BITS'(i);
+      end
+      if (candidates[i]) begin
+        first_any = SLOT_BITS'(i);
       end
     end
   end
 
-  assign any_retire = |slot_retire;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choice_valid_q <= 1'b0;
+    end else if (!odd) begin
+      choice_valid_q <= candidates != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      choice_q <= (later != '0) ? first_later : first_any;
+    end
+  end
 
   // Read the ID on an odd cycle left free by intake, only with queue room for it
   logic room;
 
   assign room = !(ray_done_valid && spare_valid_q);
-  assign read_valid = odd && any_retire && !intake_write && room;
-  assign read_slot = lowest;
+  assign read_valid = odd && choice_valid_q && !intake_write && room;
+  assign read_slot = choice_q;
+
+  // Start the next search after the slot read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_last_q <= '1;
+    end else if (read_valid) begin
+      for (int i = 0; i < RAYS; i++) begin
+        after_last_q[i] <= i > int'(read_slot);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,10 +154,11 @@ module ray_retire #(
     end
   end
 
-  // Check that no ID arrives at a full queue
+  // Check that no ID arrives at a full queue and that every read finds its slot in RETIRE
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push && ray_done_valid && spare_valid_q && !pop));
+      assert (!read_valid || slot_retire[read_slot]);
     end
   end
 
