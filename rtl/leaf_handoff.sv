@@ -44,7 +44,7 @@ module leaf_handoff #(
   output logic [31:0]          lr_tmax,
 
   output logic [RAYS-1:0]      leaves_zero,
-  output logic [RAYS-1:0]      leaves_held,
+  output logic [RAYS-1:0]      leaves_over,
   output logic                 ev_leaf_out,
   output logic                 ev_leaf_error
 );
@@ -474,16 +474,10 @@ module leaf_handoff #(
 
     assign leaves_zero[slot] = outstanding_q == '0;
 
-    // Hold the slot from selection while one more pass could overflow its count. The flag follows the count a
-    // cycle late, which is safe because a pass's leaves are counted at the end of its C16, its slot is selected
-    // again in C18 at the earliest, and results only lower the count.
-    logic over_limit_q;
-
-    always_ff @(posedge clk) begin
-      over_limit_q <= outstanding_q > COUNT_BITS'(SELECT_LIMIT);
-    end
-
-    assign leaves_held[slot] = over_limit_q;
+    // Hold the slot from selection while one more pass could overflow its count. The scheduler registers this
+    // flag into its eligible set, a cycle after the count. That is safe because a pass's leaves are counted at
+    // the end of its C16, its slot is selected again in C18 at the earliest, and results only lower the count.
+    assign leaves_over[slot] = outstanding_q > COUNT_BITS'(SELECT_LIMIT);
 
     // Check that a pass finds room for its leaves and the count never wraps
     always_ff @(posedge clk) begin

@@ -233,7 +233,7 @@ module rtt_tile #(
   logic [SLOT_BITS-1:0] park_slot_q;
   logic [RAYS-1:0]      wake;
   logic [RAYS-1:0]      leaves_zero;
-  logic [RAYS-1:0]      leaves_held;
+  logic [RAYS-1:0]      leaves_over;
   logic                 free_valid;
   logic [SLOT_BITS-1:0] free_slot;
   logic [RAYS-1:0]      slot_retire;
@@ -257,7 +257,7 @@ module rtt_tile #(
     .park_slot   (park_slot_q),
     .wake        (wake),
     .leaves_zero (leaves_zero),
-    .leaves_held (leaves_held),
+    .leaves_over (leaves_over),
     .free_valid  (free_valid),
     .free_slot   (free_slot),
     .slot_free   (slot_free),
@@ -547,7 +547,7 @@ module rtt_tile #(
     .lr_hits       (result_hits),
     .lr_tmax       (result_tmax),
     .leaves_zero   (leaves_zero),
-    .leaves_held   (leaves_held),
+    .leaves_over   (leaves_over),
     .intake_valid  (intake_valid),
     .intake_slot   (intake_slot),
     .ev_leaf_out   (ev_leaf_out),

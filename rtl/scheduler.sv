@@ -22,7 +22,7 @@ module scheduler #(
   input  logic [SLOT_BITS-1:0] park_slot,
   input  logic [RAYS-1:0]      wake,
   input  logic [RAYS-1:0]      leaves_zero,
-  input  logic [RAYS-1:0]      leaves_held,
+  input  logic [RAYS-1:0]      leaves_over,
   input  logic                 free_valid,
   input  logic [SLOT_BITS-1:0] free_slot,
 
@@ -34,6 +34,7 @@ module scheduler #(
 
   // Slot states, one-hot, FREE when no bit is set
   logic [RAYS-1:0] ready_q;
+  logic [RAYS-1:0] eligible_q;
   logic [RAYS-1:0] busy_q;
   logic [RAYS-1:0] parked_q;
   logic [RAYS-1:0] drain_q;
@@ -67,13 +68,13 @@ module scheduler #(
   assign park_hit = decode(park_valid, park_slot);
   assign free_hit = decode(free_valid, free_slot);
 
-  // Select the oldest ready slot on even cycles, passing over slots held for their leaf count
+  // Select the oldest eligible slot on even cycles
   logic            select_allowed;
   logic [RAYS-1:0] eligible;
   logic [RAYS-1:0] grant;
 
   assign select_allowed = !odd && credit_ok && !rst;
-  assign eligible = ready_q & ~leaves_held;
+  assign eligible = eligible_q;
 
   always_comb begin
     for (int i = 0; i < RAYS; i++) begin
@@ -109,15 +110,21 @@ module scheduler #(
   assign park_now = busy_q & park_hit & ~wake;
   assign drain_done = drain_q & leaves_zero;
 
+  logic [RAYS-1:0] ready_next;
+
+  assign ready_next = (ready_q & ~grant) | (slot_free & intake_hit) | (busy_q & wb_hit) | wake_now;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= '0;
+      eligible_q <= '0;
       busy_q <= '0;
       parked_q <= '0;
       drain_q <= '0;
       retire_q <= '0;
     end else begin
-      ready_q <= (ready_q & ~grant) | (slot_free & intake_hit) | (busy_q & wb_hit) | wake_now;
+      ready_q <= ready_next;
+      eligible_q <= ready_next & ~leaves_over;
       busy_q <= (busy_q & ~(wb_hit | fin_hit | park_hit)) | grant;
       parked_q <= (parked_q & ~wake) | park_now;
       drain_q <= (drain_q & ~drain_done) | (busy_q & fin_hit);
@@ -173,6 +180,7 @@ module scheduler #(
       assert ((wake & ~(parked_q | park_hit)) == '0);
       assert ((free_hit & ~retire_q) == '0);
       assert ((grant & (grant - 1'b1)) == '0);
+      assert ((eligible_q & ~ready_q) == '0);
     end
   end
 
