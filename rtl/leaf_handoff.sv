@@ -44,11 +44,13 @@ module leaf_handoff #(
   output logic [31:0]          lr_tmax,
 
   output logic [RAYS-1:0]      leaves_zero,
+  output logic [RAYS-1:0]      leaves_over,
   output logic                 ev_leaf_out,
   output logic                 ev_leaf_error
 );
 
   localparam int RESERVE = 6;
+  localparam int SELECT_LIMIT = 2 ** COUNT_BITS - 1 - RESERVE;
   localparam int CARRY_STAGES = 10;
   localparam int LANES = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -312,6 +314,7 @@ module leaf_handoff #(
   logic [SLOT_BITS-1:0] stage_slot_next;
   logic [SLOT_BITS-1:0] held_slot;
   logic [SLOT_BITS-1:0] read_slot_q;
+  logic [SLOT_BITS-1:0] port_slot_q;
   logic                 skid_clock;
   logic                 port_clock;
 
@@ -369,8 +372,11 @@ module leaf_handoff #(
     leaf_out_node <= skid_valid_q ? skid_node_q : stage_node_q;
     leaf_out_type <= skid_valid_q ? skid_type_q : stage_type_q;
     leaf_out_tmax <= leaf_rd_tmax;
-    leaf_out_slot <= 8'(read_slot_q);
+    port_slot_q <= read_slot_q;
   end
+
+  // Tie the slot bits above SLOT_BITS to 0
+  assign leaf_out_slot = 8'(port_slot_q);
 
   // Register the result port as it arrives. Its slot is decoded in the next cycle, where the result also
   // lowers the slot's count, so the late east-edge inputs reach flops only.
@@ -468,9 +474,16 @@ module leaf_handoff #(
 
     assign leaves_zero[slot] = outstanding_q == '0;
 
+    // Hold the slot from selection while one more pass could overflow its count. The scheduler registers this
+    // flag into its eligible set, a cycle after the count. That is safe because a pass's leaves are counted at
+    // the end of its C16, its slot is selected again in C18 at the earliest, and results only lower the count.
+    assign leaves_over[slot] = outstanding_q > COUNT_BITS'(SELECT_LIMIT);
+
+    // Check that a pass finds room for its leaves and the count never wraps
     always_ff @(posedge clk) begin
       if (!rst && push_here) begin
         assert (COUNT_BITS'(outstanding_q + added) >= outstanding_q);
+        assert (outstanding_q <= COUNT_BITS'(SELECT_LIMIT));
       end
     end
   end
