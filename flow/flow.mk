@@ -27,6 +27,15 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) $(FLOW_VARS)
 FLOW_KEY = $(FLOW_DONT_USE) $(FLOW_VERILOG)
 
 FLOW_COMMON := $(FLOW_CONFIG) flow/rtt_tile.sdc flow/flow.mk
+
+# The base that the ECO starts from (flow/base.mk)
+# A folder under base/ holds either a routed database (5_route.odb.xz) or a
+# globally routed one (5_1_grt.odb.xz), from which the route stage runs the
+# detailed route; flow runs every stage from the RTL.
+BASE ?= release-1.0
+BASE_DIR := base/$(BASE)
+BASE_KIND := $(if $(filter flow,$(BASE)),flow,$(if $(wildcard $(BASE_DIR)/5_1_grt.odb.xz),grt,routed))
+ROUTE_AFTER := $(if $(filter grt,$(BASE_KIND)),base-grt,grt)
 RTL_SOURCES  = $(if $(FLOW_VERILOG),$(FLOW_VERILOG),$(sort $(wildcard rtl/*.sv)))
 
 # stage(name, inputs, result, ORFS targets, stage before)
@@ -52,7 +61,8 @@ $(eval $(call flow_stage,synth,$(FLOW_COMMON) flow/synth_keep.tcl $(RTL_SOURCES)
 $(eval $(call flow_stage,floorplan,$(FLOW_COMMON) flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,2_floorplan.odb,do-floorplan,synth))
 $(eval $(call flow_stage,place,$(FLOW_COMMON) flow/scan.tcl flow/place_check.tcl,3_place.odb,do-place,floorplan))
 $(eval $(call flow_stage,cts,$(FLOW_COMMON) flow/cts.tcl flow/port_balance.tcl,4_cts.odb,do-cts,place))
-$(eval $(call flow_stage,route,$(FLOW_COMMON) flow/grt.tcl flow/grt_hold.tcl,5_route.odb,do-route,cts))
+$(eval $(call flow_stage,grt,$(FLOW_COMMON) flow/grt.tcl flow/grt_hold.tcl,5_1_grt.odb,do-5_1_grt,cts))
+$(eval $(call flow_stage,route,$(FLOW_COMMON),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_AFTER)))
 $(eval $(call flow_stage,final,$(FLOW_COMMON) flow/final.tcl,6_final.gds,do-finish do-gds,route))
 
 # Global placement alone
