@@ -37,9 +37,10 @@ foreach path $libraries {
 
 # Let a held-open clock gate pass the rising edge
 # The kit's ICG gives its CLK to GCLK fall arc a condition (ENA or SE), so
-# OpenSTA disables the default arc once shift mode holds SE at 1, and every
-# register behind a clock gate goes untimed. A run-time copy of each register
-# library drops that condition.
+# OpenSTA disables the default arc once a mode holds SE at 1, and every
+# register behind a clock gate goes untimed. No mode of the SDC holds scan_en
+# at 1, but a run-time copy of each register library drops that condition,
+# so that the checks time the gated registers as sign-off does.
 set mode func
 if {[info exists ::env(CHECK_MODE)]} {
   set mode $::env(CHECK_MODE)

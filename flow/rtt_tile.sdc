@@ -30,13 +30,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Scan enable and test mode are held low in the functional mode and high in shift.
-# The flow holds only test_mode low: its reset bypass is a shift-speed path, and
-# left free it would send at-speed repair into the reset tree.
+# The functional mode holds scan_en and test_mode low, and shift holds
+# test_mode high. scan_en is left free in shift, where it switches between
+# shift and capture, and is bounded below as an asynchronous input. The flow
+# holds only test_mode low: its reset bypass is a shift-speed path, and left
+# free it would send at-speed repair into the reset tree.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -122,9 +124,10 @@ set east [get_ports {leaf_out_* leaf_res_* ray_done_*}]
 set apb [get_ports {apb_p*}]
 
 # Scan chain 0 holds the apb_clk flops, the others the core_clk flops.
+# scan_en has no budget: it is bounded as an asynchronous input below.
 set apb_scan [get_ports {scan_in[0] scan_out[0]}]
 set core_scan {}
-foreach port [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] {
+foreach port [get_ports {test_mode scan_in[*] scan_out[*]}] {
   if {[get_full_name $port] ni {scan_in[0] scan_out[0]}} {
     lappend core_scan $port
   }
@@ -160,16 +163,15 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# Scan enable in the flow
-# The flow leaves scan_en free so that the shift paths get hold repair, but
-# scan_en switches only in shift, at 10 ns, which sign-off times in its shift
-# mode; in func it is held at 0. Timed at the core period in the flow, its
-# 12,700-pin tree led the tree stage's repair in run rtt_tile-3 (1,311
-# endpoints, the worst on clock-gate SE pins), so its setup is not timed here.
-# Its hold still is.
-if {$mode eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en]
-}
+# Scan enable
+# scan_en is an asynchronous input. The tester changes it between shift and
+# capture at least one core period away from every edge of either clock, so
+# like the resets it is bounded at one core period from the pin, with no hold
+# check, in shift and in the flow's own mode. func holds it at 0. It reaches
+# the SE pin of every scan flop and clock gate in both domains, so a budget
+# on one clock would make its paths into chain 0 a crossing to apb_clk.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Reset inputs
 # Both resets assert asynchronously and release through a synchronizer in their
