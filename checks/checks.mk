@@ -53,9 +53,18 @@ check-layout:
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DB) $(LAYOUT_SYNTH)
 
+# Port registers against the budgets' reference arrival, one corner per session
 check-latency:
-	$(CHECK_ENV) CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=SS \
-	  $(CHECK_OPENROAD) checks/clock_latency.tcl
+	@mkdir -p $(CHECKS_WORK)
+	@status=0; \
+	for corner in SS FF; do \
+	  $(CHECK_ENV) CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=$$corner \
+	    $(CHECK_OPENROAD) checks/clock_latency.tcl 2>&1 | tee $(CHECKS_WORK)/latency_$$corner.log; \
+	  test $${PIPESTATUS[0]} = 0 || status=1; \
+	  grep -qE '^latency: (PASS|FAIL|N/A) at' $(CHECKS_WORK)/latency_$$corner.log \
+	    || { echo "latency: $$corner gave no verdict, see $(CHECKS_WORK)/latency_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
 
 # Register file ports, one corner per session
 port-table:

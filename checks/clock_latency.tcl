@@ -1,9 +1,9 @@
-# Clock insertion delay at the port registers
+# Clock arrival at the port registers
 
 source [file join [file dirname [info script]] sta_setup.tcl]
 
 if {!$::clock_tree_built} {
-  puts "latency: $::env(CHECK_DB) has no clock tree, so there is no insertion delay to report"
+  puts "latency: N/A at $corner, $::env(CHECK_DB) has no clock tree, so there is no arrival to judge"
   exit 0
 }
 report_wns -digits 1
@@ -41,16 +41,45 @@ proc port_register_clocks {patterns} {
   return [dict values $found]
 }
 
-# Report each clock at its own ports, and hold each port register within the
-# specification's 30 ps of the mean arrival (CHECK_PORT_LIMIT ps). The scan
-# ports keep budgets in func, so the first and last flop of every chain count
-# with the clock that shifts it.
+# Read a pin's early or late clock arrival
+# A pin that no clock reaches gives no number, and that is a fault.
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value]} {
+    puts "latency: FAIL [get_full_name $pin] has no $side clock arrival ($value)"
+    exit 1
+  }
+  return $value
+}
+
+# Hold each port register within 30 ps (CHECK_PORT_LIMIT) of the reference
+# The port budgets count from the register nearest the mean arrival, which the
+# SDC names by -reference_pin at this corner: its late arrival for -max and its
+# early one for -min. Each port register's late arrival is therefore compared
+# with the reference's late one and its early arrival with the early one. The
+# scan ports keep budgets in func, so the first and last flop of every chain
+# count with the clock that shifts it.
 set limit [expr {[info exists ::env(CHECK_PORT_LIMIT)] ? $::env(CHECK_PORT_LIMIT) : 30.0}]
 set faults 0
 foreach {clock patterns} {
   core_clk {ray_in_* node_req_* node_fill_* leaf_out_* leaf_res_* ray_done_* scan_in[*] scan_out[*]}
   apb_clk {apb_p* scan_in[*] scan_out[*]}
 } {
+  # Find the reference register
+  set keys [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $keys] != 1} {
+    puts "latency: FAIL $clock at $corner: the constraints name [llength $keys] reference registers, not one"
+    incr faults
+    continue
+  }
+  set reference $::clock_arrival::chosen([lindex $keys 0])
+  set reference_early [arrival $reference min]
+  set reference_late [arrival $reference max]
+  set mean [mean_clock_arrival $clock]
+  puts [format "latency: %-8s at %s: budgets count from %s, early %.1f ps, late %.1f ps (mean of all registers %.1f ps)" \
+    $clock $corner [get_full_name $reference] $reference_early $reference_late $mean]
+
+  # Gather the port registers of this clock
   set pins {}
   foreach pin [port_register_clocks $patterns] {
     set clocks [get_property $pin clocks]
@@ -59,51 +88,47 @@ foreach {clock patterns} {
     }
   }
   if {![llength $pins]} {
-    puts "latency: no port registers found for $clock"
+    puts "latency: FAIL $clock at $corner: no port registers found"
     incr faults
     continue
   }
-  set early {}
-  set late {}
+
+  # Measure each register against the reference
+  set early_offsets {}
+  set late_offsets {}
+  set outside {}
   foreach pin $pins {
-    lappend early [get_property $pin arrival_min_rise]
-    lappend late [get_property $pin arrival_max_rise]
-  }
-  set least [tcl::mathfunc::min {*}$early]
-  set most [tcl::mathfunc::max {*}$late]
-  set mean 0.0
-  foreach low $early high $late {
-    set mean [expr {$mean + ($low + $high) / 2.0}]
-  }
-  set mean [expr {$mean / [llength $pins]}]
-  puts [format "latency: %-8s %4d port registers at %s  early %.1f ps  mean %.1f ps  late %.1f ps  spread %.1f ps" \
-    $clock [llength $pins] $corner $least $mean $most [expr {$most - $least}]]
-  # Skew compares like with like: each late arrival with the mean of the late
-  # arrivals (the early ones carry the other side of the derate)
-  set mean_late 0.0
-  foreach high $late {
-    set mean_late [expr {$mean_late + $high}]
-  }
-  set mean_late [expr {$mean_late / [llength $late]}]
-  set over 0
-  set worst ""
-  set worst_distance 0.0
-  foreach pin $pins high $late {
-    set distance [expr {abs($high - $mean_late)}]
-    if {$distance > $limit} {
-      incr over
-    }
-    if {$distance > $worst_distance} {
-      set worst_distance $distance
-      set worst [get_full_name $pin]
+    set early [expr {[arrival $pin min] - $reference_early}]
+    set late [expr {[arrival $pin max] - $reference_late}]
+    lappend early_offsets $early
+    lappend late_offsets $late
+    set worst [expr {max(abs($early), abs($late))}]
+    if {$worst > $limit} {
+      lappend outside [list $worst [get_full_name $pin] $early $late]
     }
   }
-  if {$over} {
-    puts [format "latency: FAIL %s: %d port registers more than %.0f ps from the mean late arrival %.1f ps, worst %s at %.1f ps" \
-      $clock $over $limit $mean_late $worst $worst_distance]
+  puts [format "latency: %-8s at %s: %d port registers, early %+.1f to %+.1f ps, late %+.1f to %+.1f ps from the reference" \
+    $clock $corner [llength $pins] [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] \
+    [tcl::mathfunc::min {*}$late_offsets] [tcl::mathfunc::max {*}$late_offsets]]
+
+  # List the registers outside the window, worst first
+  if {[llength $outside]} {
+    set outside [lsort -real -decreasing -index 0 $outside]
+    foreach entry [lrange $outside 0 9] {
+      lassign $entry worst name early late
+      puts [format "latency:   %s  early %+.1f ps  late %+.1f ps" $name $early $late]
+    }
+    puts [format "latency: FAIL %s at %s: %d of %d port registers more than %.0f ps from the reference arrival, worst %s at %.1f ps" \
+      $clock $corner [llength $outside] [llength $pins] $limit [lindex $outside 0 1] [lindex $outside 0 0]]
     incr faults
   } else {
-    puts [format "latency: %s: every port register within %.0f ps of the mean late arrival %.1f ps (worst %.1f ps)" $clock $limit $mean_late $worst_distance]
+    puts [format "latency: %s at %s: every port register within %.0f ps of the reference arrival" $clock $corner $limit]
   }
 }
-exit [expr {$faults ? 1 : 0}]
+
+if {$faults} {
+  puts "latency: FAIL at $corner"
+  exit 1
+}
+puts "latency: PASS at $corner"
+exit 0
