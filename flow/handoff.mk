@@ -5,7 +5,8 @@ HANDOFF_RUN ?= unnamed
 HANDOFF_SOURCE := $(shell git log -1 --format=%h -- rtl flow Makefile design.json 2>/dev/null)$(if $(shell git status --porcelain -- rtl flow Makefile design.json 2>/dev/null),-modified)
 HANDOFF_COMMIT ?= $(HANDOFF_SOURCE)
 VIEWS_DIR ?= views
-VIEW_FILES := rtt_tile.lef rtt_tile_slow.lib rtt_tile_fast.lib rtt_tile_func.sdc rtt_tile_shift.sdc
+VIEW_FILES := rtt_tile.lef rtt_tile_slow.lib rtt_tile_fast.lib \
+  rtt_tile_func_slow.sdc rtt_tile_func_fast.sdc rtt_tile_shift_slow.sdc rtt_tile_shift_fast.sdc
 
 .PHONY: handoff handoff-eco handoff-views views ports
 
@@ -16,11 +17,11 @@ handoff-eco: eco
 	@$(MAKE) --no-print-directory handoff-views FLOW_RESULTS_DIR=$(ECO_ABS)/results
 
 # Write each view in a session of its own: SS for the slow Liberty view, the
-# abstract and the netlist, FF for the fast view, and SS for each mode's SDC,
-# which takes the FF reference registers from a session at FF before it. The
+# abstract and the netlist, FF for the fast view, and one SDC for each mode and
+# corner, since the port budgets resolve to other delays at each corner. The
 # sessions of each group run side by side.
 # HANDOFF_RUN names the run in every view's first lines.
-HANDOFF_GROUPS := "slow fast func_fast shift_fast" "func shift"
+HANDOFF_GROUPS := "slow fast func_slow" "func_fast shift_slow shift_fast"
 
 handoff-views:
 	@test -n "$(FLOW_RESULTS_DIR)" || { echo "handoff: set FLOW_RESULTS_DIR"; exit 1; }

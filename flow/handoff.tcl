@@ -5,7 +5,7 @@ set out $::env(HANDOFF_DIR)
 set session $::env(HANDOFF_SESSION)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-if {$session ni {slow fast func shift func_fast shift_fast}} {
+if {$session ni {slow fast func_slow func_fast shift_slow shift_fast}} {
   error "handoff: unknown session $session"
 }
 set corner [expr {[string match *fast $session] ? "FF" : "SS"}]
@@ -160,9 +160,9 @@ if {$session eq "slow"} {
   puts "handoff: wrote $out/rtt_tile.v"
 }
 
-if {$session in {func shift func_fast shift_fast}} {
+if {$session in {func_slow func_fast shift_slow shift_fast}} {
   # Read the mode's constraints as sign-off does, parasitics first
-  set mode [lindex [split $session _] 0]
+  lassign [split $session _] mode speed
   set ::env(SIGNOFF_MODE) $mode
   read_spef $results/6_final.spef
   read_sdc $::env(FLOW_SDC)
@@ -179,25 +179,11 @@ if {$session in {func shift func_fast shift_fast}} {
     error "handoff: the $mode constraints name no reference register"
   }
 
-  # Leave the fast corner's registers for the slow session's header
-  # The block's constraints pick the register nearest the mean at each corner,
-  # so FF can name other registers than SS.
-  if {$corner eq "FF"} {
-    set sink [open $out/rtt_tile_$mode.sdc.fast w]
-    puts $sink [join $references "\n"]
-    close $sink
-    puts "handoff: wrote the $mode registers at FF"
-    exit 0
-  }
-  set source [open $out/rtt_tile_$mode.sdc.fast]
-  lappend references {*}[split [string trim [read $source]] "\n"]
-  close $source
-  file delete $out/rtt_tile_$mode.sdc.fast
-
-  write_sdc -no_timestamp $out/rtt_tile_$mode.sdc.raw
+  set name rtt_tile_${mode}_$speed
+  write_sdc -no_timestamp $out/$name.sdc.raw
 
   # Gather each command, joining continued lines
-  set source [open $out/rtt_tile_$mode.sdc.raw]
+  set source [open $out/$name.sdc.raw]
   set commands {}
   set command ""
   foreach line [split [read $source] "\n"] {
@@ -211,13 +197,15 @@ if {$session in {func shift func_fast shift_fast}} {
     set command ""
   }
   close $source
-  file delete $out/rtt_tile_$mode.sdc.raw
+  file delete $out/$name.sdc.raw
 
   # Resolve each port delay against its reference register
   # The block's budgets count from the clock arrival at the register nearest
-  # the mean (-reference_pin). The timer takes that register's late arrival
-  # for -max and its early one for -min, adds it to an input delay and
-  # subtracts it from an output delay; the plain values below do the same.
+  # the mean (-reference_pin), which the timer resolves at each corner. It
+  # takes that register's late arrival for -max and its early one for -min,
+  # adds it to an input delay and subtracts it from an output delay; the plain
+  # values below do the same at this session's corner, so each corner gets a
+  # file of its own.
   set groups {}
   set sections {clocks {} tests {} drivers {} derates {} limits {} crossings {} other {}}
   foreach command $commands {
@@ -273,13 +261,12 @@ if {$session in {func shift func_fast shift_fast}} {
     return "\[get_ports \{[join $lines " \\\n    "]\}\]"
   }
 
-  set sink [open $out/rtt_tile_$mode.sdc w]
-  puts $sink "# rtt_tile constraints, $mode mode (ps, fF)"
+  set sink [open $out/$name.sdc w]
+  puts $sink "# rtt_tile constraints, $mode mode at $corner (ps, fF)"
   puts $sink "# $made"
-  puts $sink "# Port delays are resolved at SS. Each is the block's budget plus, for an"
-  puts $sink "# input, or minus, for an output, the clock arrival at the SS register below,"
-  puts $sink "# late for -max and early for -min. At FF the block's budgets count from the"
-  puts $sink "# FF registers below in the same way."
+  puts $sink "# Port delays are resolved at $corner. Each is the block's budget plus, for an"
+  puts $sink "# input, or minus, for an output, the clock arrival at the register below,"
+  puts $sink "# late for -max and early for -min. Time the other corner with its own file."
   puts $sink [join $references "\n"]
   puts $sink ""
   puts $sink "current_design rtt_tile"
@@ -314,11 +301,12 @@ if {$session in {func shift func_fast shift_fast}} {
   }
 
   if {[llength [dict get $sections crossings]]} {
-    puts $sink "\n# Clock crossings and reset inputs"
+    puts $sink "\n# Clock crossings and asynchronous inputs"
     puts $sink "# core_clk and apb_clk are asynchronous, and every path between them passes a"
     puts $sink "# two-flop synchronizer or is held data qualified by one. The resets assert"
-    puts $sink "# asynchronously and release through a synchronizer in their own domain. Each"
-    puts $sink "# is bounded at one core period and has no hold check."
+    puts $sink "# asynchronously and release through a synchronizer in their own domain."
+    puts $sink "# scan_en changes at least one core period away from every edge of either"
+    puts $sink "# clock. Each is bounded at one core period and has no hold check."
     puts $sink [join [dict get $sections crossings] "\n"]
   }
   if {[llength [dict get $sections other]]} {
@@ -326,5 +314,5 @@ if {$session in {func shift func_fast shift_fast}} {
     puts $sink [join [dict get $sections other] "\n"]
   }
   close $sink
-  puts "handoff: wrote $out/rtt_tile_$mode.sdc, [dict size $groups] port groups"
+  puts "handoff: wrote $out/$name.sdc, [dict size $groups] port groups"
 }

@@ -138,12 +138,20 @@ committed = "views/rtt_tile_fast.lib"
 built = "build/handoff/rtt_tile_fast.lib"
 
 [[rebuilt]]
-committed = "views/rtt_tile_func.sdc"
-built = "build/handoff/rtt_tile_func.sdc"
+committed = "views/rtt_tile_func_slow.sdc"
+built = "build/handoff/rtt_tile_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/rtt_tile_shift.sdc"
-built = "build/handoff/rtt_tile_shift.sdc"
+committed = "views/rtt_tile_func_fast.sdc"
+built = "build/handoff/rtt_tile_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/rtt_tile_shift_slow.sdc"
+built = "build/handoff/rtt_tile_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/rtt_tile_shift_fast.sdc"
+built = "build/handoff/rtt_tile_shift_fast.sdc"
 
 # Faults of the project's own checks
 # Each build damages a copy of the results under $flow_work, which must then lie
