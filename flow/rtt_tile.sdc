@@ -170,8 +170,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # check, in shift and in the flow's own mode. func holds it at 0. It reaches
 # the SE pin of every scan flop and clock gate in both domains, so a budget
 # on one clock would make its paths into chain 0 a crossing to apb_clk.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+if {$mode ne "func"} {
+  set_max_delay 937.5 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # Reset inputs
 # Both resets assert asynchronously and release through a synchronizer in their
