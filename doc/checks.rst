@@ -42,7 +42,7 @@ write into ``build/checks``. ``make checks`` runs all five.
    * - ``check-layout``
      - ``LAYOUT_DB``, ``6_final.odb``, and ``1_synth.odb`` beside it
      - OpenROAD
-     - 1 to 2 min
+     - 4 to 5 min
    * - ``port-table``
      - ``PORT_DB``, ``6_final.odb``, and its SPEF if one lies beside it
      - OpenROAD
@@ -179,16 +179,21 @@ with ``--global-placement``. Cells are not legal there yet, so the script
 prints that it skips the search for cells inside the macro halos. The halo
 blockages and every other rule are checked as on a detailed placement.
 
-When the database has a clock tree, ``checks/clock_latency.tcl`` then prints,
-for each clock at the SS corner, the early, mean and late insertion delay at
-the registers next to the data ports (south and east ports for ``core_clk``,
-APB ports for ``apb_clk``, and the scan ports for the clock of each chain,
-since they keep budgets in ``func``). It fails when a port register's late
-arrival lies more than 30 ps (``CHECK_PORT_LIMIT``) from the mean late
-arrival of its clock, the specification's limit. The sign-off command judges
-port skew against its own, wider bar for ASAP7 (5% of the period, 46.9 ps),
-so this check holds the specification's tighter one. A database without a
-tree gets a line that says so and passes, since there is no skew to judge.
+When the database has a clock tree, ``checks/clock_latency.tcl`` runs once at
+SS and once at FF, each in a session of its own, on the registers next to
+the data ports (south and east ports for ``core_clk``, APB ports for
+``apb_clk``, and the scan ports for the clock of each chain, since they keep
+budgets in ``func``). It takes from the constraints the register that the
+port budgets count from (``-reference_pin``), and compares each port
+register's late arrival with that register's late arrival and its early
+arrival with its early one. It fails when either lies more than 30 ps
+(``CHECK_PORT_LIMIT``) away, the specification's limit, and lists the
+registers outside. Each session ends with ``latency: PASS at CORNER`` or
+``latency: FAIL at CORNER``, and a session without one fails. The sign-off
+command judges port skew against its own, wider bar for ASAP7 (5% of the
+period, 46.9 ps), so this check holds the specification's tighter one. A
+database without a tree gets a line that says so and passes, since there is
+no skew to judge.
 
 Seen to fail: on run rtt_tile-5's ECO database it failed on 13 registers, worst 49.3 ps (the
 last flop of scan chain 8 against a mean of 457.8 ps), which the earlier
@@ -297,9 +302,9 @@ same:
 - a run-time copy of the kit's register libraries in
   ``build/checks/liberty/`` in which the clock gate's falling arc has no
   condition. The kit gives the ``CLK`` to ``GCLK`` arc of ``ICGx*`` the
-  condition ``ENA + !ENA * SE``, and OpenSTA disables the arc when shift mode
+  condition ``ENA + !ENA * SE``, and OpenSTA disables the arc when a mode
   holds ``SE`` at 1, so without the copy every register behind a clock gate
-  would go untimed in ``shift``.
+  would go untimed in such a mode.
 
 It is part of ``make checks``, and so of ``make signoff``, from release
 1.1 on. Seen to fail: release 1.0's layout (run rtt_tile-11's rebuild of run
@@ -347,6 +352,7 @@ run sign-off with ``flow_work`` inside the project, as ``make signoff`` does
      - ``is a period or more``
 
 A fault counts only where its check passes without it. The port-register
-check fails on the clean database of run rtt_tile-7 (the ``clock_latency``
-row of ``signoff/pending``), so its fault cannot be judged until that row
-closes, and it stands in the pending list as well.
+check fails at SS on release 1.0's clean routed database (the
+``check-latency`` row of ``signoff/pending``), so sign-off's faults check
+cannot count this fault until that row closes. At FF the clean database
+passes and the faulted copy fails (273.5 ps).

@@ -143,10 +143,13 @@ testbench run, the Murphi models (``make model``) or a flow run.
      - Runs rtt_tile-1 and rtt_tile-2 (``runs/``). The tree reached about
        460 to 540 ps of insertion, not 300, because of 190 clock-gate
        subtrees. Port registers spread 409 to 533 ps after global routing.
-       Closed in run rtt_tile-10: after the ECO every ``core_clk`` port
-       register arrives within 23.9 ps of the mean late arrival (464.7 ps)
-       at SS and within 20.4 ps at FF (``checks/clock_latency.tcl``), and
-       sign-off's port skew reads 30.6 ps against its 46.9 ps bar.
+       Not closed. Against the register that the budgets count from, early
+       against early and late against late (``make check-latency``),
+       release 1.0's routed database before its ECO has 49 of 822
+       ``core_clk`` port registers outside 30 ps at SS (early -40.8 to
+       +25.8 ps, late -46.5 to +25.2 ps) and every one within 23.0 ps at
+       FF. The 23.9 ps read on run rtt_tile-10 compared late arrivals with
+       the port registers' own mean, at SS only.
    * - B2
      - The macros have one typical view with a 50 ps hold on every input,
        so the registers beside them miss hold by 3 to 21 ps at FF and about

@@ -30,9 +30,9 @@ you:
   (below, Port budgets), and the project's checks now time the block as
   sign-off does, so their hold figures and the block's agree.
 
-Figures below that release 1.1 moved are given for run rtt_tile-12; the
-clock arrivals at the port registers are the same in both runs (``make
-check-latency``: within 23.9 ps of the mean late arrival 464.7 ps at SS).
+Figures below that release 1.1 moved are given for run rtt_tile-12. The
+port registers' clock arrivals are given under Clocks, as measured against
+the register that the port budgets count from.
 
 Views
 -----
@@ -46,7 +46,7 @@ changed ``rtl/``, ``flow/``, ``Makefile`` or ``design.json``, and not the
 commit at which the run was made. Run rtt_tile-10, for example, was made at
 commit 16d1926, and its views name commit e9db870. Commits that change only
 documents or views therefore leave the views as they are. ``make views``
-copies the five small views into ``views/``, where they are committed. The
+copies the seven small views into ``views/``, where they are committed. The
 layout, the netlist and the parasitics are never committed, so you take them
 from the build folder of the release run.
 
@@ -73,8 +73,9 @@ from the build folder of the release run.
      - ``rtt_tile_slow.spef``, ``rtt_tile_fast.spef``
      - flat timing of the chip across the block
    * - Constraints
-     - ``rtt_tile_func.sdc``, ``rtt_tile_shift.sdc``
-     - the block's own constraints, one file for each mode
+     - ``rtt_tile_func_slow.sdc``, ``rtt_tile_func_fast.sdc``,
+       ``rtt_tile_shift_slow.sdc``, ``rtt_tile_shift_fast.sdc``
+     - the block's own constraints, one file for each mode and corner
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -107,15 +108,13 @@ The constraints are written from the block's own constraints
 nothing. In the block's constraints every port budget counts from the clock
 arrival at the port register nearest the mean arrival. In the hand-off files
 that arrival is resolved into plain ``set_input_delay`` and
-``set_output_delay`` values at SS: an input delay is the budget plus the
-register's arrival, and an output delay is the budget minus it, with
-``-max`` taking the late arrival and ``-min`` the early one. The first lines
-of each file name that register and its arrivals at SS, and also the
-register and arrivals that the block's constraints use at FF, where the
-clock arrives earlier (see Clocks). The values in the file hold for SS only.
-To time the block alone at FF, derive each delay in the same way from the FF
-register's arrivals; do not sign off FF hold with the SS values, since they
-make input hold look easier than it is.
+``set_output_delay`` values, one file for each mode and corner: an input
+delay is the budget plus the reference register's arrival at that corner,
+and an output delay is the budget minus it, with ``-max`` taking the late
+arrival and ``-min`` the early one. The first lines of each file name the
+register and its arrivals. Time each corner with its own file: the SS file
+timed at FF reads input hold about 168 ps better and output hold about
+168 ps worse than the block has.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +153,18 @@ make input hold look easier than it is.
 
 For example, ``ray_in_valid`` in ``func`` gets an input delay of
 375 + 470.9 = 845.9 ps (``-max``) and 415.1 ps (``-min``) at SS, and
-375 + 281.2 = 656.2 ps and 245.1 ps at FF. The ``shift`` file lists its own
-registers. The figures above are those of run rtt_tile-10's ECO database,
-from the first lines of its hand-off constraints. The comparison of a
-hand-off file with the block's constraints was made on run rtt_tile-7's ECO
-database only: read with the same parasitics, its ``func`` file gave the
-same worst setup and hold slack at SS as the block's constraints (+6.4 ps
-and +18.0 ps) and the same slack, within 0.1 ps, on the five port paths
-that were compared (from ``ray_in_valid`` and to ``ray_in_ready`` for setup
-and hold, and to ``apb_prdata[0]`` for setup). It was not repeated on run
-rtt_tile-10.
+375 + 281.2 = 656.2 ps and 245.1 ps at FF. The ``shift`` files list their
+own registers. The figures above are those of run rtt_tile-10's ECO
+database, from the first lines of its hand-off constraints.
+
+The files of each corner were compared with the block's constraints on
+release 1.0's routed database before its ECO (``make base-final``, then the
+hand-off views, at commit 77d886e), timed flat with the final netlist and
+its extraction, one corner a session. At FF, ``rtt_tile_func_fast.sdc`` and
+the block's constraints both read core input hold +6.5 ps, core output hold
++33.9 ps, ``ray_in_valid`` hold +59.5 ps and core input setup +202.3 ps. At
+SS, ``rtt_tile_func_slow.sdc`` matched the block's constraints within 0.1 ps
+on every row compared.
 
 Port table
 ~~~~~~~~~~
@@ -349,11 +350,17 @@ window runs from the earliest early arrival to the latest late one.
 
 The insertion delays are sign-off's figures of run rtt_tile-10. At TT they
 are 327.3 ps and 54.4 ps.
-The port registers' figures come from ``checks/clock_latency.tcl`` on the
-ECO's database of run rtt_tile-10 at each corner. Every ``core_clk`` port
-register lies within the specification's 30 ps of the mean late arrival:
-within 23.9 ps of 464.7 ps at SS and within 20.4 ps of 278.0 ps at FF.
-Sign-off's port skew reads 30.6 ps at SS against its bar of 46.9 ps.
+The specification's 30 ps window for the port registers counts from the
+register that the port budgets count from, early arrival against early and
+late against late (``make check-latency``, at SS and FF). Measured so on
+release 1.0's routed database before its ECO (commit 77d886e), 49 of the 822
+``core_clk`` port registers lie outside it at SS (early -40.8 to +25.8 ps,
+late -46.5 to +25.2 ps against ``u_traverse_ctrl.g_slot[11].trail_q[26]``,
+413.4 and 472.5 ps), and every one lies within 23.0 ps at FF. The
+``apb_clk`` port registers lie within 2.6 ps at both corners. The window is
+therefore not met (``signoff/pending``). Release 1.1's layout has not been
+measured this way. Sign-off's port skew read 30.6 ps at SS against its bar of
+46.9 ps on run rtt_tile-12.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -370,8 +377,11 @@ Port budgets
      - 470 ps of 937.5 ps
    * - West (``apb_p*``)
      - 2.25 ns of 5 ns
-   * - Scan and test ports in ``func``
+   * - ``scan_in``, ``scan_out`` and ``test_mode`` in ``func``
      - 375 ps, on the clock of the chain
+   * - ``scan_en``
+     - asynchronous: at most 937.5 ps from the pin to every ``SE`` pin,
+       with no hold check, in ``shift``; held at 0 in ``func``
    * - Every port in ``shift``
      - 2 ns of 10 ns
 
@@ -468,6 +478,8 @@ The lengths and polarity come from the final database and are rechecked by
      - Value
    * - Shift
      - 100 MHz on both clock pins, ``scan_en`` and ``test_mode`` at 1
+   * - ``scan_en`` changes
+     - at least 937.5 ps away from every rising edge of either clock
    * - Capture
      - ``scan_en`` at 0 and ``test_mode`` at 1; pulse ``core_clk`` and
        ``apb_clk`` one at a time, never both in one cycle

@@ -264,7 +264,8 @@ West edge
      - 1
      - async
      - Scan shift enable, also the test enable of every clock gate. 0 in
-       ``func``.
+       ``func``. Change it at least 937.5 ps away from every rising edge of
+       either clock.
    * - ``test_mode``
      - in
      - 1

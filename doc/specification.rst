@@ -755,10 +755,11 @@ synchronous paths there either. Timed as synchronous paths in run rtt_tile-5,
 ``shift`` at SS, by up to 325 ps, about the difference between the two
 trees' insertion delays.
 
-In ``shift`` mode both clock ports run at 100 MHz and ``scan_en`` and
-``test_mode`` are 1. In ``func`` both are 0. Each mode's constraints hold
-both inputs at these constant values. ``test_mode`` has one function, the
-reset bypass described under Resets.
+In ``shift`` mode both clock ports run at 100 MHz and ``test_mode`` is 1.
+``scan_en`` is 1 while the chains shift and 0 for each capture, so the
+``shift`` constraints leave it free and bound it as an asynchronous input.
+In ``func`` both are 0, and the ``func`` constraints hold them there.
+``test_mode`` has one function, the reset bypass described under Resets.
 
 Clock gating and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -841,10 +842,13 @@ The far-leaf buffers go only under gated clocks. In run rtt_tile-8's first
 tree one buffer under an ungated leaf took the port register
 ``u_leaf_handoff.result_hit_q`` 32 ps later.
 
-Registers on port paths are left
-ungated where possible and must arrive within 30 ps of the mean clock
-arrival at every corner. Port budgets count from that mean arrival, so the
-insertion delay does not enter them.
+Registers on port paths are left ungated where possible and must arrive
+within 30 ps of the mean clock arrival at every corner, early arrival
+against early and late against late. The constraints stand for the mean by
+the register nearest it (``-reference_pin``), chosen again at each corner,
+and the port budgets count from that register's arrival, so the insertion
+delay does not enter them. ``make check-latency`` measures every port
+register against that register at SS and FF.
 
 The port registers are brought to the mean twice: after the tree is built,
 and again on the routed database with extracted parasitics, since hold
@@ -984,16 +988,20 @@ Timing budgets
    * - West (APB)
      - 2.25 ns of 5 ns
      - 5 - 2.25 - 0.15 = 2.6 ns
-   * - Crossings and asynchronous inputs
+   * - Crossings and asynchronous inputs (``core_rst_n``, ``apb_rst_n``,
+       ``scan_en``)
      - 
      - at most 937.5 ps, hold not checked
    * - ``shift``, every port
      - 2 ns of 10 ns
      - 7.97 ns
 
-The ``shift`` constraints hold ``scan_en`` and ``test_mode`` at 1, so the
-reset pins reach the reset nets through the synchronizer bypass in that
-mode. The ``func`` constraints hold both at 0, where the bypass is off.
+The ``shift`` constraints hold ``test_mode`` at 1, so the reset pins reach
+the reset nets and the handshake outputs through the synchronizer bypass in
+that mode, and leave ``scan_en`` free. The ``func`` constraints hold both at
+0, where the bypass is off. In ``shift`` a reset pin's path to a handshake
+output is bounded at one core period inside the tile, on top of the
+output's 2 ns budget.
 
 Hold is checked with 8 ps uncertainty and a minimum outside delay of 0, so
 an input register that arrives late needs its skew plus the flip-flop's hold
@@ -1002,11 +1010,17 @@ every input. The registers beside the macros then miss hold by 3 to 21 ps at
 FF, and about 1,450 hold buffers are expected. SRAM timing figures rest on
 those typical-only views with a 10% derate and are estimates.
 
-In the flow's own constraints ``scan_en`` is free, so that the shift paths
-get hold repair, but its setup is not timed there: it switches only in
-shift, which sign-off times at 10 ns, and in ``func`` it is held at 0.
-Timed at the core period, its 12,700-pin tree led the tree stage's setup
-repair in run rtt_tile-3.
+``scan_en`` is an asynchronous input. It reaches the ``SE`` pin of every
+scan flip-flop and clock gate in both domains, about 12,700 pins, and the
+tester changes it at least one core period away from every rising edge of
+either clock. Like the resets it is bounded at 937.5 ps from its pin with no
+hold check, in ``shift`` and in the flow's own constraints, where it is also
+left free so that the shift paths get hold repair. A budget on one clock
+does not fit it, because its paths into chain 0 would then be crossings to
+``apb_clk``, which the 937.5 ps bound fails by the 2 ns budget alone.
+Release 1.0's layout, laid out when the flow timed only the hold of
+``scan_en``, misses the bound by 2.75 ns at SS and 1.07 ns at FF, because
+its ``scan_en`` net is a chain of about 37 buffers (3.64 ns at SS).
 
 The flow repairs hold at SS and FF to 15 ps above the 8 ps uncertainty. The
 margin is meant to cover the change from the flow's estimated parasitics to
