@@ -651,6 +651,52 @@ def case_cache_pins(out):
     write_lines(os.path.join(out, "cache_pins", "roots.hex"), [f"{root:08x}" for root, _ in groups])
 
 
+# Case: leaf_count
+
+def case_leaf_count(out):
+    rng = random.Random(1011)
+    box = ([0] * 3, [255] * 3)
+
+    # Six levels in which every child box is the node's own, so a ray through it visits every node
+    def plan(depth, box):
+        leaves = [("leaf", box, 1 + 3 * depth + i) for i in range(3)]
+        if depth < 5:
+            return [("node", box, 0)] * 3 + leaves, None
+        return leaves + [("empty", None, 0)] * 3, None
+
+    scene = new_scene(box, plan)
+    assert len(scene.nodes) == 364
+
+    # The second ray takes the first one's slot, so a late result of the first would move its tmax
+    rays = [make_ray(rng, (-40.0, 30.5, 90.25), (300.0, 200.0, 150.0)),
+            make_ray(rng, (120.0, -60.0, 20.5), (100.0, 300.0, 240.0))]
+    give_ids(rng, rays)
+    results = solve("leaf_count", scene, rays, 1011, 0.25)
+    assert all(len(r.leaves) == 3 * 364 for r in results)
+    write_case(out, "leaf_count", scene, rays, results)
+
+
+# Case: retire_order
+
+def case_retire_order(out):
+    rng = random.Random(1012)
+    box = ([0] * 3, [255] * 3)
+
+    def plan(depth, box):
+        return [("leaf", box, 1)] + [("empty", None, 0)] * 5, None
+
+    scene = new_scene(box, plan)
+    rays = []
+    for _ in range(64):
+        origin = [rng.uniform(-300, -100), rng.uniform(0, 255), rng.uniform(0, 255)]
+        target = [rng.uniform(60, 200) for _ in range(3)]
+        rays.append(make_ray(rng, origin, target))
+    give_ids(rng, rays)
+    results = solve("retire_order", scene, rays, 1012, 0.25)
+    assert all(len(r.leaves) == 1 and r.visits == 1 for r in results)
+    write_case(out, "retire_order", scene, rays, results)
+
+
 # Case: box_edges
 
 def bits_of(value):
@@ -947,6 +993,8 @@ CASES = {
     "cache_table": case_cache_table,
     "cache_sets": case_cache_sets,
     "cache_pins": case_cache_pins,
+    "leaf_count": case_leaf_count,
+    "retire_order": case_retire_order,
 }
 
 
