@@ -101,7 +101,9 @@
       "+test=stack_restart",
       "+test=cache_collide",
       "+test=apb",
-      "+test=leaf_rules"
+      "+test=leaf_rules",
+      "+test=leaf_count",
+      "+test=retire_order"
     ]
   },
   "spec": "doc/specification.rst",

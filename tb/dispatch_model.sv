@@ -47,6 +47,7 @@ module dispatch_model #(
   logic [23:0] serial = 0;
   int gap_max = 0;
   int gap_left = 0;
+  int only_slot = -1;
 
   // Ready patterns: 0 always, 1 random, 2 long stretches, 3 never
   int ready_mode = 0;
@@ -167,6 +168,9 @@ module dispatch_model #(
     int candidates[$];
     int wide[$];
     for (int s = 0; s < slots; s++) begin
+      if (kind == NORMAL && only_slot >= 0 && s != only_slot) begin
+        continue;
+      end
       if (kind == NORMAL ? (!busy[s] && !held[s]) : busy[s]) begin
         candidates.push_back(s);
       end

@@ -48,6 +48,7 @@ module intersection_model #(
     logic [7:0]  kind;
     longint      due;
     bit          stray;
+    bit          held;
   } answer_t;
 
   logic [103:0] records [MAX_RECORDS];
@@ -66,6 +67,20 @@ module intersection_model #(
   int latency_max = 30;
   bit scramble_misses = 1'b0;
   int answer_percent = 100;
+
+  // Results of one slot held back until its ray has sent every leaf, or until leaf_out stands idle
+  int hold_slot = -1;
+  int hold_idle_limit = 0;
+  int hold_idle = 0;
+  int held_most = 0;
+  int hold_releases = 0;
+
+  // Cycles from a ray's last result to its ray_done transfer
+  int retire_limit = 0;
+  longint retire_worst = 0;
+  int retire_worst_slot = -1;
+  int retire_late = 0;
+  bit late [256] = '{default: 0};
 
   // Ready patterns: 0 always, 1 random, 2 long stretches, 3 never
   int ready_mode = 0;
@@ -163,6 +178,7 @@ module intersection_model #(
     answer.kind = 8'h01;
     answer.due = cycle;
     answer.stray = 1'b1;
+    answer.held = 1'b0;
     answers.push_front(answer);
     strays++;
   endfunction
@@ -197,6 +213,7 @@ module intersection_model #(
     outstanding[slot] = 0;
     initial_tmax[slot] = tmax;
     last_answer[slot] = -1;
+    late[slot] = 1'b0;
     hits[slot].delete();
   endfunction
 
@@ -214,6 +231,17 @@ module intersection_model #(
     if (outstanding[slot] != 0 || last_answer[slot] >= done_cycle) begin
       report($sformatf("ray %0d (slot %0d) retired with %0d leaf results not yet presented", ray, slot,
                        outstanding[slot]));
+    end
+
+    // Measure the retire wait
+    if (last_answer[slot] >= 0 && done_cycle - last_answer[slot] > retire_worst) begin
+      retire_worst = done_cycle - last_answer[slot];
+      retire_worst_slot = slot;
+    end
+    if (retire_limit > 0 && last_answer[slot] >= 0 && done_cycle - last_answer[slot] > retire_limit && !late[slot]) begin
+      retire_late++;
+      report($sformatf("ray %0d (slot %0d) reached ray_done %0d cycles after its last result, limit %0d", ray, slot,
+                       done_cycle - last_answer[slot], retire_limit));
     end
     active[slot] = 1'b0;
   endfunction
@@ -274,6 +302,7 @@ module intersection_model #(
     answer.kind = leaf_out_type;
     answer.due = cycle + 1 + longint'($urandom_range(latency_min, latency_max));
     answer.stray = 1'b0;
+    answer.held = slot == hold_slot;
     if (!answer.hit && scramble_misses) begin
       case ($urandom_range(3))
         0: answer.tmax = 32'h00000000;
@@ -293,6 +322,9 @@ module intersection_model #(
     answer_t answer;
 
     foreach (answers[i]) begin
+      if (answers[i].held) begin
+        continue;
+      end
       if (answers[i].due <= cycle && (pick < 0 || answers[i].due < answers[pick].due)) begin
         pick = i;
       end
@@ -321,6 +353,58 @@ module intersection_model #(
     if (answer.hit) begin
       hits[answer.slot].push_back('{answer.tmax, cycle});
     end
+  endfunction
+
+  // Report a finished ray still without ray_done at the limit
+  function automatic void check_waits();
+    if (retire_limit == 0) begin
+      return;
+    end
+    for (int slot = 0; slot < 256; slot++) begin
+      if (active[slot] && !late[slot] && outstanding[slot] == 0 && last_answer[slot] >= 0 &&
+          position[slot] == leaf_count(slot_ray[slot]) && cycle - last_answer[slot] > retire_limit) begin
+        late[slot] = 1'b1;
+        retire_late++;
+        report($sformatf("ray %0d (slot %0d) still has no ray_done %0d cycles after its last result, limit %0d",
+                         slot_ray[slot], slot, cycle - last_answer[slot], retire_limit));
+      end
+    end
+  endfunction
+
+  // Release the held results once the ray has sent every leaf. A tile that stops sending leaves while it waits
+  // for results gets those held so far after an idle stretch, and the next ones are held again.
+  function automatic void check_hold();
+    int held = 0;
+    bit last;
+
+    if (hold_slot < 0 || !active[hold_slot]) begin
+      return;
+    end
+    foreach (answers[i]) begin
+      held += int'(answers[i].held);
+    end
+    if (held > held_most) begin
+      held_most = held;
+    end
+    hold_idle = leaf_out_valid || held == 0 ? 0 : hold_idle + 1;
+    last = position[hold_slot] == leaf_count(slot_ray[hold_slot]);
+    if (!last && !(hold_idle_limit > 0 && hold_idle >= hold_idle_limit)) begin
+      return;
+    end
+
+    if (last) begin
+      $display("[%0t] intersection: cycle %0d: slot %0d sent all %0d leaves, releasing %0d held results", $realtime,
+               cycle, hold_slot, position[hold_slot], held);
+      hold_slot = -1;
+    end else begin
+      $display("[%0t] intersection: cycle %0d: leaf_out idle for %0d cycles after %0d of %0d leaves of slot %0d, releasing %0d held results",
+               $realtime, cycle, hold_idle, position[hold_slot], leaf_count(slot_ray[hold_slot]), hold_slot, held);
+      hold_releases++;
+    end
+    foreach (answers[i]) begin
+      answers[i].held = 1'b0;
+    end
+    hold_idle = 0;
   endfunction
 
   // Drive the east ports just after each rising edge
@@ -372,6 +456,8 @@ module intersection_model #(
         take_leaf();
       end
 
+      check_hold();
+      check_waits();
       drive_result();
       result_slot = leaf_res_valid ? int'(leaf_res_slot) : -1;
     end

@@ -24,6 +24,13 @@ module rtt_tile_tb;
   localparam int APB_PERIOD_PS = 5003;
   localparam int MAX_RAYS = 2048;
   localparam int PEAK_WINDOW_CYCLES = 20480;
+  localparam int RETIRE_RAYS = 1500;
+  localparam int HOLD_IDLE_CYCLES = 500;
+
+  // Longest wait from a ray's last result to its ray_done transfer
+  function automatic int retire_wait_limit(int rays);
+    return 6 * rays + 16;
+  endfunction
 
   // Clocks, resets and cycle count
   logic core_clk = 1'b0;
@@ -1172,6 +1179,71 @@ module rtt_tile_tb;
     end
   endtask
 
+  // One ray of about 1,100 leaves whose results are all held until its last leaf has gone out
+  task automatic test_leaf_count();
+    int slot;
+    int leaves_before;
+
+    load_case("leaf_count");
+    enable_tile(case_root);
+    set_traffic(2, 8, 0, 0, 0, 0);
+    slot = $urandom_range(slots - 1);
+    dispatch.only_slot = slot;
+    intersection.hold_slot = slot;
+    intersection.hold_idle_limit = HOLD_IDLE_CYCLES;
+    run_rays(0, 1, "leaf_count, results held");
+    $display("[%0t] cycle %0d: slot %0d: %0d leaves, at most %0d results held at once, %0d releases while the tile waited, ray_done %0d cycles after the last result",
+             $realtime, cycle, slot, intersection.leaves, intersection.held_most, intersection.hold_releases,
+             intersection.retire_worst);
+    if (intersection.hold_slot >= 0) begin
+      report($sformatf("the results of slot %0d were never released", slot));
+    end
+
+    // Send the second ray to the same slot, where a late result of the first would lower its tmax
+    set_traffic(2, 8, 0, 2, 0, 0);
+    leaves_before = intersection.leaves;
+    run_rays(1, 1, "leaf_count, second ray in the same slot");
+    $display("[%0t] cycle %0d: slot %0d: second ray sent %0d leaves", $realtime, cycle, slot,
+             intersection.leaves - leaves_before);
+    dispatch.only_slot = -1;
+    drain_check("leaf_count");
+  endtask
+
+  // Single-pass rays with a new ray for every slot as soon as its ID is taken; every ray must retire within
+  // the limit after its last result
+  task automatic test_retire_order();
+    int sent = 0;
+    int limit = retire_wait_limit(slots);
+
+    load_case("retire_order");
+    enable_tile(case_root);
+    set_traffic(2, 2, 0, 2, 0, 0);
+    intersection.retire_limit = limit;
+    dispatch.renumber = 1'b1;
+    fork
+      while (sent < RETIRE_RAYS) begin
+        @(negedge core_clk);
+        while (dispatch.waiting.size() < 4 && sent < RETIRE_RAYS) begin
+          dispatch.send(sent % case_rays);
+          sent++;
+        end
+      end
+    join_none
+
+    while (dispatch.completed < RETIRE_RAYS) begin
+      @(negedge core_clk);
+      if (cycle % 1000 == 0) begin
+        $display("[%0t] cycle %0d: %0d rays retired, longest wait %0d cycles so far", $realtime, cycle,
+                 dispatch.completed, intersection.retire_worst);
+      end
+    end
+    $display("[%0t] cycle %0d: %0d rays retired, longest wait from the last result to ray_done %0d cycles (slot %0d), limit %0d, %0d over it",
+             $realtime, cycle, dispatch.completed, intersection.retire_worst, intersection.retire_worst_slot, limit,
+             intersection.retire_late);
+    $display("FIGURE retire_wait_cycles %0d", intersection.retire_worst);
+    drain_check("retire_order");
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1330,6 +1402,8 @@ module rtt_tile_tb;
 
     test_mode_phase();
     drain_check("reset");
+    $display("[%0t] cycle %0d: handshake outputs checked at every edge of %0d core and %0d APB resets", $realtime,
+             cycle, core_first_edges, apb_first_edges);
   endtask
 
   // Use the tile with the reset synchronizers bypassed, then leave test mode through a reset
@@ -1397,6 +1471,8 @@ module rtt_tile_tb;
       "cache_collide": watchdog_cycles = 360000;
       "apb":           watchdog_cycles = 180000;
       "leaf_rules":    watchdog_cycles = 20000;
+      "leaf_count":    watchdog_cycles = 60000;
+      "retire_order":  watchdog_cycles = 40000;
       default:         watchdog_cycles = 400000;
     endcase
     configured = 1'b1;
@@ -1429,6 +1505,8 @@ module rtt_tile_tb;
       "cache_collide": test_cache_collide();
       "apb":           test_apb();
       "leaf_rules":    test_leaf_rules();
+      "leaf_count":    test_leaf_count();
+      "retire_order":  test_retire_order();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
