@@ -123,6 +123,45 @@ module apb_master (
     busy = 1'b0;
   endtask
 
+  // Open a read, note the edge that raises pready, and hold psel and penable over the next edge whatever the reset
+  // does, as a master whose own reset is synchronous would
+  event ready_raised;
+
+  task automatic read_held(input logic [11:0] address);
+    int waited = 0;
+
+    @(negedge clk);
+    while (busy) begin
+      @(negedge clk);
+    end
+    busy = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = address;
+    @(negedge clk);
+    penable = 1'b1;
+
+    // Sample pready just after each edge
+    do begin
+      @(posedge clk);
+      #100ps;
+      waited++;
+    end while (!pready && waited < TIMEOUT_CYCLES);
+    if (!pready) begin
+      report($sformatf("no pready within %0d cycles at address 0x%03h", TIMEOUT_CYCLES, address));
+    end
+    ready_time = $realtime;
+    ->ready_raised;
+
+    @(posedge clk);
+    #100ps;
+    psel = 1'b0;
+    penable = 1'b0;
+    paddr = 12'($urandom());
+    busy = 1'b0;
+  endtask
+
   // Hold an access open for a number of cycles, whatever the reset does
   task automatic hold_access(input logic [11:0] address, input int cycles);
     @(negedge clk);

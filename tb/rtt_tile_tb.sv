@@ -367,6 +367,42 @@ module rtt_tile_tb;
     end
   end
 
+  // Check that the handshake outputs of a domain are 0 at every edge of its reset, the first one included. The
+  // check starts after the power-up reset, since the synchronizers only assert at an edge or a falling reset.
+  bit reset_edges_checked = 1'b0;
+  int core_reset_edge = 0;
+  int apb_reset_edge = 0;
+  int core_first_edges = 0;
+  int apb_first_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_reset_edge = 0;
+    end else begin
+      core_reset_edge++;
+      core_first_edges += int'(reset_edges_checked && core_reset_edge == 1);
+      if (reset_edges_checked &&
+          {ray_in_ready, node_fill_ready, node_req_valid, leaf_out_valid, ray_done_valid} !== 5'b0) begin
+        report($sformatf("edge %0d of a core reset: ray_in_ready %b (ray_in_valid %b) node_fill_ready %b node_req_valid %b leaf_out_valid %b ray_done_valid %b",
+                         core_reset_edge, ray_in_ready, ray_in_valid, node_fill_ready, node_req_valid, leaf_out_valid,
+                         ray_done_valid));
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n) begin
+      apb_reset_edge = 0;
+    end else begin
+      apb_reset_edge++;
+      apb_first_edges += int'(reset_edges_checked && apb_reset_edge == 1);
+      if (reset_edges_checked && {apb_pready, apb_pslverr} !== 2'b0) begin
+        report($sformatf("edge %0d of an APB reset: apb_pready %b apb_pslverr %b with psel %b penable %b", apb_reset_edge,
+                         apb_pready, apb_pslverr, apb_psel, apb_penable));
+      end
+    end
+  end
+
   // Register access
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
@@ -1244,6 +1280,70 @@ module rtt_tile_tb;
     drain_check("retire_order");
   endtask
 
+  // Assert the core reset between two edges while a handshake output stands at 1, then the APB reset after
+  // apb_pready has risen with the access still open
+  task automatic reset_first_edges();
+    string names[5] = '{"ray_in_ready", "node_fill_ready", "node_req_valid", "leaf_out_valid", "ray_done_valid"};
+    logic [4:0] standing;
+    int margin = core_period_ps / 10;
+    longint start;
+
+    load_case("workload");
+    enable_tile(case_root);
+    for (int k = 0; k < 5; k++) begin
+      set_traffic(5, 60, 0, 30, 1, 0);
+      send_rays(0, case_rays);
+
+      // Wait for a falling edge with the output at 1, ray_in_ready only with ray_in_valid
+      start = cycle;
+      do begin
+        @(negedge core_clk);
+        standing = {ray_in_ready && ray_in_valid, node_fill_ready, node_req_valid, leaf_out_valid, ray_done_valid};
+      end while (!standing[4 - k] && cycle - start < 20000);
+      if (!standing[4 - k]) begin
+        report($sformatf("%s never stood at 1 in traffic", names[k]));
+      end
+
+      // Fall between this falling edge and the next rising one
+      fork
+        begin
+          #($urandom_range(margin, core_period_ps / 2 - margin) * 1ps);
+          $display("[%0t] cycle %0d: core reset with %s at 1, %0d rays in flight", $realtime, cycle, names[k],
+                   dispatch.in_flight);
+          core_reset_begin();
+          #(CORE_RESET_CYCLES * core_period_ps * 1ps);
+          core_rst_n = 1'b1;
+        end
+        load_in_core_reset("workload");
+        restart_after_core_reset();
+      join
+      wait_quiet($sformatf("core reset with %s at 1", names[k]));
+    end
+    drain_check("core resets at a first edge");
+
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] address = i % 2 ? REG_CONTROL : REG_ID;
+      int offset = 200 + (i / 2) * (APB_PERIOD_PS - 400) / 5;
+
+      fork
+        apb.read_held(address);
+        begin
+          @(apb.ready_raised);
+          #((offset - 100) * 1ps);
+          $display("[%0t] cycle %0d: APB reset %0d ps after the edge that raised apb_pready on a read of 0x%03h",
+                   $realtime, cycle, offset, address);
+          apb_rst_n = 1'b0;
+          #(APB_RESET_CYCLES * APB_PERIOD_PS * 1ps);
+          apb_rst_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge apb_clk);
+      expect_register(REG_CONTROL, 32'd1, "CONTROL after an APB reset in a held read");
+    end
+    $display("[%0t] cycle %0d: handshake outputs checked at the first edge of %0d core and %0d APB resets", $realtime,
+             cycle, core_first_edges, apb_first_edges);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1259,6 +1359,8 @@ module rtt_tile_tb;
     dispatch.poke_in_reset = 1'b1;
     l1.poke_in_reset = 1'b1;
     intersection.poke_in_reset = 1'b1;
+
+    reset_first_edges();
 
     // Core reset alone in mid-traffic, then scene B at the same addresses
     load_case("workload");
@@ -1485,6 +1587,7 @@ module rtt_tile_tb;
     #($urandom_range(0, 4000) * 1ps);
     core_rst_n = 1'b1;
     repeat (8) @(negedge core_clk);
+    reset_edges_checked = 1'b1;
 
     reg_read(REG_ID, id);
     slots = int'(id[7:0]);
