@@ -95,7 +95,7 @@
       "+test=workload",
       "+test=latency",
       "+test=peak",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=box_edges",
       "+test=stack_restart",

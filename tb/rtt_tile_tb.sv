@@ -293,6 +293,7 @@ module rtt_tile_tb;
   endfunction
 
   task automatic fail(string reason);
+    check_constant_bits();
     $display("[%0t] cycle %0d: test %s stops", $realtime, cycle, test);
     $display("BENCH FAIL %s", reason);
     $finish;
@@ -402,6 +403,53 @@ module rtt_tile_tb;
       end
     end
   end
+
+  // Watch the bits of leaf_out_slot and node_req_tag that must be 0 from power-up on. RAYS of 16 to 32 leaves
+  // SLOT_BITS at 4 or 5, so both counts are kept until the ID register tells which one applies.
+  longint slot_wrong_cycles [4:5] = '{0, 0};
+  longint slot_wrong_first [4:5] = '{-1, -1};
+  logic [7:0] slot_wrong_value [4:5] = '{8'h00, 8'h00};
+  longint tag_wrong_cycles [4:5] = '{0, 0};
+  longint tag_wrong_first [4:5] = '{-1, -1};
+  logic [7:0] tag_wrong_value [4:5] = '{8'h00, 8'h00};
+  bit constant_bits_checked = 1'b0;
+
+  always @(posedge core_clk) begin
+    for (int low = 4; low <= 5; low++) begin
+      if ((leaf_out_slot >> low) !== 8'd0) begin
+        if (slot_wrong_cycles[low] == 0) begin
+          slot_wrong_first[low] = longint'(cycle);
+          slot_wrong_value[low] = leaf_out_slot;
+        end
+        slot_wrong_cycles[low]++;
+      end
+      if ((node_req_tag >> low) !== 8'd0) begin
+        if (tag_wrong_cycles[low] == 0) begin
+          tag_wrong_first[low] = longint'(cycle);
+          tag_wrong_value[low] = node_req_tag;
+        end
+        tag_wrong_cycles[low]++;
+      end
+    end
+  end
+
+  // Report them at the end of the run, once RAYS is known
+  function automatic void check_constant_bits();
+    int low = $clog2(slots);
+
+    if (constant_bits_checked || low < 4 || low > 5) begin
+      return;
+    end
+    constant_bits_checked = 1'b1;
+    if (slot_wrong_cycles[low] != 0) begin
+      report($sformatf("leaf_out_slot[7:%0d] not 0 in %0d cycles, the first in cycle %0d (leaf_out_slot %02h)", low,
+                       slot_wrong_cycles[low], slot_wrong_first[low], slot_wrong_value[low]));
+    end
+    if (tag_wrong_cycles[low] != 0) begin
+      report($sformatf("node_req_tag[7:%0d] not 0 in %0d cycles, the first in cycle %0d (node_req_tag %02h)", low,
+                       tag_wrong_cycles[low], tag_wrong_first[low], tag_wrong_value[low]));
+    end
+  endfunction
 
   // Register access
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
@@ -1613,6 +1661,7 @@ module rtt_tile_tb;
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
+    check_constant_bits();
     if (error_count() > 0) begin
       fail(first_failure());
     end
