@@ -1293,8 +1293,8 @@ module rtt_tile_tb;
     drain_check("leaf_count");
   endtask
 
-  // Single-pass rays with a new ray for every slot as soon as its ID is taken; every ray must retire within
-  // the limit after its last result
+  // Send single-pass rays, a new one for a slot as soon as its ID is taken, and hold each ray's retire wait to
+  // the limit
   task automatic test_retire_order();
     int sent = 0;
     int limit = retire_wait_limit(slots);
