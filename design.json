@@ -95,13 +95,15 @@
       "+test=workload",
       "+test=latency",
       "+test=peak",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=box_edges",
       "+test=stack_restart",
       "+test=cache_collide",
       "+test=apb",
-      "+test=leaf_rules"
+      "+test=leaf_rules",
+      "+test=leaf_count",
+      "+test=retire_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,13 @@ module rtt_tile_tb;
   localparam int APB_PERIOD_PS = 5003;
   localparam int MAX_RAYS = 2048;
   localparam int PEAK_WINDOW_CYCLES = 20480;
+  localparam int RETIRE_RAYS = 1500;
+  localparam int HOLD_IDLE_CYCLES = 500;
+
+  // Longest wait from a ray's last result to its ray_done transfer
+  function automatic int retire_wait_limit(int rays);
+    return 6 * rays + 16;
+  endfunction
 
   // Clocks, resets and cycle count
   logic core_clk = 1'b0;
@@ -286,6 +293,7 @@ module rtt_tile_tb;
   endfunction
 
   task automatic fail(string reason);
+    check_constant_bits();
     $display("[%0t] cycle %0d: test %s stops", $realtime, cycle, test);
     $display("BENCH FAIL %s", reason);
     $finish;
@@ -359,6 +367,89 @@ module rtt_tile_tb;
       report("unknown value on apb_pready or apb_pslverr");
     end
   end
+
+  // Check that the handshake outputs of a domain are 0 at every edge of its reset, the first one included. The
+  // check starts after the power-up reset, since the synchronizers only assert at an edge or a falling reset.
+  bit reset_edges_checked = 1'b0;
+  int core_reset_edge = 0;
+  int apb_reset_edge = 0;
+  int core_first_edges = 0;
+  int apb_first_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_reset_edge = 0;
+    end else begin
+      core_reset_edge++;
+      core_first_edges += int'(reset_edges_checked && core_reset_edge == 1);
+      if (reset_edges_checked &&
+          {ray_in_ready, node_fill_ready, node_req_valid, leaf_out_valid, ray_done_valid} !== 5'b0) begin
+        report($sformatf("edge %0d of a core reset: ray_in_ready %b (ray_in_valid %b) node_fill_ready %b node_req_valid %b leaf_out_valid %b ray_done_valid %b",
+                         core_reset_edge, ray_in_ready, ray_in_valid, node_fill_ready, node_req_valid, leaf_out_valid,
+                         ray_done_valid));
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n) begin
+      apb_reset_edge = 0;
+    end else begin
+      apb_reset_edge++;
+      apb_first_edges += int'(reset_edges_checked && apb_reset_edge == 1);
+      if (reset_edges_checked && {apb_pready, apb_pslverr} !== 2'b0) begin
+        report($sformatf("edge %0d of an APB reset: apb_pready %b apb_pslverr %b with psel %b penable %b", apb_reset_edge,
+                         apb_pready, apb_pslverr, apb_psel, apb_penable));
+      end
+    end
+  end
+
+  // Watch the bits of leaf_out_slot and node_req_tag that must be 0 from power-up on. RAYS of 16 to 32 leaves
+  // SLOT_BITS at 4 or 5, so both counts are kept until the ID register tells which one applies.
+  longint slot_wrong_cycles [4:5] = '{0, 0};
+  longint slot_wrong_first [4:5] = '{-1, -1};
+  logic [7:0] slot_wrong_value [4:5] = '{8'h00, 8'h00};
+  longint tag_wrong_cycles [4:5] = '{0, 0};
+  longint tag_wrong_first [4:5] = '{-1, -1};
+  logic [7:0] tag_wrong_value [4:5] = '{8'h00, 8'h00};
+  bit constant_bits_checked = 1'b0;
+
+  always @(posedge core_clk) begin
+    for (int low = 4; low <= 5; low++) begin
+      if ((leaf_out_slot >> low) !== 8'd0) begin
+        if (slot_wrong_cycles[low] == 0) begin
+          slot_wrong_first[low] = longint'(cycle);
+          slot_wrong_value[low] = leaf_out_slot;
+        end
+        slot_wrong_cycles[low]++;
+      end
+      if ((node_req_tag >> low) !== 8'd0) begin
+        if (tag_wrong_cycles[low] == 0) begin
+          tag_wrong_first[low] = longint'(cycle);
+          tag_wrong_value[low] = node_req_tag;
+        end
+        tag_wrong_cycles[low]++;
+      end
+    end
+  end
+
+  // Report them at the end of the run, once RAYS is known
+  function automatic void check_constant_bits();
+    int low = $clog2(slots);
+
+    if (constant_bits_checked || low < 4 || low > 5) begin
+      return;
+    end
+    constant_bits_checked = 1'b1;
+    if (slot_wrong_cycles[low] != 0) begin
+      report($sformatf("leaf_out_slot[7:%0d] not 0 in %0d cycles, the first in cycle %0d (leaf_out_slot %02h)", low,
+                       slot_wrong_cycles[low], slot_wrong_first[low], slot_wrong_value[low]));
+    end
+    if (tag_wrong_cycles[low] != 0) begin
+      report($sformatf("node_req_tag[7:%0d] not 0 in %0d cycles, the first in cycle %0d (node_req_tag %02h)", low,
+                       tag_wrong_cycles[low], tag_wrong_first[low], tag_wrong_value[low]));
+    end
+  endfunction
 
   // Register access
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
@@ -1172,6 +1263,135 @@ module rtt_tile_tb;
     end
   endtask
 
+  // One ray of about 1,100 leaves whose results are all held until its last leaf has gone out
+  task automatic test_leaf_count();
+    int slot;
+    int leaves_before;
+
+    load_case("leaf_count");
+    enable_tile(case_root);
+    set_traffic(2, 8, 0, 0, 0, 0);
+    slot = $urandom_range(slots - 1);
+    dispatch.only_slot = slot;
+    intersection.hold_slot = slot;
+    intersection.hold_idle_limit = HOLD_IDLE_CYCLES;
+    run_rays(0, 1, "leaf_count, results held");
+    $display("[%0t] cycle %0d: slot %0d: %0d leaves, at most %0d results held at once, %0d releases while the tile waited, ray_done %0d cycles after the last result",
+             $realtime, cycle, slot, intersection.leaves, intersection.held_most, intersection.hold_releases,
+             intersection.retire_worst);
+    if (intersection.hold_slot >= 0) begin
+      report($sformatf("the results of slot %0d were never released", slot));
+    end
+
+    // Send the second ray to the same slot, where a late result of the first would lower its tmax
+    set_traffic(2, 8, 0, 2, 0, 0);
+    leaves_before = intersection.leaves;
+    run_rays(1, 1, "leaf_count, second ray in the same slot");
+    $display("[%0t] cycle %0d: slot %0d: second ray sent %0d leaves", $realtime, cycle, slot,
+             intersection.leaves - leaves_before);
+    dispatch.only_slot = -1;
+    drain_check("leaf_count");
+  endtask
+
+  // Send single-pass rays, a new one for a slot as soon as its ID is taken, and hold each ray's retire wait to
+  // the limit
+  task automatic test_retire_order();
+    int sent = 0;
+    int limit = retire_wait_limit(slots);
+
+    load_case("retire_order");
+    enable_tile(case_root);
+    set_traffic(2, 2, 0, 2, 0, 0);
+    intersection.retire_limit = limit;
+    dispatch.renumber = 1'b1;
+    fork
+      while (sent < RETIRE_RAYS) begin
+        @(negedge core_clk);
+        while (dispatch.waiting.size() < 4 && sent < RETIRE_RAYS) begin
+          dispatch.send(sent % case_rays);
+          sent++;
+        end
+      end
+    join_none
+
+    while (dispatch.completed < RETIRE_RAYS) begin
+      @(negedge core_clk);
+      if (cycle % 1000 == 0) begin
+        $display("[%0t] cycle %0d: %0d rays retired, longest wait %0d cycles so far", $realtime, cycle,
+                 dispatch.completed, intersection.retire_worst);
+      end
+    end
+    $display("[%0t] cycle %0d: %0d rays retired, longest wait from the last result to ray_done %0d cycles (slot %0d), limit %0d, %0d over it",
+             $realtime, cycle, dispatch.completed, intersection.retire_worst, intersection.retire_worst_slot, limit,
+             intersection.retire_late);
+    $display("FIGURE retire_wait_cycles %0d", intersection.retire_worst);
+    drain_check("retire_order");
+  endtask
+
+  // Assert the core reset between two edges while a handshake output stands at 1, then the APB reset after
+  // apb_pready has risen with the access still open
+  task automatic reset_first_edges();
+    string names[5] = '{"ray_in_ready", "node_fill_ready", "node_req_valid", "leaf_out_valid", "ray_done_valid"};
+    logic [4:0] standing;
+    int margin = core_period_ps / 10;
+    longint start;
+
+    load_case("workload");
+    enable_tile(case_root);
+    for (int k = 0; k < 5; k++) begin
+      set_traffic(5, 60, 0, 30, 1, 0);
+      send_rays(0, case_rays);
+
+      // Wait for a falling edge with the output at 1, ray_in_ready only with ray_in_valid
+      start = cycle;
+      do begin
+        @(negedge core_clk);
+        standing = {ray_in_ready && ray_in_valid, node_fill_ready, node_req_valid, leaf_out_valid, ray_done_valid};
+      end while (!standing[4 - k] && cycle - start < 20000);
+      if (!standing[4 - k]) begin
+        report($sformatf("%s never stood at 1 in traffic", names[k]));
+      end
+
+      // Fall between this falling edge and the next rising one
+      fork
+        begin
+          #($urandom_range(margin, core_period_ps / 2 - margin) * 1ps);
+          $display("[%0t] cycle %0d: core reset with %s at 1, %0d rays in flight", $realtime, cycle, names[k],
+                   dispatch.in_flight);
+          core_reset_begin();
+          #(CORE_RESET_CYCLES * core_period_ps * 1ps);
+          core_rst_n = 1'b1;
+        end
+        load_in_core_reset("workload");
+        restart_after_core_reset();
+      join
+      wait_quiet($sformatf("core reset with %s at 1", names[k]));
+    end
+    drain_check("core resets at a first edge");
+
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] address = i % 2 ? REG_CONTROL : REG_ID;
+      int offset = 200 + (i / 2) * (APB_PERIOD_PS - 400) / 5;
+
+      fork
+        apb.read_held(address);
+        begin
+          @(apb.ready_raised);
+          #((offset - 100) * 1ps);
+          $display("[%0t] cycle %0d: APB reset %0d ps after the edge that raised apb_pready on a read of 0x%03h",
+                   $realtime, cycle, offset, address);
+          apb_rst_n = 1'b0;
+          #(APB_RESET_CYCLES * APB_PERIOD_PS * 1ps);
+          apb_rst_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge apb_clk);
+      expect_register(REG_CONTROL, 32'd1, "CONTROL after an APB reset in a held read");
+    end
+    $display("[%0t] cycle %0d: handshake outputs checked at the first edge of %0d core and %0d APB resets", $realtime,
+             cycle, core_first_edges, apb_first_edges);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1187,6 +1407,8 @@ module rtt_tile_tb;
     dispatch.poke_in_reset = 1'b1;
     l1.poke_in_reset = 1'b1;
     intersection.poke_in_reset = 1'b1;
+
+    reset_first_edges();
 
     // Core reset alone in mid-traffic, then scene B at the same addresses
     load_case("workload");
@@ -1330,6 +1552,8 @@ module rtt_tile_tb;
 
     test_mode_phase();
     drain_check("reset");
+    $display("[%0t] cycle %0d: handshake outputs checked at every edge of %0d core and %0d APB resets", $realtime,
+             cycle, core_first_edges, apb_first_edges);
   endtask
 
   // Use the tile with the reset synchronizers bypassed, then leave test mode through a reset
@@ -1397,6 +1621,8 @@ module rtt_tile_tb;
       "cache_collide": watchdog_cycles = 360000;
       "apb":           watchdog_cycles = 180000;
       "leaf_rules":    watchdog_cycles = 20000;
+      "leaf_count":    watchdog_cycles = 60000;
+      "retire_order":  watchdog_cycles = 40000;
       default:         watchdog_cycles = 400000;
     endcase
     configured = 1'b1;
@@ -1409,6 +1635,7 @@ module rtt_tile_tb;
     #($urandom_range(0, 4000) * 1ps);
     core_rst_n = 1'b1;
     repeat (8) @(negedge core_clk);
+    reset_edges_checked = 1'b1;
 
     reg_read(REG_ID, id);
     slots = int'(id[7:0]);
@@ -1429,9 +1656,12 @@ module rtt_tile_tb;
       "cache_collide": test_cache_collide();
       "apb":           test_apb();
       "leaf_rules":    test_leaf_rules();
+      "leaf_count":    test_leaf_count();
+      "retire_order":  test_retire_order();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
+    check_constant_bits();
     if (error_count() > 0) begin
       fail(first_failure());
     end
