@@ -1454,6 +1454,9 @@ and interleaves the beats of different nodes. Its intersection-unit model
 answers every leaf after a random delay, out of order. The port models drive
 their inputs a twentieth of a period after each rising edge of ``core_clk``,
 and every run checks that no core output changes between rising edges.
+Every run also checks that each domain's handshake outputs are 0 at every
+clock edge at which that domain is in reset, and that ``leaf_out_slot`` and
+``node_req_tag`` bits [7:SLOT_BITS] are 0 in every cycle from power-up.
 
 .. list-table::
    :header-rows: 1
@@ -1482,7 +1485,12 @@ and every run checks that no core output changes between rising edges.
        transfer, followed by an access in the first cycle after the reset
        ends. A core reset in mid-traffic is followed by a new scene at the
        same node addresses. A last phase runs traffic with ``test_mode`` at 1
-       and the resets driven through the bypass.
+       and the resets driven through the bypass. The run starts from random
+       flip-flop contents (``+verilator+rand+reset+2``). It opens with five
+       core resets, each falling between two edges while one of the five
+       core handshake outputs is 1, and twelve APB resets at six phases after
+       the edge that raised ``apb_pready`` on a read of ID or CONTROL, with
+       ``apb_psel`` and ``apb_penable`` held over the next edge.
    * - ``test=backpressure``
      - Long stretches of ``leaf_out_ready``, ``ray_done_ready`` and
        ``node_req_ready`` at 0 on leaf-dense nodes, random
@@ -1526,6 +1534,19 @@ and every run checks that no core output changes between rising edges.
        in the cycle that ``leaf_out`` carries the same slot, results for a
        slot with no outstanding leaf or beyond ``RAYS``, rays with a bad
        slot.
+   * - ``test=leaf_count``
+     - One ray through a scene of six levels in which every node has three
+       internal and three leaf children that the ray hits (364 nodes, 1,092
+       leaves). The intersection model holds every result until
+       ``leaf_out`` has been idle for 500 cycles, then releases them one per
+       cycle. ``ray_done`` must come only after the last result, ERRORS
+       stays 0, and a second ray in the same slot must see its own tmax.
+   * - ``test=retire_order``
+     - 1,500 rays of one pass and one leaf each, results 1 to 3 cycles after
+       each ``leaf_out`` transfer, and each slot refilled as soon as its ID
+       is taken. Every ray must reach ``ray_done`` within 6 x ``RAYS`` + 1
+       cycles of its last result. Prints ``FIGURE retire_wait_cycles N``,
+       the longest wait.
 
 The RTL checks that no single-port macro sees two accesses in one cycle
 (for example ``!(lk_valid && odd)`` in the node cache and the intake and

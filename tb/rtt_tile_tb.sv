@@ -29,7 +29,7 @@ module rtt_tile_tb;
 
   // Longest wait from a ray's last result to its ray_done transfer
   function automatic int retire_wait_limit(int rays);
-    return 6 * rays + 16;
+    return 6 * rays + 1;
   endfunction
 
   // Clocks, resets and cycle count
