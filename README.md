@@ -22,7 +22,19 @@ the north edge.
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
 | 1.1 | 58d6b28 | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at 58d6b28: yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed but `check-hold` (`runs/release-1.1.rst`) | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
 
-**Status: release 1.1 (commit 58d6b28) is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** Release 1.1 does not meet the specification's 15 ps hold margin (below). `signoff/pending` holds two rows: `check-hold`, the 15 ps hold margin (594 endpoints under it at FF in each mode and 1 at SS on run rtt_tile-12's layout), and `check-latency`, the 30 ps window of the port registers around the clock arrival that the port budgets count from, which sign-off reads as 30.6 ps at SS on that layout and which has not been measured at FF.
+**Status: release 1.1 (commit 58d6b28) is the latest release and is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** `signoff/pending` holds two rows: `check-hold`, the specification's 15 ps hold margin (594 endpoints under it at FF in each mode and 1 at SS on run rtt_tile-12's layout), and `check-latency`, the specification's 30 ps window of the port registers around the clock arrival that the port budgets count from, which 49 of 822 `core_clk` port registers miss at SS on release 1.0's routed layout (section Targets).
+
+**The main branch after release 1.1 is not laid out.** It mends four defects that legal traffic shows at the ports of release 1.1, and times and measures three things as the specification states them:
+
+- A slot whose outstanding-leaf count is above 249 is not selected until results bring it down, so the 8-bit count never wraps (it wrapped after 255 leaves of one ray).
+- Slots in RETIRE are read in turn, so a ray's ID is on `ray_done` at most 6 x `RAYS` + 1 cycles after its last result (a low slot could hold back a high one without bound).
+- The handshake outputs of each domain are gated by its synchronized reset, so none stands at 1 at the first clock edge of a reset.
+- `leaf_out_slot` and `node_req_tag` bits [7:SLOT_BITS] are constant 0 (they came from flip-flops without reset).
+- `scan_en` is bounded at one core period from its pin in `shift` and in the flow's mode, as the asynchronous input it is (no sign-off mode timed it).
+- `make check-latency` measures every port register, early and late, against the register that the port budgets count from, at SS and FF.
+- The hand-off constraints are written for each mode and corner (`rtt_tile_MODE_slow.sdc`, `rtt_tile_MODE_fast.sdc`), each resolved at its own corner.
+
+The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
 
 How to build either release, from an empty build folder:
 
@@ -196,7 +208,8 @@ Liberty views.
 | Core clock, setup at SS | 937.5 ps | +3.8 ps (func, SS); +140.8 ps at TT, +197.3 ps at FF | sign-off, run rtt_tile-12 |
 | Hold at SS and FF | 8 ps uncertainty | +12.2 ps at SS, +0.9 ps at FF, in func and in shift | sign-off, run rtt_tile-12 |
 | Hold margin after the ECO | 15 ps (specification) | not met: 594 endpoints under 15 ps at FF in func and in shift, 1 at SS, listed by cause (section Releases) | `make check-hold`, run rtt_tile-12 (`runs/rtt_tile-12/`) |
-| Port registers near the mean clock arrival | within 30 ps | worst 23.9 ps from the mean late arrival 464.7 ps at SS (sign-off port skew: 30.6 ps against its 46.9 ps bar) | `checks/clock_latency.tcl` and sign-off, run rtt_tile-12 |
+| Port registers near the mean clock arrival | within 30 ps at every corner, of the register that the budgets count from | not met: 49 of 822 `core_clk` port registers outside it at SS (early -40.8 to +25.8 ps, late -46.5 to +25.2 ps), all within 23.0 ps at FF, on release 1.0's routed layout before its ECO; release 1.1's layout not measured this way (sign-off port skew on run rtt_tile-12: 30.6 ps against its 46.9 ps bar) | `make check-latency` at commit 77d886e; sign-off, run rtt_tile-12 |
+| `scan_en` to every `SE` pin, in `shift` | at most 937.5 ps (asynchronous input) | not met on release 1.0's layout: -2,752 ps at SS, -1,067 ps at FF, its net a chain of about 37 buffers built when the flow timed only its hold; not timed in release 1.1's sign-off | sign-off `slack` at commit 77d886e on release 1.0's routed layout |
 | Clock slew at clock pins | at most 60 ps at TT | 36.9 ps, 0 of 12,741 pins over | sign-off, run rtt_tile-12 |
 | Slew on data pins | the SDC's 250 ps | passed, worst 221.4 ps at SS | sign-off, run rtt_tile-12 |
 | Register file ports, worst slack at SS and FF | table | every port positive: least setup 23.2 ps (intake write, SS), least hold 15.3 ps (result write, FF) | `make port-table`, run rtt_tile-12 (`runs/rtt_tile-12/`) |
@@ -220,12 +233,12 @@ Liberty views.
 | `model/` | the bit-exact reference model, the case generator and the Murphi models of the node cache |
 | `tests/cases/` | test data written by `model/gen_cases.py` and `tb/unit/box_lanes_cases.py` |
 | `tests/faults/` | the deliberate faults that sign-off plants to show that the project's own checks catch them |
-| `views/` | the committed hand-off views (LEF, Liberty at SS and FF, SDC for each mode), written by `make handoff-eco` and `make views` |
+| `views/` | the committed hand-off views (LEF, Liberty at SS and FF, SDC for each mode and corner), written by `make handoff-eco` and `make views` |
 | `flow/` | constraints, ORFS settings and the floorplan, power grid, scan and clock-tree scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, node cache model checking, integration notes, port table, release notes |
 | `runs/` | the table of runs, their records and the layout picture |
-| `base/` | release 1.0's routed database, compressed, from which `make signoff` lays out release 1.1 (generated; `base/release-1.0/README.rst` names its generator) |
+| `base/` | release 1.0's routed database, compressed, from which `make signoff` lays out release 1.1 (generated; `base/release-1.0/README.rst` names its generator); a base folder may also hold a globally routed database (`flow/base.mk`) |
 
 ## Tools
 
@@ -321,11 +334,12 @@ Other targets:
 | `make unit` | the unit benches |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each restarting from the saved database of the stage before (`grt` is global routing with its repair, `route` the detailed route and fill); a stage reruns when the content of its inputs changes |
+| `make base-pack BASE_PACK=NAME BASE_PACK_STAGE=grt` or `route` | writes `base/NAME/` from the flow's database of that stage, compressed, with the SHA-256 of the database and of the netlist it was laid out from; `BASE=NAME` then starts from it |
 | `make global-place` | global placement alone (ORFS steps 3_1 to 3_3, scan stitching included), the stage at which CI stops; it writes the same `3_3_place_gp.odb` as `make place` |
 | `make eco` | the routed-database ECO (`flow/eco.tcl`) on the extracted parasitics of both corners, read before the constraints: port-register clock balance and hold repair toward the 15 ps margin by threshold-voltage swaps only, which keep every wire, taking back any swap that costs setup, then swapping the drivers of edges above 240 ps to a faster flavour (`flow/vt_swap.tcl`), then the final stage and GDS again, in `build/rtt_tile-eco/`; `ECO_MODE=route` instead adds buffers and routes them incrementally (slow on this tile) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF under both corner names and one SDC for each mode in `build/handoff/`, from the flow's final database (`make handoff-eco`: from the ECO's); set `HANDOFF_RUN` to the run's name, which every view carries (`doc/integration.rst`) |
-| `make views` | copies the LEF, the two Liberty files and the two SDCs from `build/handoff/` to `views/`, which is committed |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF under both corner names and one SDC for each mode and corner in `build/handoff/`, from the flow's final database (`make handoff-eco`: from the ECO's); set `HANDOFF_RUN` to the run's name, which every view carries (`doc/integration.rst`) |
+| `make views` | copies the LEF, the two Liberty files and the four SDCs from `build/handoff/` to `views/`, which is committed |
 | `make ports` | `doc/ports.rst`, every port with its edge, layer, position, clock and budget, from the ECO's final database |
 | `make port-table-record RUN=rtt_tile-N` | the register file port table at SS and FF, copied to `runs/rtt_tile-N/` |
 | `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, outline and Vt mix, port-register clock latency, register file port table and the hold margin (`doc/checks.rst`) |
