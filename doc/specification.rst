@@ -872,8 +872,10 @@ under ``clknet_leaf_96`` arrived 45.6 ps after the mean, behind
 13.6 ps after it on that database, and the whole set to 27.8 ps before and
 27.0 ps after the mean, against 25.9 and 45.7 ps.
 
-On the routed database no cell is added, so that no wire changes: a group
-whose latest register lies more than 25 ps after the mean gets a faster
+On the routed database no cell is added, so that no wire changes. There the
+balance centres on the late arrival of the register that the port budgets
+count from, which the constraints choose: a group whose latest register
+lies more than 25 ps after it gets a faster
 threshold-voltage flavour of its leaf clock buffer (RVT to LVT to SLVT), or
 of a buffer or clock gate up to three levels above it when every port
 register group below that one is late too, and a group more than 25 ps
@@ -881,7 +883,12 @@ early gets a slower flavour of its leaf buffer. On run rtt_tile-7's routed
 database this took the port registers to 433.2 to 481.5 ps (mean 457.0 ps),
 against 433.2 to 497.5 ps when only the buffer directly above could change. A round that takes setup below 0 is undone
 (``flow/vt_swap.tcl``, ``vts_balance_ports``). The 25 ps target leaves 5 ps
-of the 30 ps limit for the change from the ECO's timing to sign-off's.
+of the 30 ps limit for the change from the ECO's timing to sign-off's. On
+release 1.0's routed database, centred so, the ECO left every ``core_clk``
+port register within the window at both corners (``make check-latency``:
+early -29.6 to +19.8 ps and late -29.8 to +23.3 ps at SS, early -19.5 to
++10.3 ps and late -23.1 to +12.4 ps at FF), where the flow's final stage
+alone left 49 outside it at SS.
 
 Resets
 ~~~~~~

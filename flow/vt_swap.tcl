@@ -294,25 +294,39 @@ proc vts_parent {cell} {
   return [vts_clock_driver [get_full_name [get_nets -of_objects $input]]]
 }
 
+# The register that the port budgets count from, as the constraints chose it
+proc vts_reference_pin {clock} {
+  set keys [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $keys] != 1} {
+    utl::error FLW 43 "vt swap balance: the constraints name [llength $keys] reference registers for $clock"
+  }
+  return [sta::get_full_name $::clock_arrival::chosen([lindex $keys 0])]
+}
+
 # Port register balance by swaps: a group on one clock net whose latest
-# register lies beyond the target from the mean gets a faster clock buffer,
-# first its own, then up to three levels above it (clock gates included)
-# while every port register group under that one is late too; an early
-# group's buffer gets a slower flavour. Each
-# round is kept only if setup stays at least setup_floor. Returns a summary.
+# register lies beyond the target from the late arrival of the register that
+# the port budgets count from gets a faster clock buffer, first its own, then
+# up to three levels above it (clock gates included) while every port
+# register group under that one is late too; an early group's buffer gets a
+# slower flavour. Each round is kept only if setup stays at least
+# setup_floor. Returns a summary.
 proc vts_balance_ports {target setup_floor rounds} {
   set pins [balance_port_pins]
   if {![llength $pins]} {
     utl::error FLW 42 "vt swap balance: no port registers found"
   }
+  set reference [vts_reference_pin core_clk]
   lassign [balance_spread $pins] least mean most
-  set before [format "%d port registers, arrival %.1f to %.1f ps, mean %.1f ps" [llength $pins] $least $most $mean]
+  set center [get_property [get_pins $reference] arrival_max_rise]
+  set before [format "%d port registers, arrival %.1f to %.1f ps, mean %.1f ps, reference %s at %.1f ps" \
+                [llength $pins] $least $most $mean $reference $center]
   set faster 0
   set slower 0
   set undone 0
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [balance_spread $pins] least mean most
-    if {$most - $mean <= $target && $mean - $least <= $target} break
+    set center [get_property [get_pins $reference] arrival_max_rise]
+    if {$most - $center <= $target && $center - $least <= $target} break
     set groups [balance_groups $pins]
     # Group means by driver, and the buffers above each driver
     # A buffer up to three levels above a late group counts as late when every
@@ -323,7 +337,7 @@ proc vts_balance_ports {target setup_floor rounds} {
       set driver [vts_clock_driver $net]
       if {$driver eq ""} continue
       set arrivals [lmap member $members {lindex $member 1}]
-      set late [expr {[tcl::mathfunc::min {*}$arrivals] > $mean + $target / 2.0}]
+      set late [expr {[tcl::mathfunc::min {*}$arrivals] > $center + $target / 2.0}]
       set chain {}
       set parent [vts_parent $driver]
       while {$parent ne "" && [llength $chain] < 3} {
@@ -342,7 +356,7 @@ proc vts_balance_ports {target setup_floor rounds} {
       set driver [vts_clock_driver $net]
       if {$driver eq ""} continue
       set arrivals [lmap member $members {lindex $member 1}]
-      if {[tcl::mathfunc::max {*}$arrivals] > $mean + $target} {
+      if {[tcl::mathfunc::max {*}$arrivals] > $center + $target} {
         set cell $driver
         set master [get_property [get_cells $cell] ref_name]
         set next [vts_variant $master faster [string match ICG* $master]]
@@ -355,7 +369,7 @@ proc vts_balance_ports {target setup_floor rounds} {
         }
         if {$next eq "" || [dict exists $changes $cell]} continue
         dict set changes $cell [list $master $next]
-      } elseif {[tcl::mathfunc::min {*}$arrivals] < $mean - $target} {
+      } elseif {[tcl::mathfunc::min {*}$arrivals] < $center - $target} {
         set master [get_property [get_cells $driver] ref_name]
         set next [vts_variant $master slower]
         if {$next eq "" || [dict exists $changes $driver]} continue
@@ -383,12 +397,14 @@ proc vts_balance_ports {target setup_floor rounds} {
       }
     }
     lassign [balance_spread $pins] least mean most
-    puts [format "vt swap balance round %d: %d swaps, now %.1f to %.1f ps, mean %.1f ps, setup %.1f ps" \
-            $round [dict size $changes] $least $most $mean $setup]
+    set center [get_property [get_pins $reference] arrival_max_rise]
+    puts [format "vt swap balance round %d: %d swaps, now %.1f to %.1f ps, mean %.1f ps, reference %.1f ps, setup %.1f ps" \
+            $round [dict size $changes] $least $most $mean $center $setup]
   }
   lassign [balance_spread $pins] least mean most
-  return [format "%s; %d clock buffers swapped faster, %d slower, %d undone for setup; now %.1f to %.1f ps, mean %.1f ps" \
-            $before $faster $slower $undone $least $most $mean]
+  set center [get_property [get_pins $reference] arrival_max_rise]
+  return [format "%s; %d clock buffers swapped faster, %d slower, %d undone for setup; now %.1f to %.1f ps, mean %.1f ps, reference %.1f ps" \
+            $before $faster $slower $undone $least $most $mean $center]
 }
 
 # Setup after the hold swaps
