@@ -124,9 +124,10 @@ set east [get_ports {leaf_out_* leaf_res_* ray_done_*}]
 set apb [get_ports {apb_p*}]
 
 # Scan chain 0 holds the apb_clk flops, the others the core_clk flops.
+# scan_en has no budget: it is bounded as an asynchronous input below.
 set apb_scan [get_ports {scan_in[0] scan_out[0]}]
 set core_scan {}
-foreach port [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] {
+foreach port [get_ports {test_mode scan_in[*] scan_out[*]}] {
   if {[get_full_name $port] ni {scan_in[0] scan_out[0]}} {
     lappend core_scan $port
   }
@@ -165,16 +166,21 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Scan enable
 # scan_en is an asynchronous input. The tester changes it between shift and
 # capture at least one core period away from every edge of either clock, so
-# it is bounded at one core period from the pin to every SE pin, with no hold
-# check, in shift and in the flow's own mode. func holds it at 0. It keeps
-# its port budget on core_clk, which a maximum delay from the port includes,
-# so the bound is the budget plus one core period. It reaches the SE pin of
-# every scan flop and clock gate in both domains, and this bound also
-# replaces the crossing bound on its paths into chain 0.
+# like the resets it is bounded at one core period from the pin, with no hold
+# check, in shift and in the flow's own mode. func holds it at 0. It reaches
+# the SE pin of every scan flop and clock gate in both domains, so a budget
+# on one clock would make its paths into chain 0 a crossing to apb_clk.
 if {$mode ne "func"} {
-  set scan_en_budget [expr {$mode eq "shift" ? 2000.0 : 375.0}]
-  set_max_delay [expr {$scan_en_budget + 937.5}] -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 937.5 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+}
+
+# Start the flow's scan_en paths at the pin
+# OpenROAD times no path from an input without an input delay, and would
+# leave every SE pin unconstrained and unrepaired. Sign-off times the pin by
+# its maximum delay alone.
+if {$mode eq "flow"} {
+  set_input_delay 0.0 -clock core_clk [get_ports scan_en]
 }
 
 # Reset inputs
@@ -182,14 +188,3 @@ if {$mode ne "func"} {
 # own domain, so the raw inputs are bounded at one core period with no hold check.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
-
-# Reset inputs to the handshake outputs in shift
-# With test_mode at 1 the synchronizers pass the reset pins through, so each
-# pin reaches its domain's gated handshake outputs without a register. The
-# pin-to-pin delay gets the one core period of the bound above, on top of the
-# outputs' 2 ns shift budget, which a maximum delay to an output port includes.
-if {$mode eq "shift"} {
-  set_max_delay [expr {937.5 + 2000.0}] -ignore_clock_latency \
-    -from [get_ports {core_rst_n apb_rst_n}] \
-    -to [get_ports {ray_in_ready node_fill_ready node_req_valid leaf_out_valid ray_done_valid apb_pready apb_pslverr}]
-}

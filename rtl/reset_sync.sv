@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_synced
 );
 
   logic first;
@@ -23,5 +24,9 @@ module reset_sync (
 
   // Drive reset from the pin in test mode so scan controls it
   assign rst = test_mode ? !rst_n_async : synced;
+
+  // Give the synchronized reset alone to the handshake outputs
+  // The bypass would make a path from the reset pin to the outputs in test mode.
+  assign rst_synced = synced;
 
 endmodule

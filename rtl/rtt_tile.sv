@@ -63,19 +63,23 @@ module rtt_tile #(
   // Resets
   logic rst;
   logic apb_rst;
+  logic core_reset_synced;
+  logic apb_reset_synced;
 
   reset_sync u_core_reset (
     .clk        (core_clk),
     .rst_n_async(core_rst_n),
     .test_mode  (test_mode),
-    .rst        (rst)
+    .rst        (rst),
+    .rst_synced (core_reset_synced)
   );
 
   reset_sync u_apb_reset (
     .clk        (apb_clk),
     .rst_n_async(apb_rst_n),
     .test_mode  (test_mode),
-    .rst        (apb_rst)
+    .rst        (apb_rst),
+    .rst_synced (apb_reset_synced)
   );
 
   // Hold the handshake outputs low in reset
@@ -89,13 +93,13 @@ module rtt_tile #(
   logic slave_ready;
   logic slave_error;
 
-  assign ray_in_ready = intake_ready && !rst;
-  assign node_req_valid = request_valid && !rst;
-  assign node_fill_ready = fill_ready && !rst;
-  assign leaf_out_valid = leaf_valid && !rst;
-  assign ray_done_valid = done_valid && !rst;
-  assign apb_pready = slave_ready && !apb_rst;
-  assign apb_pslverr = slave_error && !apb_rst;
+  assign ray_in_ready = intake_ready && !core_reset_synced;
+  assign node_req_valid = request_valid && !core_reset_synced;
+  assign node_fill_ready = fill_ready && !core_reset_synced;
+  assign leaf_out_valid = leaf_valid && !core_reset_synced;
+  assign ray_done_valid = done_valid && !core_reset_synced;
+  assign apb_pready = slave_ready && !apb_reset_synced;
+  assign apb_pslverr = slave_error && !apb_reset_synced;
 
   // Cycle phase, even first after reset
   logic odd;

@@ -1,0 +1,50 @@
+Run rtt_tile-15: the flow from the mended RTL
+==============================================
+
+This run lays out the main branch after release 1.1 from its RTL: the four
+port mends (outstanding-leaf limit, retire in turn, handshake outputs gated
+by the synchronized resets, constant slot and tag bits), ``scan_en`` bounded
+as an asynchronous input, and the global and detailed route as two stages.
+It ran with the flow's twelve threads in an empty build folder, a link to a
+folder outside the checkout, on a machine of 15 cores at 2.0 GHz.
+
+The first attempt, at commit b1b827b, stopped in the placement stage:
+
+::
+
+    place check: timing: Warning: There are 12981 unconstrained endpoints.
+    [ERROR FLW-0040] 12982 placement check faults
+
+Every endpoint was an ``SE`` pin. The constraints had taken ``scan_en`` out
+of the scan ports' budgets and bounded it only by a maximum delay from the
+pin, and OpenROAD starts no timed path at an input without an input delay.
+Commit 5d82094 gives ``scan_en`` its budget again (375 ps in the flow's
+mode, 2 ns in ``shift``) with a maximum delay of the budget plus 937.5 ps
+from the pin, so that the delay inside the tile is bounded at one core
+period. The placement gate passed on the global placement of the first
+attempt with those constraints, and the run started again from synthesis at
+that commit.
+
+Port-register balance on release 1.0's layout
+---------------------------------------------
+
+Beside the run, release 1.0's routed database went through ``make
+base-final`` and ``make eco`` (swap mode) at commit 77d886e, whose
+``make check-latency`` measures against the register that the budgets
+count from, with the ECO's balance centred on that register (commit
+6502514). The ECO's lines::
+
+    eco balance: 822 port registers, arrival 426.0 to 497.7 ps, mean 464.5 ps, reference u_traverse_ctrl.g_slot[1].trail_q[26]$_DFF_P_/CLK at 472.7 ps; 1 clock buffers swapped faster, 21 slower, 0 undone for setup; now 441.4 to 494.5 ps, mean 468.2 ps, reference 472.7 ps
+    eco hold: 318 cells swapped to a slower flavour, 79 of them launching and 83 capturing registers (738 tries undone); 571 endpoints still below the 15.0 ps margin, 0 below 0; worst hold 0.9 ps
+
+and the check on its final database::
+
+    latency: core_clk at SS: 822 port registers, early -29.6 to +19.8 ps, late -29.8 to +23.3 ps from the reference
+    latency: PASS at SS
+    latency: core_clk at FF: 822 port registers, early -19.5 to +10.3 ps, late -23.1 to +12.4 ps from the reference
+    latency: PASS at FF
+
+The same check on the final stage's database before the ECO had found 49
+of the 822 registers outside 30 ps at SS (early -40.8 to +25.8 ps, late
+-46.5 to +25.2 ps). The window is met with 0.2 ps to spare at SS, so the
+next layout may miss it.
