@@ -485,7 +485,9 @@ The lengths and polarity come from the final database and are rechecked by
        ``apb_clk`` one at a time, never both in one cycle
    * - Resets in test
      - with ``test_mode`` at 1 the reset pins drive the reset nets directly,
-       past the synchronizers, so your tester controls them
+       past the synchronizers, so your tester controls them; the handshake
+       outputs stay 0 until the synchronizers release, two clock edges
+       after the pin
    * - Functional operation
      - ``scan_en`` and ``test_mode`` held at 0
 

@@ -899,13 +899,16 @@ flip-flops reset synchronously, because ASAP7's scan flip-flop has no
 asynchronous reset. The handshake outputs of each domain (``ray_in_ready``,
 ``node_fill_ready``, ``node_req_valid``, ``leaf_out_valid`` and
 ``ray_done_valid`` in the core, ``apb_pready`` and ``apb_pslverr`` on the
-APB side) are gated by the output of their domain's synchronizer, so they
-fall with the reset pin and no port accepts a transfer at the first clock
-edge of a reset. When ``test_mode`` is 1, the output of each reset
+APB side) are gated by their domain's synchronizer flops, so they fall with
+the reset pin and no port accepts a transfer at the first clock edge of a
+reset. The gate takes the flops and not the test-mode bypass below, so that
+no path runs from a reset pin to an output. When ``test_mode`` is 1, the output of each reset
 synchronizer follows its reset pin directly and the two synchronizer flops
 are bypassed, so that the scan tester controls the resets. In ``func``
-``test_mode`` is 0 and the synchronizers act as described. Both clocks
-must run while either reset is asserted.
+``test_mode`` is 0 and the synchronizers act as described. With
+``test_mode`` at 1 the handshake outputs stay 0 until the synchronizer
+releases, two clock edges after the pin. Both clocks must run while either
+reset is asserted.
 The dispatch block, the L1 and the intersection unit use the same
 ``core_rst_n``, so no response to a request from before a core reset arrives
 after it.
@@ -1004,11 +1007,9 @@ Timing budgets
      - 7.97 ns
 
 The ``shift`` constraints hold ``test_mode`` at 1, so the reset pins reach
-the reset nets and the handshake outputs through the synchronizer bypass in
-that mode, and leave ``scan_en`` free. The ``func`` constraints hold both at
-0, where the bypass is off. In ``shift`` a reset pin's path to a handshake
-output is bounded at one core period inside the tile, on top of the
-output's 2 ns budget.
+the reset nets through the synchronizer bypass in that mode, and leave
+``scan_en`` free. The ``func`` constraints hold both at 0, where the bypass
+is off.
 
 Hold is checked with 8 ps uncertainty and a minimum outside delay of 0, so
 an input register that arrives late needs its skew plus the flip-flop's hold
@@ -1021,8 +1022,11 @@ those typical-only views with a 10% derate and are estimates.
 scan flip-flop and clock gate in both domains, about 12,700 pins, and the
 tester changes it at least one core period away from every rising edge of
 either clock. Like the resets it is bounded at 937.5 ps from its pin with no
-hold check, in ``shift`` and in the flow's own constraints, where it is also
-left free so that the shift paths get hold repair. A budget on one clock
+hold check, in ``shift`` and in the flow's own constraints. It has no port
+budget. Because OpenROAD times no path from an input without an input
+delay, the flow's constraints give it one of 0 at ``core_clk``, so that
+the flow times and repairs its net; sign-off times the pin by its maximum
+delay alone. A budget on one clock
 does not fit it, because its paths into chain 0 would then be crossings to
 ``apb_clk``, which the 937.5 ps bound fails by the 2 ns budget alone.
 Release 1.0's layout, laid out when the flow timed only the hold of
