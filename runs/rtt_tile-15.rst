@@ -25,6 +25,23 @@ period. The placement gate passed on the global placement of the first
 attempt with those constraints, and the run started again from synthesis at
 that commit.
 
+That second attempt was stopped in the tree stage, because CI at commit
+5d82094 failed sign-off's ``sdc`` check in its ``--early`` run::
+
+    FAIL  sdc          22 of 23 items passed, 226 s
+            fail limits/shift: set_max_delay: 2.9375 (at most 0.9375)
+
+The limits allow no maximum delay above one core period. Besides
+``scan_en``'s budget plus one period, the shift constraints had needed one
+for the reset pins: with the handshake outputs gated by the synchronizers'
+output, which ``test_mode`` switches to the pin, each reset pin reached its
+outputs combinationally, and the 2 ns output budget alone exceeded the
+937.5 ps bound. Commit 66cc8de gates the outputs with the synchronizer
+flops instead, which the bypass does not reach, so no path runs from a
+reset pin to an output in either mode, and gives ``scan_en`` no budget
+again, with an input delay of 0 in the flow's mode only. The third attempt
+started from synthesis at commit 66cc8de.
+
 Port-register balance on release 1.0's layout
 ---------------------------------------------
 
