@@ -322,7 +322,11 @@ otherwise idle machine of 15 cores ended with exit status 0 after 1,395 s
 (`runs/rtt_tile-11.rst`). At release 1.1's commit 58d6b28, in a new clone
 with an empty `HOME`, held to 5 cores with `taskset` beside the release's
 sign-off run, it ended with exit status 0 after 1,732 s
-(`runs/release-1.1.rst`).
+(`runs/release-1.1.rst`). At commit 63b8521 (the RTL mends after release 1.1), in a new clone with
+an empty `HOME`, held to 5 cores with `taskset` beside run rtt_tile-15, it
+ended with exit status 0 after 2,390 s; the mutant run caught 26 of 30 (all)
+and 20 of 20 (control), and coverage read 99.84% of lines and 99.38% of
+branches.
 
 Other targets:
 
