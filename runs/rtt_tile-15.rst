@@ -65,3 +65,55 @@ The same check on the final stage's database before the ECO had found 49
 of the 822 registers outside 30 ps at SS (early -40.8 to +25.8 ps, late
 -46.5 to +25.2 ps). The window is met with 0.2 ps to spare at SS, so the
 next layout may miss it.
+
+Stages to global routing
+------------------------
+
+The third attempt ran ``make grt`` at commit 66cc8de from 20:17 to 21:45
+UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 505 s
+     -
+   * - Floorplan
+     - 121 s
+     -
+   * - Placement
+     - 836 s
+     - the placement gate passed
+   * - Clock tree
+     - 1,523 s
+     - setup repair to +0.06 ps (294 buffers); hold repair found 9,354
+       endpoints under the 15 ps margin (worst -113.7 ps, at the stack and
+       node SRAMs' write inputs) and inserted 5,339 hold buffers (+5.2% of
+       cell area) before it stopped at -16.4 ps (``RSZ-0064``)
+   * - Global routing with its repair
+     - 2,311 s
+     - no overflow (M2 44.4%, M3 36.2%, M4 28.6% used); setup repaired
+       from -20.6 ps on 831 endpoints to +0.02 ps (550 buffers), hold from
+       807 endpoints to 15.0 ps (51 buffers)
+
+The tree stage's balance line::
+
+    cts balance: 823 port registers, arrival 450.5 to 545.4 ps, mean 496.0 ps; 0 delay buffers removed, 11 clock buffers sized up, 9 clock gates and 1 leaf buffers raised, 35 delay buffers added and 15 of them taken out again; now 466.7 to 521.5 ps, mean 499.7 ps
+
+The 823 port registers are release 1.0's 822 and the core reset
+synchronizer's second flop, which now gates the handshake outputs.
+
+The tree stage's hold repair inserted far more buffers than in run
+rtt_tile-10, where the same stage inserted 65 and left hold at -18.0 ps for
+global routing, whose repair then inserted 675 (``rtt_tile-11.rst``). Here
+global routing needed 51. The cause was not read: the RTL and the flow's
+constraints for ``scan_en`` changed, and this log does not say why the
+earlier repair stopped after 65 buffers.
+
+``make base-pack BASE_PACK=rtt_tile-15-grt BASE_PACK_STAGE=grt`` then wrote
+``base/rtt_tile-15-grt/`` (11.6 MB), and the detailed route started at
+21:46 with fourteen threads (``make route NUM_CORES=14``), the most that
+the machine's 15 cores and 47 GB allow beside nothing else.
