@@ -418,6 +418,19 @@ sign-off's count of judged violations.
      - not read
      - not read
      - ``eco-reroute-1.rst``
+   * - rtt_tile-15
+     - 16
+     - ``make grt`` of commit 66cc8de (the RTL mends after release 1.1),
+       after two stopped attempts; then the detailed route with fourteen
+       threads; the globally routed database is ``base/rtt_tile-15-grt/``
+     - +0.02 at global routing (estimates)
+     - 0.000
+     - +15.0 at global routing (estimates, margin 15 ps)
+     - 0
+     - not reached
+     - +5.5% over the placement (hold buffers)
+     - 5,339 hold buffers in the tree stage, 51 in global routing
+     - ``rtt_tile-15.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
 
