@@ -428,8 +428,9 @@ sign-off's count of judged violations.
      - +15.0 at global routing (estimates, margin 15 ps)
      - 0
      - not reached
-     - +5.5% over the placement (hold buffers)
-     - 5,339 hold buffers in the tree stage, 51 in global routing
+     - 14,524 at global routing, taps left out
+     - 110,311 at global routing, taps left out; 5,339 hold buffers in the
+       tree stage and 51 in global routing
      - ``rtt_tile-15.rst``
 
 Function runs are recorded in ``bench-1.rst`` and ``mutants-1.rst``.
