@@ -150,6 +150,33 @@ limits each are in ``runs/rtt_tile-12.rst``, section The hold margin; the
 routed buffer ECO (``ECO_MODE=swap_route``), which would reach every
 endpoint, needs about 45 minutes a pass of detailed routing on this tile.
 
+Found after the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Legal traffic at the ports shows four defects in release 1.1's RTL, and
+three of its constraints and checks time less than the documents say. Each
+is mended on the main branch, which is not released yet (the README gives
+its state):
+
+- A slot's outstanding-leaf count is 8 bits and wraps after 255 leaves of
+  one ray without a result, so a ray can reach ``ray_done`` while results
+  are still outstanding.
+- Retire reads the lowest slot in RETIRE, so a finished ray in a high slot
+  can wait without bound while low slots are refilled and finish again.
+- ``ray_in_ready``, ``node_fill_ready``, ``node_req_valid``,
+  ``leaf_out_valid``, ``ray_done_valid``, ``apb_pready`` and
+  ``apb_pslverr`` are registers with a synchronous reset and can stand at 1
+  at the first clock edge of a reset, so a transfer at that edge is lost.
+- ``leaf_out_slot`` bits [7:SLOT_BITS] come from flip-flops without reset
+  and are not 0 until the first leaf is loaded.
+- ``scan_en`` is held constant in both sign-off modes, so its paths are
+  timed in neither.
+- The port-register check compared late arrivals with the port registers'
+  own mean at SS only, not with the register that the port budgets count
+  from at SS and FF; measured that way, release 1.0's routed layout misses
+  the 30 ps window at SS before its ECO.
+- The hand-off constraints give port delays resolved at SS only.
+
 Release 1.0
 -----------
 
