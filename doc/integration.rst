@@ -10,6 +10,13 @@ the Caura-RTT interface document. Every figure below comes from run
 rtt_tile-10 and its ECO, a ``make signoff`` of commit 16d1926 whose RTL and
 flow are those of commit e9db870, unless a row says otherwise.
 
+The interface document, the hand-off constraints and the port-register
+window described here are those of the main branch. Release 1.1's RTL has
+the defects that the release notes list under Found after the release (a
+lost transfer at the first clock edge of a reset among them), and its
+views give constraints for each mode at SS only; the next release mends
+them.
+
 Release 1.1
 -----------
 
