@@ -117,3 +117,12 @@ earlier repair stopped after 65 buffers.
 ``base/rtt_tile-15-grt/`` (11.6 MB), and the detailed route started at
 21:46 with fourteen threads (``make route NUM_CORES=14``), the most that
 the machine's 15 cores and 47 GB allow beside nothing else.
+
+The base was checked beside the detailed route: ``make base-grt
+BASE=rtt_tile-15-grt`` into another build folder synthesized the RTL of
+the same commit again, found the same netlist and unpacked the database to
+the same SHA-256::
+
+    base: synthesized netlist d031c75ef031079e019153635349dda18eac5e1841e10aa3652c693970b0ff9e without attributes, as base/rtt_tile-15-grt/SHA256SUMS lists
+    5_1_grt.odb: OK
+    5_1_grt.sdc: OK
