@@ -126,3 +126,17 @@ the same SHA-256::
     base: synthesized netlist d031c75ef031079e019153635349dda18eac5e1841e10aa3652c693970b0ff9e without attributes, as base/rtt_tile-15-grt/SHA256SUMS lists
     5_1_grt.odb: OK
     5_1_grt.sdc: OK
+
+Detailed route
+--------------
+
+The detailed route's first pass took 40 min 25 s with fourteen threads
+(peak 35.4 GB) and left about as many violations as release 1.0's::
+
+    [INFO DRT-0199]   Number of violations = 27152.
+    [INFO DRT-0267] cpu time = 07:26:00, elapsed time = 00:40:25, memory = 32294.04 (MB), peak = 35436.97 (MB)
+
+When this section was written, 1 h 30 min into the route, the second pass
+stood at 70% with 14,793 violations. The route had not ended, so no routed
+database, final stage, ECO or sign-off of this layout exists yet, and
+nothing of the mended RTL's layout has been judged by sign-off.
