@@ -22,19 +22,19 @@ the north edge.
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift, as sign-off reads hold; run rtt_tile-11) |
 | 1.1 | 58d6b28 | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | run rtt_tile-12's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.0's; at 58d6b28: yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed but `check-hold` (`runs/release-1.1.rst`) | the 15 ps hold margin: 594 endpoints at FF in func and shift and 1 at SS; `make check-hold` fails (below) |
 
-**Status: release 1.1 (commit 58d6b28) is the latest release and is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** `signoff/pending` holds two rows: `check-hold`, the specification's 15 ps hold margin (594 endpoints under it at FF in each mode and 1 at SS on run rtt_tile-12's layout), and `check-latency`, the specification's 30 ps window of the port registers around the clock arrival that the port budgets count from, which 49 of 822 `core_clk` port registers miss at SS on release 1.0's routed layout (section Targets).
+**Status: release 1.1 (commit 58d6b28) is the latest release and is signed off: `make signoff HANDOFF_RUN=rtt_tile-12` at that commit, on run rtt_tile-12's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 5 of 5, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.1.rst`). Release 1.0 (commit 1c4e742) is signed off too.** `signoff/pending` holds two rows: `check-hold`, the specification's 15 ps hold margin (594 endpoints under it at FF in each mode and 1 at SS on run rtt_tile-12's layout), and `check-latency`, the specification's 30 ps window of the port registers around the clock arrival that the port budgets count from, which 49 of 822 `core_clk` port registers miss at SS on release 1.0's routed layout before its ECO (section Targets); the ECO, now centred on that register, brought all of them inside it at SS and FF on that layout (`runs/rtt_tile-15.rst`).
 
-**The main branch after release 1.1 is not laid out.** It mends four defects that legal traffic shows at the ports of release 1.1, and times and measures three things as the specification states them:
+**The main branch after release 1.1 has no signed-off layout yet.** It mends four defects that legal traffic shows at the ports of release 1.1, and times and measures three things as the specification states them:
 
 - A slot whose outstanding-leaf count is above 249 is not selected until results bring it down, so the 8-bit count never wraps (it wrapped after 255 leaves of one ray).
 - Slots in RETIRE are read in turn, so a ray's ID is on `ray_done` at most 6 x `RAYS` + 1 cycles after its last result (a low slot could hold back a high one without bound).
-- The handshake outputs of each domain are gated by its synchronized reset, so none stands at 1 at the first clock edge of a reset.
+- The handshake outputs of each domain are gated by its reset synchronizer's flops, so none stands at 1 at the first clock edge of a reset.
 - `leaf_out_slot` and `node_req_tag` bits [7:SLOT_BITS] are constant 0 (they came from flip-flops without reset).
 - `scan_en` is bounded at one core period from its pin in `shift` and in the flow's mode, as the asynchronous input it is (no sign-off mode timed it).
 - `make check-latency` measures every port register, early and late, against the register that the port budgets count from, at SS and FF.
 - The hand-off constraints are written for each mode and corner (`rtt_tile_MODE_slow.sdc`, `rtt_tile_MODE_fast.sdc`), each resolved at its own corner.
 
-The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de to global routing in 1 h 28 min: no overflow, setup +0.02 ps and hold at the 15 ps margin on the stage's own estimates. Its database is `base/rtt_tile-15-grt/`, from which `make route BASE=rtt_tile-15-grt` runs the detailed route (about four hours here). The next release is then laid out from the routed database that this gives, kept as a base in the same way as release 1.0's. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
+The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de to global routing in 1 h 28 min: no overflow, setup +0.02 ps and hold at the 15 ps margin on the stage's own estimates. Its database is `base/rtt_tile-15-grt/`, from which `make route BASE=rtt_tile-15-grt` runs the detailed route; in run rtt_tile-15 its first pass took 40 min with fourteen threads. The next release is then laid out from the routed database that this gives, kept as a base in the same way as release 1.0's. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
 
 How to build either release, from an empty build folder:
 
