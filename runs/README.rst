@@ -422,7 +422,8 @@ sign-off's count of judged violations.
      - 16
      - ``make grt`` of commit 66cc8de (the RTL mends after release 1.1),
        after two stopped attempts; then the detailed route with fourteen
-       threads; the globally routed database is ``base/rtt_tile-15-grt/``
+       threads, stopped in its seventh pass at 10 violations (3 h 38 min);
+       the globally routed database is ``base/rtt_tile-15-grt/``
      - +0.02 at global routing (estimates)
      - 0.000
      - +15.0 at global routing (estimates, margin 15 ps)

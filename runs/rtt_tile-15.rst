@@ -136,7 +136,40 @@ The detailed route's first pass took 40 min 25 s with fourteen threads
     [INFO DRT-0199]   Number of violations = 27152.
     [INFO DRT-0267] cpu time = 07:26:00, elapsed time = 00:40:25, memory = 32294.04 (MB), peak = 35436.97 (MB)
 
-When this section was written, 1 h 30 min into the route, the second pass
-stood at 70% with 14,793 violations. The route had not ended, so no routed
-database, final stage, ECO or sign-off of this layout exists yet, and
-nothing of the mended RTL's layout has been judged by sign-off.
+The later passes left 3,628, 2,478, 62, 10 and 10 violations (release
+1.0's route: 3,669, 2,501, 75, 7 and 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Ended (UTC)
+     - Violations
+   * - 0
+     - 22:27
+     - 27,152
+   * - 1
+     - 23:29
+     - 3,628
+   * - 2
+     - 00:14
+     - 2,478
+   * - 3
+     - 00:45
+     - 62
+   * - 4
+     - 01:06
+     - 10
+   * - 5
+     - 01:15
+     - 10
+
+The seventh pass stood at 20% with 10 violations at 01:24, 3 h 38 min
+into the route, and the route was stopped there, since the session that
+ran it was ending and its result could not have been kept. No routed
+database, final stage, ECO or sign-off of this layout exists, and nothing
+of the mended RTL's layout has been judged by sign-off. To the end of its
+sixth pass this route took 3 h 29 min with fourteen threads, against
+1 h 43 min (run rtt_tile-10) and 4 h 18 min (run rtt_tile-11) for release
+1.0's whole route with twelve, so the next run starts the detailed route
+from ``base/rtt_tile-15-grt/`` at the beginning of a session.

@@ -34,7 +34,7 @@ the north edge.
 - `make check-latency` measures every port register, early and late, against the register that the port budgets count from, at SS and FF.
 - The hand-off constraints are written for each mode and corner (`rtt_tile_MODE_slow.sdc`, `rtt_tile_MODE_fast.sdc`), each resolved at its own corner.
 
-The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de to global routing in 1 h 28 min: no overflow, setup +0.02 ps and hold at the 15 ps margin on the stage's own estimates. Its database is `base/rtt_tile-15-grt/`, from which `make route BASE=rtt_tile-15-grt` runs the detailed route; in run rtt_tile-15 its first pass took 40 min with fourteen threads. The next release is then laid out from the routed database that this gives, kept as a base in the same way as release 1.0's. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
+The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de to global routing in 1 h 28 min: no overflow, setup +0.02 ps and hold at the 15 ps margin on the stage's own estimates. Its database is `base/rtt_tile-15-grt/`, from which `make route BASE=rtt_tile-15-grt` runs the detailed route; in run rtt_tile-15 it reached 10 violations after six passes in 3 h 29 min with fourteen threads and was stopped in the seventh, at the end of a session. The next release is then laid out from the routed database that this gives, kept as a base in the same way as release 1.0's. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
 
 How to build either release, from an empty build folder:
 
