@@ -207,8 +207,8 @@ proc vts_repair_hold {margin setup_keep rounds} {
     array unset seen
     foreach item $work {
       lassign $item slack pins
-      # Reversed: the first point is the endpoint, the last the clock pin of
-      # the register that launches
+      # Reversed: the first point is the endpoint, the last the output pin of
+      # the register that launches, or the first pin after an input port
       set done 0
       foreach pin [lrange $pins 1 end-1] {
         if {[get_property [get_pins $pin] direction] ne "output"} continue
@@ -236,8 +236,8 @@ proc vts_repair_hold {margin setup_keep rounds} {
         break
       }
       # No combinational cell to slow: the launching register itself
-      if {!$done && [llength $pins] >= 2} {
-        set output [lindex $pins end-1]
+      set output [lindex $pins end]
+      if {!$done && [llength $pins] >= 2 && [get_property [get_pins $output] direction] eq "output"} {
         set inst [get_full_name [get_cells -of_objects [get_pins $output]]]
         if {![info exists seen($inst)]} {
           set seen($inst) 1
@@ -307,8 +307,9 @@ proc vts_reference_pin {clock} {
 # register lies beyond the target from the late arrival of the register that
 # the port budgets count from gets a faster clock buffer, first its own, then
 # up to three levels above it (clock gates included) while every port
-# register group under that one is late too; an early group's buffer gets a
-# slower flavour. Each round is kept only if setup stays at least
+# register group under that one is late too; an early group gets a slower
+# one in the same way, climbing while every port register group under the
+# buffer is early. Each round is kept only if setup stays at least
 # setup_floor. Returns a summary.
 proc vts_balance_ports {target setup_floor rounds} {
   set pins [balance_port_pins]
@@ -331,21 +332,26 @@ proc vts_balance_ports {target setup_floor rounds} {
     # Group means by driver, and the buffers above each driver
     # A buffer up to three levels above a late group counts as late when every
     # port register group below it is late.
+    # An early buffer likewise has only early groups below it.
     set late_parent [dict create]
+    set early_parent [dict create]
     set ancestors [dict create]
     dict for {net members} $groups {
       set driver [vts_clock_driver $net]
       if {$driver eq ""} continue
       set arrivals [lmap member $members {lindex $member 1}]
       set late [expr {[tcl::mathfunc::min {*}$arrivals] > $center + $target / 2.0}]
+      set early [expr {[tcl::mathfunc::max {*}$arrivals] < $center - $target / 2.0}]
       set chain {}
       set parent [vts_parent $driver]
       while {$parent ne "" && [llength $chain] < 3} {
         lappend chain $parent
         if {[dict exists $late_parent $parent]} {
           dict set late_parent $parent [expr {$late && [dict get $late_parent $parent]}]
+          dict set early_parent $parent [expr {$early && [dict get $early_parent $parent]}]
         } else {
           dict set late_parent $parent $late
+          dict set early_parent $parent $early
         }
         set parent [vts_parent $parent]
       }
@@ -370,10 +376,18 @@ proc vts_balance_ports {target setup_floor rounds} {
         if {$next eq "" || [dict exists $changes $cell]} continue
         dict set changes $cell [list $master $next]
       } elseif {[tcl::mathfunc::min {*}$arrivals] < $center - $target} {
-        set master [get_property [get_cells $driver] ref_name]
-        set next [vts_variant $master slower]
-        if {$next eq "" || [dict exists $changes $driver]} continue
-        dict set changes $driver [list $master $next]
+        set cell $driver
+        set master [get_property [get_cells $cell] ref_name]
+        set next [vts_variant $master slower [string match ICG* $master]]
+        foreach parent [dict get $ancestors $driver] {
+          if {$next ne ""} break
+          if {![dict get $early_parent $parent]} break
+          set cell $parent
+          set master [get_property [get_cells $cell] ref_name]
+          set next [vts_variant $master slower [string match ICG* $master]]
+        }
+        if {$next eq "" || [dict exists $changes $cell]} continue
+        dict set changes $cell [list $master $next]
       }
     }
     if {![dict size $changes]} break

@@ -166,10 +166,133 @@ The later passes left 3,628, 2,478, 62, 10 and 10 violations (release
 
 The seventh pass stood at 20% with 10 violations at 01:24, 3 h 38 min
 into the route, and the route was stopped there, since the session that
-ran it was ending and its result could not have been kept. No routed
-database, final stage, ECO or sign-off of this layout exists, and nothing
-of the mended RTL's layout has been judged by sign-off. To the end of its
-sixth pass this route took 3 h 29 min with fourteen threads, against
-1 h 43 min (run rtt_tile-10) and 4 h 18 min (run rtt_tile-11) for release
-1.0's whole route with twelve, so the next run starts the detailed route
-from ``base/rtt_tile-15-grt/`` at the beginning of a session.
+ran it was ending and its result could not have been kept.
+
+Detailed route from the globally routed base
+--------------------------------------------
+
+The next session started the detailed route again at 02:05 UTC on
+2026-12-28 from ``base/rtt_tile-15-grt/``, in the same build folder and at
+commit 9bc6686, whose flow is that of commit 66cc8de:
+``make route BASE=rtt_tile-15-grt NUM_CORES=14``. Synthesis was kept
+(inputs unchanged), and the netlist check and unpacking passed::
+
+    base: synthesized netlist d031c75ef031079e019153635349dda18eac5e1841e10aa3652c693970b0ff9e without attributes, as base/rtt_tile-15-grt/SHA256SUMS lists
+    5_1_grt.odb: OK
+    5_1_grt.sdc: OK
+
+Its first six passes left the same violation counts as the first attempt's,
+and the seventh, the router's first stubborn-tiles pass, left none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - 0
+     - 41 min 21 s
+     - 27,152
+   * - 1
+     - 55 min 20 s
+     - 3,628
+   * - 2
+     - 39 min 32 s
+     - 2,478
+   * - 3
+     - 24 min 45 s
+     - 62
+   * - 4
+     - 18 min 22 s
+     - 10
+   * - 5
+     - 3 min 58 s
+     - 10
+   * - 6
+     - 40 min 1 s
+     - 0
+
+The ten violations that passes 4 and 5 left (``5_route_drc.rpt-5.rpt`` of
+the first attempt, read) were eight M3 spacing and short markers between
+signal wires and the VDD or VSS rails, in the leaf hand-off's clock-gate
+rows near x = 220 um and at three other places, and two end-of-line
+markers on M4 at a stack register file's read data pins.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 36:26:01, elapsed time = 03:43:26, memory = 32549.56 (MB), peak = 37716.75 (MB)
+    Elapsed time: 3:51:36[h:]min:sec. CPU time: user 135235.61 sys 1335.57 (982%). Peak memory: 38621956KB.
+    route: done in 13940 s
+
+``make base-pack BASE_PACK=rtt_tile-15 BASE_PACK_STAGE=route`` then wrote
+``base/rtt_tile-15/`` (21.7 MB)::
+
+    e2441eaefc55269758dc467e4ff19e0747ad9a554aecd30e06d9c2a3e8621798  5_route.odb
+    6b47153e29db5719354212a4675d521fd2c0344b1e3ca2b13333bda2a760ca7e  5_route.sdc
+    8f65f2636dacdf17ee19188ffe8defaf14eae53f003c05936da48d7f4bf445c4  1_2_yosys.v
+    d031c75ef031079e019153635349dda18eac5e1841e10aa3652c693970b0ff9e  1_2_yosys.v:no-attributes
+
+Sign-off of the routed layout, as information
+---------------------------------------------
+
+``make signoff BASE=rtt_tile-15-grt HANDOFF_RUN=rtt_tile-15`` then ran in
+the same build folder, without ``--record``: the final stage (539 s), the
+ECO in swap mode (1,220 s with its final stage and GDS), the hand-off views,
+and sign-off with ``-j 12`` beside the project's checks. It lays out no
+release. The ECO's lines::
+
+    eco balance: 823 port registers, arrival 412.8 to 487.4 ps, mean 458.5 ps, reference u_box_lanes.base_sign_m2[2]$_DFF_P_/CLK at 465.7 ps; 0 clock buffers swapped faster, 19 slower, 0 undone for setup; now 427.4 to 487.4 ps, mean 461.6 ps, reference 465.7 ps
+    eco hold: 464 cells swapped to a slower flavour, 74 of them launching and 169 capturing registers (853 tries undone); 679 endpoints still below the 15.0 ps margin, 1 below 0; worst hold -0.4 ps
+    eco setup: setup 3.9 ps, worst hold -0.4 ps; 4 hold swaps taken back
+
+Sign-off's failures (the checks that had ended when this was written)::
+
+    FAIL  rebuilt      0 of 4 items passed, 2 s
+    FAIL  crossings    6 of 8 items passed, 591 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_reset.rst_synced (core_clk) to u_apb_slave.u_core_reset_sync.first (apb_clk). [...]
+            fail synchroniser/u_apb_slave.req: u_core_reset.synced: matches no crossing that an earlier entry has not taken; [...]
+    FAIL  slack        40 of 42 items passed, 888 s
+            fail hold/func/FF: -0.000363 ns (at least 0), u_node_cache.u_fill_path.write_data[248]$_DFF_P_/QN to u_node_cache.u_node_ram_3.u_macro/wd_in[120]; 1 of 26838 endpoints miss, by 0.000363 ns in all
+            fail hold/shift/FF: -0.000363 ns (at least 0), u_node_cache.u_fill_path.write_data[248]$_DFF_P_/QN to u_node_cache.u_node_ram_3.u_macro/wd_in[120]; 1 of 26835 endpoints miss, by 0.000363 ns in all
+
+- ``rebuilt`` compares the committed views, which are still release 1.1's.
+- ``crossings``: the ``[[crossing]]`` entry of the core-in-reset flag named
+  the synchronizer's second flop ``u_core_reset.synced``; since the RTL
+  gives that flop to the handshake gates as ``rst_synced``, synthesis names
+  the flop after the port. With the entry naming ``u_core_reset.rst_synced``,
+  ``signoff run --only crossings`` on the same layout passed (8 of 8 items,
+  161 s), and ``signoff/rtt_tile.toml`` now names it so.
+- ``slack``: one hold endpoint at FF. The launching register's flavour
+  decides it: in a session of the FF corner alone, swapping
+  ``write_data[248]`` from ``SDFHx1_ASAP7_75t_L`` to ``_R`` took that path
+  from -0.36 to +6.23 ps, its own inputs' hold from 39.8 and 33.1 ps to
+  43.6 and 31.3 ps, and at SS left every pin of it above 200 ps of setup.
+  The ECO's hold repair never tried it: it took the launching register's
+  output to be the second-last point of the path, where the path's points
+  begin at that output, so on a path with cells it tried the first cell
+  after the register (not a register, so nothing was swapped), and on a
+  register-to-register link it tried the capturing register under the
+  launching register's rule. ``flow/vt_swap.tcl`` now takes the last point.
+
+The project's ``check-hold`` failed (697 endpoints under the 15 ps margin
+at FF in each mode, 2 at SS), and ``check-latency`` failed at SS::
+
+    latency: core_clk at SS: 823 port registers, early -34.6 to +22.7 ps, late -38.2 to +21.7 ps from the reference
+    latency: FAIL core_clk at SS: 63 of 823 port registers more than 30 ps from the reference arrival, worst u_node_cache.u_fill_path.write_data[239]$_DFF_P_/CLK at 38.2 ps
+    latency: core_clk at FF: 823 port registers, early -15.3 to +10.1 ps, late -19.5 to +9.2 ps from the reference
+    latency: PASS at FF
+
+The ten registers that it lists are write-data registers of the fill path.
+The ECO's balance had swapped the leaf buffers of the early groups to the
+slowest flavour in its first round and found nothing slower to swap in the
+second. It now also climbs to the buffers above an early group while every
+port register group below them is early, as it did for late groups. A
+trial of that change alone (``make eco ECO_WORK=build/rtt_tile-eco2``, on
+the same base) swapped one more buffer in a second round::
+
+    vt swap balance round 1: 1 swaps, now 441.8 to 487.4 ps, mean 462.7 ps, reference 465.7 ps, setup 6.0 ps
+    eco hold: 446 cells swapped to a slower flavour, 78 of them launching and 169 capturing registers (893 tries undone); 675 endpoints still below the 15.0 ps margin, 1 below 0; worst hold -0.4 ps
+
+so that the earliest port register lies 23.9 ps before the reference in
+the ECO's reading, which the check has not measured on that trial.

@@ -90,7 +90,7 @@ reason = "with test_mode high the reset synchronizers pass the pins straight thr
 # APB to core handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.req", "u_core_regs.ack", "u_core_reset.synced"]
+from = ["u_apb_slave.req", "u_core_regs.ack", "u_core_reset.rst_synced"]
 reason = "four-phase request and acknowledge between apb_clk and core_clk, and the core-in-reset flag into the APB domain"
 
 [[crossing]]

@@ -34,7 +34,20 @@ the north edge.
 - `make check-latency` measures every port register, early and late, against the register that the port budgets count from, at SS and FF.
 - The hand-off constraints are written for each mode and corner (`rtt_tile_MODE_slow.sdc`, `rtt_tile_MODE_fast.sdc`), each resolved at its own corner.
 
-The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are now separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`). Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de to global routing in 1 h 28 min: no overflow, setup +0.02 ps and hold at the 15 ps margin on the stage's own estimates. Its database is `base/rtt_tile-15-grt/`, from which `make route BASE=rtt_tile-15-grt` runs the detailed route; in run rtt_tile-15 it reached 10 violations after six passes in 3 h 29 min with fourteen threads and was stopped in the seventh, at the end of a session. The next release is then laid out from the routed database that this gives, kept as a base in the same way as release 1.0's. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
+The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`).
+
+Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de: global routing in 1 h 28 min (no overflow; `base/rtt_tile-15-grt/`), then the detailed route from that base in 3 h 52 min with fourteen threads, which left no violations. Its routed database is `base/rtt_tile-15/`, from which the next release's ECO starts. `make signoff BASE=rtt_tile-15-grt` then ran on that layout in the same build folder, as information (no release, no `--record`). Sign-off failed three of its checks:
+
+- `slack`: failed on one hold endpoint at FF, in func and shift, by 0.36 ps (`u_node_cache.u_fill_path.write_data[248]` to the node SRAM's `wd_in[120]`); setup passed.
+- `crossings`: failed, since its `[[crossing]]` entry still named the core reset synchronizer's second flop by its old name; with the name that synthesis now gives it (`u_core_reset.rst_synced`), the check passed on the same layout when run alone.
+- `rebuilt`: failed, as expected, since `views/` still holds release 1.1's views.
+
+The project's checks: `check-latency` failed at SS, where 63 of 823 `core_clk` port registers arrive up to 38.2 ps before the register that the budgets count from (the ten that the check lists are all write-data registers of the node cache's fill path; FF passed, 19.5 ps at most), and `check-hold` failed with 697 endpoints under the 15 ps margin at FF in each mode and 2 at SS; `signoff/pending` lists both. Both misses are at the fill path's write-data registers. Two changes to the ECO (`flow/vt_swap.tcl`) followed:
+
+- The balance swapped the leaf clock buffers of the early groups to the slowest flavour in its first round and then had nothing slower to swap. It now also slows the buffers above an early group while every port register group below them is early, as it already sped up those above a late one. On the same base (`ECO_WORK=build/rtt_tile-eco2`), `make check-latency` then passed at SS (early -23.1 to +21.0 ps, late -22.3 to +23.2 ps) and FF.
+- The hold repair never tried a launching register: it took the second-last point of a path for the register's output, where the path's points begin at that output. With the last point, the ECO's own reading on the same base (`build/rtt_tile-eco3`) went from 679 endpoints under the 15 ps margin and 1 under 0 (worst -0.4 ps) to 98 and none (worst +5.0 ps), at a setup of +6.0 ps.
+
+Neither change has yet been through a sign-off run; the next release's run will be the first. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
 
 How to build either release, from an empty build folder:
 
