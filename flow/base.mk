@@ -1,21 +1,24 @@
 # The routed layout that the ECO starts from
 #
-# Release 1.1 is release 1.0's routed layout with a routed-database ECO. The
-# flow's detailed route of that layout takes two to four hours with twelve
-# threads, depending on the machine, so the routed database of release 1.0's
-# flow is kept under base/release-1.0/ as a generated file, and the ECO starts
-# from it. Its generator is this checkout's flow with BASE=flow; the file was
-# written by run rtt_tile-11 (commit 59882b2, whose flow is release 1.0's,
-# commit 1c4e742, and laid out the layout of run rtt_tile-10 again).
+# The flow's detailed route takes two to four hours with twelve to fourteen
+# threads on this tile, depending on the machine, so a release's routed
+# database is kept under base/ as a generated file, and the release's ECO
+# starts from it:
 #
-#   BASE=release-1.0 (the default): synthesize the RTL, check that the netlist
-#     is the one that the routed database was made from, unpack the database
-#     into the flow's results and run the flow's final stage on it (for the
-#     extracted parasitics that the ECO reads);
-#   BASE=flow: run every stage of the flow from the RTL instead. With
-#     RTT_EXTRA_HOLD unset, this checkout's stages are those of commit 1c4e742,
-#     and base/release-1.0/SHA256SUMS names the routed database and netlist
-#     that they made in run rtt_tile-11 (make base-check compares).
+#   base/rtt_tile-15/ (the default): the layout of this RTL, written by run
+#     rtt_tile-15 (commit 66cc8de: make grt, then make route from
+#     base/rtt_tile-15-grt/, see its README.rst);
+#   base/release-1.0/: release 1.0's layout, which release 1.1 starts from.
+#     Its generator is the flow with BASE=flow at commit 59882b2 (run
+#     rtt_tile-11, whose flow is release 1.0's, commit 1c4e742); with the
+#     RTL of that release, base/release-1.0/SHA256SUMS names the routed
+#     database and netlist that they made (make base-check compares).
+#
+# For a routed base, base-final synthesizes the RTL, checks that the netlist
+# is the one that the routed database was made from, unpacks the database
+# into the flow's results and runs the flow's final stage on it (for the
+# extracted parasitics that the ECO reads). BASE=flow runs every stage of
+# the flow from the RTL instead.
 #
 # Like the flow's stages, base-final runs again only when the content of its
 # inputs changes.

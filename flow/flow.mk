@@ -32,7 +32,7 @@ FLOW_COMMON := $(FLOW_CONFIG) flow/rtt_tile.sdc flow/flow.mk
 # A folder under base/ holds either a routed database (5_route.odb.xz) or a
 # globally routed one (5_1_grt.odb.xz), from which the route stage runs the
 # detailed route; flow runs every stage from the RTL.
-BASE ?= release-1.0
+BASE ?= rtt_tile-15
 BASE_DIR := base/$(BASE)
 BASE_KIND := $(if $(filter flow,$(BASE)),flow,$(if $(wildcard $(BASE_DIR)/5_1_grt.odb.xz),grt,routed))
 ROUTE_AFTER := $(if $(filter grt,$(BASE_KIND)),base-grt,grt)

@@ -34,7 +34,7 @@ the north edge.
 - `make check-latency` measures every port register, early and late, against the register that the port budgets count from, at SS and FF.
 - The hand-off constraints are written for each mode and corner (`rtt_tile_MODE_slow.sdc`, `rtt_tile_MODE_fast.sdc`), each resolved at its own corner.
 
-The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, and `make signoff` at the main branch stops at its netlist check until a new base is given: `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are separate stages (`grt`, `route`) so that a base folder can hold the globally routed database (`flow/base.mk`).
+The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, so the ECO now starts by default from run rtt_tile-15's routed database, `base/rtt_tile-15/` (`flow/base.mk`), and `make signoff` at the main branch lays out from it; `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are separate stages (`grt`, `route`) so that a base folder can hold the globally routed database too.
 
 Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de: global routing in 1 h 28 min (no overflow; `base/rtt_tile-15-grt/`), then the detailed route from that base in 3 h 52 min with fourteen threads, which left no violations. Its routed database is `base/rtt_tile-15/`, from which the next release's ECO starts. `make signoff BASE=rtt_tile-15-grt` then ran on that layout in the same build folder, as information (no release, no `--record`). Sign-off failed three of its checks:
 
@@ -62,9 +62,12 @@ How to build either release, from an empty build folder:
   HANDOFF_RUN=rtt_tile-10`; its README, release notes and records describe
   that release. That runs every stage of the flow, detailed routing
   included, which took 4 h 18 min on the machine below.
-- `make signoff BASE=flow` at the main branch runs every stage from the RTL
-  as release 1.0 did (the stages are release 1.0's while `RTT_EXTRA_HOLD` is
-  unset) and then the ECO; it has not been run.
+- The main branch: `make signoff` synthesizes the RTL, checks the netlist
+  against `base/rtt_tile-15/`, unpacks that routed database and runs the
+  ECO, the final stage, the views, sign-off and the project's checks; with
+  the ECO of commit c777735 or later it has not been run. `make signoff
+  BASE=flow` runs every stage from the RTL instead (run rtt_tile-15 ran
+  them at commit 66cc8de, the detailed route from its globally routed base).
 
 Release 1.1 keeps release 1.0's RTL, outline, floorplan, pins and grid. What
 changed (`doc/release.rst`, section Release 1.1):
