@@ -246,7 +246,11 @@ release. The ECO's lines::
     eco hold: 464 cells swapped to a slower flavour, 74 of them launching and 169 capturing registers (853 tries undone); 679 endpoints still below the 15.0 ps margin, 1 below 0; worst hold -0.4 ps
     eco setup: setup 3.9 ps, worst hold -0.4 ps; 4 hold swaps taken back
 
-Sign-off's failures (the checks that had ended when this was written)::
+Sign-off ended::
+
+    SIGNOFF FAIL rtt_tile (not signed off): 26 passed; failed: crossings, slack, rebuilt, faults, record; not applicable: frozen, antenna, levels
+
+Its failures in full for three of them::
 
     FAIL  rebuilt      0 of 4 items passed, 2 s
     FAIL  crossings    6 of 8 items passed, 591 s
@@ -256,7 +260,12 @@ Sign-off's failures (the checks that had ended when this was written)::
             fail hold/func/FF: -0.000363 ns (at least 0), u_node_cache.u_fill_path.write_data[248]$_DFF_P_/QN to u_node_cache.u_node_ram_3.u_macro/wd_in[120]; 1 of 26838 endpoints miss, by 0.000363 ns in all
             fail hold/shift/FF: -0.000363 ns (at least 0), u_node_cache.u_fill_path.write_data[248]$_DFF_P_/QN to u_node_cache.u_node_ram_3.u_macro/wd_in[120]; 1 of 26835 endpoints miss, by 0.000363 ns in all
 
-- ``rebuilt`` compares the committed views, which are still release 1.1's.
+- ``rebuilt`` compares the committed views, which are still release 1.1's,
+  and ``record`` compares ``runs/signoff.csv``, which is release 1.1's
+  (timed and excepted endpoints, exceptions, and the new figure
+  ``bench_retire_wait_cycles``); the release run's ``--record`` writes it.
+- ``faults``: its ``port_register_root_clock`` fault needs ``make
+  check-latency`` to pass without the fault, and it failed (below).
 - ``crossings``: the ``[[crossing]]`` entry of the core-in-reset flag named
   the synchronizer's second flop ``u_core_reset.synced``; since the RTL
   gives that flop to the handshake gates as ``rst_synced``, synthesis names
@@ -296,3 +305,34 @@ the same base) swapped one more buffer in a second round::
 
 so that the earliest port register lies 23.9 ps before the reference in
 the ECO's reading, which the check has not measured on that trial.
+
+Trial of both ECO changes
+-------------------------
+
+``make eco BASE=rtt_tile-15-grt ECO_WORK=build/rtt_tile-eco3`` at commit
+c777735 ran both changes on the same base (1,357 s with its final stage and
+GDS)::
+
+    vt swap balance round 1: 1 swaps, now 441.8 to 487.4 ps, mean 462.7 ps, reference 465.7 ps, setup 6.0 ps
+    vt swap hold round 0: 943 paths below 15.0 ps, 859 cells swapped slower, worst hold 1.2 ps
+    eco hold: 929 cells swapped to a slower flavour, 629 of them launching and 101 capturing registers (412 tries undone); 98 endpoints still below the 15.0 ps margin, 0 below 0; worst hold 5.0 ps
+    eco setup: setup 6.0 ps, worst hold 5.0 ps; 0 hold swaps taken back
+
+The project's checks on its final database::
+
+    latency: core_clk at SS: 823 port registers, early -23.1 to +21.0 ps, late -22.4 to +23.2 ps from the reference
+    latency: PASS at SS
+    latency: core_clk at FF: 823 port registers, early -16.6 to +8.1 ps, late -17.5 to +11.1 ps from the reference
+    latency: PASS at FF
+    hold: FAIL SS func: 2 endpoints under the 15.0 ps margin, listed in build/checks-eco3/hold_func_SS.tsv
+    hold: FAIL FF func: 98 endpoints under the 15.0 ps margin, listed in build/checks-eco3/hold_func_FF.tsv
+
+Sign-off's ``slack`` check alone on that database (``signoff run --only
+parasitics,slack -j 6``, own output folder)::
+
+    PASS  parasitics   3 of 3 items passed, 461 s
+    PASS  slack        42 of 42 items passed, 463 s
+
+The trial lays out no release and ran no other check of sign-off. The
+next release's ``make signoff`` from an empty build folder is the first
+full run with both changes.

@@ -36,7 +36,7 @@ the north edge.
 
 The testbench has a run for each of the first two defects (`leaf_count`, `retire_order`) and checks the last two in every run; each of these fails on release 1.1's RTL (`doc/specification.rst`, Bench runs). Because the RTL changed, release 1.0's routed database no longer matches the netlist, so the ECO now starts by default from run rtt_tile-15's routed database, `base/rtt_tile-15/` (`flow/base.mk`), and `make signoff` at the main branch lays out from it; `BASE=flow` runs every stage from the RTL, which with the four-hour detailed route of this machine kind takes longer than a working session. The flow's global and detailed routing are separate stages (`grt`, `route`) so that a base folder can hold the globally routed database too.
 
-Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de: global routing in 1 h 28 min (no overflow; `base/rtt_tile-15-grt/`), then the detailed route from that base in 3 h 52 min with fourteen threads, which left no violations. Its routed database is `base/rtt_tile-15/`, from which the next release's ECO starts. `make signoff BASE=rtt_tile-15-grt` then ran on that layout in the same build folder, as information (no release, no `--record`). Sign-off failed three of its checks:
+Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commit 66cc8de: global routing in 1 h 28 min (no overflow; `base/rtt_tile-15-grt/`), then the detailed route from that base in 3 h 52 min with fourteen threads, which left no violations. Its routed database is `base/rtt_tile-15/`, from which the next release's ECO starts. `make signoff BASE=rtt_tile-15-grt` then ran on that layout in the same build folder, as information (no release, no `--record`). Among the checks that it failed:
 
 - `slack`: failed on one hold endpoint at FF, in func and shift, by 0.36 ps (`u_node_cache.u_fill_path.write_data[248]` to the node SRAM's `wd_in[120]`); setup passed.
 - `crossings`: failed, since its `[[crossing]]` entry still named the core reset synchronizer's second flop by its old name; with the name that synthesis now gives it (`u_core_reset.rst_synced`), the check passed on the same layout when run alone.
@@ -45,9 +45,9 @@ Run rtt_tile-15 (`runs/rtt_tile-15.rst`) laid out the main branch's RTL at commi
 The project's checks: `check-latency` failed at SS, where 63 of 823 `core_clk` port registers arrive up to 38.2 ps before the register that the budgets count from (the ten that the check lists are all write-data registers of the node cache's fill path; FF passed, 19.5 ps at most), and `check-hold` failed with 697 endpoints under the 15 ps margin at FF in each mode and 2 at SS; `signoff/pending` lists both. Both misses are at the fill path's write-data registers. Two changes to the ECO (`flow/vt_swap.tcl`) followed:
 
 - The balance swapped the leaf clock buffers of the early groups to the slowest flavour in its first round and then had nothing slower to swap. It now also slows the buffers above an early group while every port register group below them is early, as it already sped up those above a late one. On the same base (`ECO_WORK=build/rtt_tile-eco2`), `make check-latency` then passed at SS (early -23.1 to +21.0 ps, late -22.3 to +23.2 ps) and FF.
-- The hold repair never tried a launching register: it took the second-last point of a path for the register's output, where the path's points begin at that output. With the last point, the ECO's own reading on the same base (`build/rtt_tile-eco3`) went from 679 endpoints under the 15 ps margin and 1 under 0 (worst -0.4 ps) to 98 and none (worst +5.0 ps), at a setup of +6.0 ps.
+- The hold repair never tried a launching register: it took the second-last point of a path for the register's output, where the path's points begin at that output. With the last point, the ECO's own reading on the same base (`build/rtt_tile-eco3`) went from 679 endpoints under the 15 ps margin and 1 under 0 (worst -0.4 ps) to 98 and none (worst +5.0 ps), at a setup of +6.0 ps. On that database sign-off's `slack` check, run alone, passed (42 of 42 items), `make check-latency` passed at SS and FF, and `make check-hold` read 98 endpoints under the margin at FF in each mode and 2 at SS.
 
-Neither change has yet been through a sign-off run; the next release's run will be the first. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
+The full run (`make signoff`, 26 passed; failed: crossings, slack, rebuilt, faults, record) was on the ECO before both changes; `faults` failed because its latency fault needs `check-latency` to pass without the fault, and `record` because `runs/signoff.csv` is still release 1.1's. No full sign-off run has yet had both changes; the next release's run will be the first. `views/` holds release 1.1's LEF and Liberty views; its constraints are at commit 58d6b28, and the new per-corner ones come with the next release.
 
 How to build either release, from an empty build folder:
 
