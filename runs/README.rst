@@ -421,14 +421,17 @@ sign-off's count of judged violations.
    * - rtt_tile-15
      - 16
      - ``make grt`` of commit 66cc8de (the RTL mends after release 1.1),
-       after two stopped attempts; then the detailed route with fourteen
-       threads, stopped in its seventh pass at 10 violations (3 h 38 min);
-       the globally routed database is ``base/rtt_tile-15-grt/``
-     - +0.02 at global routing (estimates)
+       after two stopped attempts (``base/rtt_tile-15-grt/``); the
+       detailed route from that base in a later session, 3 h 52 min with
+       fourteen threads, no violations (``base/rtt_tile-15/``); then an
+       information ``make signoff`` and an ECO trial (commit c777735)
+     - +3.9 after the ECO (sign-off); +6.0 after the trial's ECO (its own
+       reading)
      - 0.000
-     - +15.0 at global routing (estimates, margin 15 ps)
+     - -0.36 at FF after the ECO (sign-off, 1 endpoint); trial: slack
+       passed, 98 endpoints under 15 ps at FF
      - 0
-     - not reached
+     - ``SIGNOFF FAIL``: crossings, slack, rebuilt, faults, record
      - 14,524 at global routing, taps left out
      - 110,311 at global routing, taps left out; 5,339 hold buffers in the
        tree stage and 51 in global routing
