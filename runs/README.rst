@@ -431,7 +431,8 @@ sign-off's count of judged violations.
      - -0.36 at FF after the ECO (sign-off, 1 endpoint); trial: slack
        passed, 98 endpoints under 15 ps at FF
      - 0
-     - ``SIGNOFF FAIL``: crossings, slack, rebuilt, faults, record
+     - 0 in the detailed route; sign-off's ``drc`` passed (89 of 442
+       windows)
      - 14,524 at global routing, taps left out
      - 110,311 at global routing, taps left out; 5,339 hold buffers in the
        tree stage and 51 in global routing
