@@ -351,8 +351,6 @@ run sign-off with ``flow_work`` inside the project, as ``make signoff`` does
        (``port_table_multicycle.patch``)
      - ``is a period or more``
 
-A fault counts only where its check passes without it. The port-register
-check fails at SS on release 1.0's clean routed database (the
-``check-latency`` row of ``signoff/pending``), so sign-off's faults check
-cannot count this fault until that row closes. At FF the clean database
-passes and the faulted copy fails (273.5 ps).
+A fault counts only where its check passes without it. On run
+rtt_tile-17's layout every check passed without its fault and failed with
+it, so sign-off's ``faults`` check passed 5 of 5.

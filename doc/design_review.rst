@@ -136,20 +136,20 @@ testbench run, the Murphi models (``make model``) or a flow run.
        driving a 32-flop register-file field gives a 314 ps slew against the
        60 ps limit on clock pins.
      - reported serious, holds for the clock gates only
-     - None for the budget, because port budgets count from the mean clock
-       arrival at the registers. Clock gates are sized to their load or
-       followed by tree buffers, port registers arrive within 30 ps of the
-       mean, and the insertion target is about 300 ps at SS.
-     - Runs rtt_tile-1 and rtt_tile-2 (``runs/``). The tree reached about
-       460 to 540 ps of insertion, not 300, because of 190 clock-gate
-       subtrees. Port registers spread 409 to 533 ps after global routing.
-       Not closed. Against the register that the budgets count from, early
-       against early and late against late (``make check-latency``),
-       release 1.0's routed database before its ECO has 49 of 822
-       ``core_clk`` port registers outside 30 ps at SS (early -40.8 to
-       +25.8 ps, late -46.5 to +25.2 ps) and every one within 23.0 ps at
-       FF. The 23.9 ps read on run rtt_tile-10 compared late arrivals with
-       the port registers' own mean, at SS only.
+     - None for the budget, because port budgets count from the clock
+       arrival at a reference register near the mean arrival of the port
+       registers. Clock gates are sized to their load or followed by tree
+       buffers, every port register arrives within 30 ps of the reference
+       register, early against early and late against late, and the
+       insertion target is about 300 ps at SS.
+     - Run rtt_tile-17, the layout of release 1.2: the mean insertion is
+       436.5 ps at SS, not 300, because of 190 clock-gate subtrees (first
+       seen in runs rtt_tile-1 and rtt_tile-2, ``runs/``). The window, by
+       ``make check-latency`` on the same run: met at SS, the 823 ``core_clk`` port
+       registers early -23.1 to +21.0 ps and late -22.4 to +23.2 ps from
+       ``u_box_lanes.tmax_cull[6]``, and met at FF, early -16.6 to +8.1 ps
+       and late -17.5 to +11.1 ps from ``u_ray_intake.ray_q[275]``; the 74
+       ``apb_clk`` port registers lie within 2.4 ps at both corners.
    * - B2
      - The macros have one typical view with a 50 ps hold on every input,
        so the registers beside them miss hold by 3 to 21 ps at FF and about

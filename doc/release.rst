@@ -5,6 +5,172 @@ Each release hands over ``rtt_tile``, the flat ASAP7 hard macro of the ray
 traversal tile, at 1.067 GHz with ten SRAM macros and ``RAYS`` = 16. The
 newest release comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the RTL that mends the four port defects
+found in release 1.1 (Release 1.1, Found after the release), with
+constraints and checks that time ``scan_en``, the port-register window and
+the hand-off constraints as the specification states them. The outline, the
+floorplan, the pins and the power grid are release 1.1's; the cells and
+wires are new. Sign-off passes, and every project check passes but the
+specification's 15 ps hold margin (Open items).
+
+Run rtt_tile-15 placed and routed the RTL (``runs/rtt_tile-15.rst``), and its
+routed database is committed, compressed, as ``base/rtt_tile-15/``. The
+release's layout comes from run rtt_tile-17: ``make signoff
+HANDOFF_RUN=rtt_tile-17 SIGNOFF_RECORD=1`` of commit 923cf93 from an empty
+build folder (``runs/rtt_tile-17.rst``). It synthesized the RTL, checked
+that the netlist is the one that ``base/rtt_tile-15/`` was laid out from,
+and ran the ECO on that routed database, which balances the port registers'
+clocks and repairs hold by threshold-voltage swaps only. The release commit
+committed that run's views, ``runs/signoff.csv`` and records, and changed
+nothing that the layout is built from. The release run is ``make signoff
+HANDOFF_RUN=rtt_tile-17`` at the release commit on the same build folder.
+
+How to build
+~~~~~~~~~~~~
+
+Check out the release commit and run ``make signoff HANDOFF_RUN=rtt_tile-17``
+from an empty build folder. It synthesizes the RTL, stops unless the netlist
+is the one that ``base/rtt_tile-15/`` was laid out from, unpacks that
+database (a generated file, written by ``make base-pack`` from run
+rtt_tile-15's detailed route), and runs the ECO, the final stage, the GDS,
+the hand-off views, the sign-off command and the project's checks. ``make
+signoff BASE=flow`` runs every stage from the RTL instead, the detailed
+route included (3 h 52 min on fourteen threads in run rtt_tile-15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Commit
+     - the commit titled "Release 1.2"; layout built from commit 923cf93,
+       whose design sources are those of commit 1c44c7d
+   * - Runs
+     - rtt_tile-15 (placement and routing), rtt_tile-17 (ECO, views and
+       sign-off), recorded in ``runs/``, and release-1.2 (its sign-off
+       again at the release commit), recorded in a later commit
+   * - Sign-off verdict
+     - run rtt_tile-17: ``SIGNOFF FAIL rtt_tile (not signed off): 29
+       passed; failed: rebuilt; not applicable: frozen, antenna, levels,
+       record``, since the committed views were still release 1.1's; at the
+       release commit: the release run, recorded in a later commit
+   * - Project checks
+     - scan shift, four-state reset, outline and Vt mix, port-register
+       window at SS and FF and the register file port table passed;
+       ``check-hold`` failed (98 endpoints under 15 ps at FF in each mode, 2
+       at SS), so ``make signoff`` exits 2
+
+Results
+~~~~~~~
+
+Every figure is sign-off's or a project check's on run rtt_tile-17's final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Release 1.2 (release 1.1)
+   * - Setup at SS, ``func``
+     - 0 ps
+     - +6.0 ps (+3.8 ps)
+   * - Hold at SS and FF, ``func`` and ``shift``
+     - 0 ps
+     - +11.7 ps at SS, +5.0 ps at FF (+12.2 ps, +0.9 ps)
+   * - Hold margin (specification)
+     - 15 ps
+     - not met: 98 endpoints at FF in each mode, 2 at SS (594 and 1)
+   * - ``scan_en`` from its pin to every ``SE`` pin, ``shift``
+     - 937.5 ps
+     - 607.9 ps at SS, 379.0 ps at FF, on each of the 12,981 pins (not
+       timed)
+   * - Port registers against the register that the budgets count from,
+       ``core_clk``
+     - 30 ps, early and late, at every corner
+     - met: at SS early -23.1 to +21.0 ps, late -22.4 to +23.2 ps; at FF
+       early -16.6 to +8.1 ps, late -17.5 to +11.1 ps (not measured)
+   * - Finished ray to ``ray_done``
+     - 6 x ``RAYS`` + 1 = 97 cycles
+     - 61 cycles at most in the sign-off bench (no bound)
+   * - Clock slew at clock pins, TT
+     - 60 ps
+     - 40.1 ps (36.9 ps)
+   * - Static IR drop, each rail
+     - 3%
+     - 0.97% on VDD and on VSS (1.02%, 0.99%; estimates, typical-only
+       SRAM views)
+   * - Power on the sustained workload
+     - reported
+     - 54.2 mW at TT (54.3 mW; estimates, typical-only SRAM views)
+   * - Cells
+     - reported
+     - 89,958 after synthesis, 110,311 placed (89,355 and 109,188)
+   * - SLVT share
+     - 25% of cells
+     - 8.5%, 9,376 of 110,311 cells (10.7%)
+   * - Die area
+     - at most 42,306 um2
+     - 42,305.8 um2 (the same)
+   * - Scan chains
+     - at most 1,000 flops
+     - 16 chains, longest 848 flops (845)
+   * - DRC, LVS
+     - sign-off
+     - passed, 0 judged DRC violations
+   * - Register file ports, least setup and hold slack
+     - 0 ps, single cycle
+     - 12.3 ps setup (result write, SS), 16.0 ps hold (intake write, FF)
+       (23.2 ps, 15.3 ps)
+   * - ``make signoff`` from an empty build folder
+     - within six hours (issue)
+     - 1 h 31 min on 15 cores at 2.0 GHz (1 h 41 min)
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every view was written from the new layout and names run rtt_tile-17 and
+  commit 1c44c7d in its first lines. The outline, the pin positions and the
+  supply straps are release 1.1's.
+- A slot keeps at most 255 leaves without a result: a ray with 250 or more
+  is not selected again until results bring it back to 249. The
+  intersection unit must return each result without waiting for later
+  ``leaf_out`` transfers of the same ray (interface, Transfers).
+- Finished rays are retired in turn: with ``ray_done_ready`` at 1, a ray's
+  ID is offered at most 6 x ``RAYS`` + 1 cycles (97) after its last result
+  (interface, Collisions and order).
+- The handshake outputs of each domain fall with its reset pin, without
+  waiting for a clock edge (interface, Resets).
+- ``node_req_tag[7:4]`` and ``leaf_out_slot[7:4]`` are 0 from reset on
+  (interface, Constant and unused bits).
+- The constraints come as one file for each mode and corner,
+  ``rtt_tile_func_slow.sdc``, ``rtt_tile_func_fast.sdc``,
+  ``rtt_tile_shift_slow.sdc`` and ``rtt_tile_shift_fast.sdc``, each with the
+  port delays resolved at its own corner; they replace ``rtt_tile_func.sdc``
+  and ``rtt_tile_shift.sdc``. ``scan_en`` is an asynchronous input, at most
+  937.5 ps from its pin to every ``SE`` pin in ``shift``.
+- Hold at FF reads +5.0 ps at worst, and 98 endpoints at FF and 2 at SS lie
+  under the specification's 15 ps margin. Time hold at the chip flat with
+  the block's SPEF (the integration notes, section Port budgets).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds one row, ``check-hold``: the specification's 15 ps
+hold margin, not met. ``make check-hold`` fails on 98 endpoints at FF in each
+mode and 2 at SS, listed with slack and cause in
+``runs/rtt_tile-17/hold_MODE_CORNER.tsv``: 42 scan links through cells, 14
+scan links from flop to flop, 30 SRAM inputs, 8 register data paths and 4
+input ports at FF, and ``scan_in[14]`` and ``scan_in[15]`` at SS. The ECO's
+hold repair found no cell on these paths that it could swap to a slower
+flavour without costing setup; buffering them needs a routed ECO, which no
+release uses (the README, section Hold margin).
+
 Release 1.1
 -----------
 
@@ -154,9 +320,8 @@ Found after the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Legal traffic at the ports shows four defects in release 1.1's RTL, and
-three of its constraints and checks time less than the documents say. Each
-is mended on the main branch, which is not released yet (the README gives
-its state):
+three of its constraints and checks time less than the documents say.
+Release 1.2 mends each of them (Release 1.2):
 
 - A slot's outstanding-leaf count is 8 bits and wraps after 255 leaves of
   one ray without a result, so a ray can reach ``ray_done`` while results

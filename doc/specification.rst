@@ -878,17 +878,18 @@ count from, which the constraints choose: a group whose latest register
 lies more than 25 ps after it gets a faster
 threshold-voltage flavour of its leaf clock buffer (RVT to LVT to SLVT), or
 of a buffer or clock gate up to three levels above it when every port
-register group below that one is late too, and a group more than 25 ps
-early gets a slower flavour of its leaf buffer. On run rtt_tile-7's routed
+register group below that one is late too. A group more than 25 ps early
+gets a slower flavour of its leaf buffer in the same way, or of a buffer or
+clock gate above it when every port register group below that one is early
+too. On run rtt_tile-7's routed
 database this took the port registers to 433.2 to 481.5 ps (mean 457.0 ps),
 against 433.2 to 497.5 ps when only the buffer directly above could change. A round that takes setup below 0 is undone
 (``flow/vt_swap.tcl``, ``vts_balance_ports``). The 25 ps target leaves 5 ps
 of the 30 ps limit for the change from the ECO's timing to sign-off's. On
-release 1.0's routed database, centred so, the ECO left every ``core_clk``
-port register within the window at both corners (``make check-latency``:
-early -29.6 to +19.8 ps and late -29.8 to +23.3 ps at SS, early -19.5 to
-+10.3 ps and late -23.1 to +12.4 ps at FF), where the flow's final stage
-alone left 49 outside it at SS.
+run rtt_tile-17, the layout of release 1.2, centred so, the ECO left every
+``core_clk`` port register within the window at both corners (``make
+check-latency``: early -23.1 to +21.0 ps and late -22.4 to +23.2 ps at SS,
+early -16.6 to +8.1 ps and late -17.5 to +11.1 ps at FF).
 
 Resets
 ~~~~~~
@@ -1059,10 +1060,10 @@ back. In run rtt_tile-11's trial of the stage, its own repair ended at 15.0
 ps at FF, legalization left 18 endpoints under the margin (worst 7.9 ps),
 and one round of 18 buffers read 14.6 ps after its own legalization, in 244
 s. A wider margin there was tried and dropped: at 20 ps the pass found 5,086
-endpoints under it. The option is off by default because release 1.1 keeps
-release 1.0's routed layout (``flow/base.mk``), which the stages make only
-without it, and a layout of the stages with it would need the full detailed
-route, which took 4 h 18 min on the machine of run rtt_tile-11. The routed
+endpoints under it. The option is off by default because the release layouts start from a
+routed database made without it (``base/rtt_tile-15/``, ``flow/base.mk``),
+and a layout made with it needs the full detailed route, which takes about
+four hours on this machine kind. The routed
 ECO reads each corner's parasitics before the SDC for the same reason as
 the sign-off modes.
 
@@ -1079,41 +1080,19 @@ left after a first pass of about 70 minutes for 767 buffers. The swaps
 cannot reach every path: where the cells between two registers are already
 RVT, or a scan link joins two flops directly, no slower flavour exists, so
 such endpoints stay between 0 and the 15 ps margin. The run records give
-their number. ``ECO_MODE=swap_route`` buffers what the swaps leave and
-routes only the changed nets again; in run rtt_tile-12 it placed 1,406
-buffers to 16 ps with every other cell locked and routed them globally
-without overflow, but each pass of the incremental detailed route took 45
-minutes, as long as a pass of the full route, so release 1.1 does not use
-it.
-After release 1.1, ``ECO_MODE=swap_buffer`` routed those buffers after all,
-in run rtt_tile-13 (not the default). The detailed route runs in a scratch
-database read from the ECO's DEF, in which every net that the ECO did not
-change is special and keeps its wires as special wires of the same shapes,
-so the router neither sets up nor rips up any of them and routes only the
-changed nets, the nets with M1 or M2 shapes over the new cells (except those
-on paths with under 20 ps of setup slack) and any net left without wires
-(``flow/eco_route.py``). The new wires are then copied back by name into the
-ECO's database, where every other wire is the base's. It routed 4,614 nets
-for 1,406 buffers clean in the router's reading in 43 min, and left 34
-endpoints under the margin at FF in each mode (594 with the swaps alone),
-but sign-off's ``drc`` and ``routing`` checks failed the layout: the router
-does not hold its new wires to the corner-to-corner, end-of-line and some
-spacing rules against special wires. Routing the nets over the new cells
-again also moves what they carry: 212 of them were clock leaf nets, and the
-capturing clocks of the 34 endpoints arrived 0.4 to 5.6 ps later than in
-release 1.1 (``runs/rtt_tile-13.rst``).
-Run rtt_tile-14 held the clock nets in that route and followed the copy
-with a detailed route of the whole database (``flow/eco_cleanup.tcl``); it
-was ended by the machine's memory limit before that route finished. Beside
-it, the router's checker, which sign-off's routing check also runs, found
-no corner-spacing violation between new and special wires, and 152 in the
-same quarter of the die once they were all regular; a detailed route of a
-database that already holds its wires takes them as fixed in its first
-passes and reported 2 where the checker found 1,040, so such a clean-up
-does not reach them. Routing the changed nets in the whole database took
-40 to 45 minutes a pass on this tile and stopped on pins without access
-points in its third (``runs/rtt_tile-14.rst``). The default stays
-``ECO_MODE=swap``.
+their number. Three other modes buffer what the swaps leave, and none of them is the
+default (``flow/eco.mk``). ``ECO_MODE=swap_route`` routes the changed nets
+incrementally in the whole database; each pass of that detailed route takes
+about 45 minutes on this tile, as long as a pass of the full route.
+``ECO_MODE=swap_buffer`` routes them in a scratch database in which every
+other net is special (``flow/eco_route.py``), and the router does not hold
+its new wires to the corner-to-corner, end-of-line and some spacing rules
+against special wires, so sign-off's ``drc`` and ``routing`` checks fail
+such a layout. ``ECO_MODE=swap_reroute`` takes the clock tree's non-default
+rules off, routes the whole database again, and repeats the swaps
+(``flow/eco_reroute.tcl``); it has not run inside ``make signoff``. The
+run records of runs rtt_tile-12 to rtt_tile-14 and ``runs/eco-reroute-1.rst``
+give what each mode reached.
 A slower cell also loads its driver differently, which can
 move a path beside it: in run rtt_tile-6 the swaps took setup from +6.4 to
 -5.6 ps that way. After the hold repair the ECO therefore takes back hold
@@ -1286,8 +1265,8 @@ and the stack SRAMs (28 um) with their keep-outs add up to 145.6 um, which
 is all of the 146 um height. You must therefore place the tag SRAM and the
 stack SRAMs side by side, not one above the other.
 
-In the routed layout of run rtt_tile-7, and again in that of run
-rtt_tile-10 (``runs/layout.png``), the north-west
+In the routed layouts of runs rtt_tile-7, rtt_tile-10 and rtt_tile-15
+(``runs/layout.png`` is run rtt_tile-17's ECO of the last), the north-west
 quarter of the core is nearly empty and the south half is packed to the
 placement density of 0.62. Placement follows the connections: the 598
 south pins and the 158 east pins lie on the south and east edges, the
@@ -1299,8 +1278,8 @@ quarter, and the placer leaves the region that is farthest from every pin
 and macro free. The packing did not cause the long clock leaves of runs
 rtt_tile-5 to rtt_tile-7, which came from the tree builder's unclustered
 H-trees (see Clock gating and the clock tree), and routing of runs
-rtt_tile-7, rtt_tile-8 and rtt_tile-10 ended with no overflow and no DRC
-error, so the
+rtt_tile-7, rtt_tile-8, rtt_tile-10 and rtt_tile-15 ended with no overflow
+and no DRC error, so the
 density is kept.
 
 The floorplan script finds the macros by instance name (``u_ray_ram``,
@@ -1419,9 +1398,9 @@ Threshold voltage
 
 Synthesis maps to RVT cells. Repair may swap cells to LVT without limit and
 to SLVT only while SLVT cells stay at most 25% of all standard cells. Run
-rtt_tile-10 placed 109,188 standard cells (89,355 after synthesis), which
-puts the cap at 27,297 cells. That run had 11,664 SLVT cells (10.7%), as
-measured by ``flow/check_floorplan.py``. The cap limits how far swaps can
+rtt_tile-17 has 110,311 standard cells (89,958 after synthesis), which puts
+the cap at 27,577 cells, and 9,376 of them are SLVT (8.5%), as measured by
+``flow/check_floorplan.py``. The cap limits how far swaps can
 help the select path, the register file reads and the FP32 transform, so
 those must meet timing by structure.
 
