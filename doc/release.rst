@@ -25,13 +25,14 @@ that the netlist is the one that ``base/rtt_tile-15/`` was laid out from,
 and ran the ECO on that routed database, which balances the port registers'
 clocks and repairs hold by threshold-voltage swaps only. The release commit
 committed that run's views, ``runs/signoff.csv`` and records, and changed
-nothing that the layout is built from. The release run is ``make signoff
-HANDOFF_RUN=rtt_tile-17`` at the release commit on the same build folder.
+nothing that the layout is built from. The release commit is cfbb92e, and
+the release run is ``make signoff HANDOFF_RUN=rtt_tile-17`` at cfbb92e on
+the same build folder (``runs/release-1.2.rst``).
 
 How to build
 ~~~~~~~~~~~~
 
-Check out the release commit and run ``make signoff HANDOFF_RUN=rtt_tile-17``
+Check out commit cfbb92e and run ``make signoff HANDOFF_RUN=rtt_tile-17``
 from an empty build folder. It synthesizes the RTL, stops unless the netlist
 is the one that ``base/rtt_tile-15/`` was laid out from, unpacks that
 database (a generated file, written by ``make base-pack`` from run
@@ -47,22 +48,25 @@ route included (3 h 52 min on fourteen threads in run rtt_tile-15).
    * - Item
      - Value
    * - Commit
-     - the commit titled "Release 1.2"; layout built from commit 923cf93,
+     - cfbb92e; layout built from commit 923cf93,
        whose design sources are those of commit 1c44c7d
    * - Runs
      - rtt_tile-15 (placement and routing), rtt_tile-17 (ECO, views and
-       sign-off), recorded in ``runs/``, and release-1.2 (its sign-off
-       again at the release commit), recorded in a later commit
+       sign-off) and release-1.2 (its sign-off again at the release
+       commit), recorded in ``runs/``
    * - Sign-off verdict
-     - run rtt_tile-17: ``SIGNOFF FAIL rtt_tile (not signed off): 29
-       passed; failed: rebuilt; not applicable: frozen, antenna, levels,
-       record``, since the committed views were still release 1.1's; at the
-       release commit: the release run, recorded in a later commit
+     - at cfbb92e: ``SIGNOFF PASS rtt_tile: 31 passed; not applicable:
+       frozen, antenna, levels`` (``rebuilt`` 7 of 7, ``record`` 19 of 19;
+       ``runs/release-1.2.rst``); run rtt_tile-17 itself: ``SIGNOFF FAIL`` on
+       ``rebuilt`` only, since the committed views were still release 1.1's
    * - Project checks
      - scan shift, four-state reset, outline and Vt mix, port-register
        window at SS and FF and the register file port table passed;
        ``check-hold`` failed (98 endpoints under 15 ps at FF in each mode, 2
-       at SS), so ``make signoff`` exits 2
+       at SS), in run rtt_tile-17 and at cfbb92e, so ``make signoff`` exits 2
+   * - ``.ci/run``
+     - at cfbb92e, exit status 0 after 2,325 s (4 cores, beside the release
+       run)
 
 Results
 ~~~~~~~

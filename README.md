@@ -21,9 +21,9 @@ along the north edge.
 |---|---|---|---|---|
 | 1.0 | 1c4e742 | run rtt_tile-10 | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels`, every project check passed | the specification's 15 ps hold margin (635 endpoints under it at FF in func and in shift; run rtt_tile-11) |
 | 1.1 | 58d6b28 | run rtt_tile-12: release 1.0's routed layout with a hold ECO of cell flavours | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels` at 58d6b28, every project check passed but `check-hold` (`runs/release-1.1.rst`) | the 15 ps hold margin (594 endpoints at FF in each mode, 1 at SS); four defects at the ports and three timing items found after the release (`doc/release.rst`, Release 1.1, Found after the release) |
-| 1.2 | the commit titled "Release 1.2" | run rtt_tile-17: the ECO of run rtt_tile-15's routed layout of the mended RTL | run rtt_tile-17's own sign-off: `SIGNOFF FAIL` on `rebuilt` only, since the committed views were release 1.1's; at the release commit: the release run, recorded in a later commit | the 15 ps hold margin (98 endpoints at FF in each mode, 2 at SS), `signoff/pending` |
+| 1.2 | cfbb92e | run rtt_tile-17: the ECO of run rtt_tile-15's routed layout of the mended RTL | yes, `SIGNOFF PASS rtt_tile: 31 passed; not applicable: frozen, antenna, levels` at cfbb92e, `rebuilt` 7 of 7, every project check passed but `check-hold` (`runs/release-1.2.rst`) | the 15 ps hold margin (98 endpoints at FF in each mode, 2 at SS), the `check-hold` row of `signoff/pending` |
 
-**Status: release 1.2's layout is run rtt_tile-17's (`runs/rtt_tile-17.rst`), whose own `make signoff` ended `SIGNOFF FAIL rtt_tile (not signed off): 29 passed; failed: rebuilt`, because the committed views were still release 1.1's. The commit titled "Release 1.2" commits that run's views and `runs/signoff.csv`, and `make signoff HANDOFF_RUN=rtt_tile-17` at that commit on the same layout is the release run, whose verdict a later commit records. Release 1.1 (commit 58d6b28) is signed off.** `signoff/pending` holds one row, `check-hold`: the specification's 15 ps hold margin, which 98 endpoints at FF in each mode and 2 at SS miss on release 1.2's layout (section Hold margin). Every other project check passes.
+**Status: release 1.2 (commit cfbb92e, run rtt_tile-17) is the latest release and is signed off: `make signoff HANDOFF_RUN=rtt_tile-17` at that commit, on run rtt_tile-17's layout, ended `SIGNOFF PASS rtt_tile: 31 passed` with `rebuilt` 7 of 7, and every project check passed but `check-hold`, so the command exits 2 (`runs/release-1.2.rst`). Releases 1.1 and 1.0 are signed off too.** `signoff/pending` holds one row, `check-hold`: the specification's 15 ps hold margin, which 98 endpoints at FF in each mode and 2 at SS miss on release 1.2's layout (section Hold margin). Every other project check passes.
 
 Release 1.2 mends what release 1.1 did wrong at its ports and times what
 its constraints left out:
@@ -58,7 +58,7 @@ release's results and what changed for an integrator, and
 
 How to build each release, from an empty build folder:
 
-- Release 1.2: check out its commit and run `make signoff
+- Release 1.2: check out commit cfbb92e and run `make signoff
   HANDOFF_RUN=rtt_tile-17`. It synthesizes the RTL, stops unless the
   netlist is the one that run rtt_tile-15's routed database was laid out
   from, unpacks that database (`base/rtt_tile-15/`, a generated file that
